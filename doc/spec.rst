@@ -1,0 +1,260 @@
+gundi-ecp specification
+=======================
+
+gundi-ecp is the event detector and centroider of a direct-electron counting camera's readout chip. It reads a
+128x128 tile of the sensor, finds each electron as a local maximum of the corrected pixel values, and reports it as a
+peak pixel with a sub-pixel offset in 1/16 pixel. The camera tiles sixteen such chips. The design is built in IHP
+SG13G2 at 120 MHz as four identical hardened stripe partitions and a top level. What is seen at the ports and
+registers is specified in ``interface.rst``. This document describes how the design is built.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Function
+     - SRAMs
+   * - ``ecp_stripe``
+     - ``u_stripe0`` to ``u_stripe3``, all R0
+     - 32 columns of the tile at P pixels a cycle
+     - two RM_IHPSG13_1P_512x64_c2_bm_bist (offset and gain maps), one RM_IHPSG13_1P_256x64_c2_bm_bist (table)
+   * - ``gundi_ecp``
+     - 1
+     - AXI4-Lite slave, configuration root, event FIFOs, merger, event output
+     - four RM_IHPSG13_2P_256x32_c2_bm_bist (event FIFOs)
+
+One stripe netlist, abstract and timing view serve all four positions. No port, pin or strap of the stripe depends on
+its position, and a stripe learns nothing of its index. The configuration bus addresses it by hop count, and the top
+adds the stripe's offset to its column numbers.
+
+The sizing parameter is ``PIXELS_PER_CYCLE`` (P) in ``ecp_pkg``. It is 4. The RTL also builds for 2 and 8. A row of a
+stripe takes 32/P cycles and a frame 4096/P cycles.
+
+Stripe pipeline
+---------------
+
+Every unit of the stripe runs on the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``stripe_input``
+     - Registers the pixel pins, keeps the row, column group and frame tag, and latches CTRL and THRESHOLD at each
+       frame start.
+   * - ``pixel_correct``
+     - Reads the offset and gain maps and corrects each pixel. Serves map accesses in free SRAM cycles.
+   * - ``line_buffer``
+     - Keeps the corrected rows that a decision needs, with the halo columns of both neighbours, in flops banked by
+       column group.
+   * - ``halo_link``
+     - Exchanges edge values, candidate flags and stream controls with both neighbours.
+   * - ``peak_detect``
+     - Forms the local-maximum, shoulder and candidate flags of P pixels a cycle.
+   * - ``peak_resolve``
+     - Applies the touch and tie rules and passes kept candidates with their 3x3 windows.
+   * - ``peak_queue``
+     - Forms the 3x3 sums of each kept candidate and queues them for the centroid.
+   * - ``centroid``
+     - Two pipelined dividers and the bilinear table correction.
+   * - ``event_out``
+     - Packs the stripe event word and drives east lane 0 with the stripe's row frontier.
+   * - ``lane_station``
+     - Passes the west lanes of the stripes further west one lane up, through one register.
+   * - ``cfg_station``
+     - The stripe's station on the configuration bus, with its registers and the map and table ports.
+
+Deciding a row
+~~~~~~~~~~~~~~
+
+The rule in ``interface.rst`` needs a 5x5 view around each pixel. The shoulder flag of row r reads the local-maximum
+flags of rows r-1 to r+1, and those read rows r-2 to r+2. The stripe therefore decides row r while row r+3 streams
+in, and keeps the four rows before the incoming one. The last row of a frame is decided on a fixed schedule after it
+arrives, with the rows below the tile read as 0, so a frame ends without waiting for the next one.
+
+At a stripe edge the decision needs the neighbour's two edge columns. Each stripe sends the corrected values of its
+two edge columns to each side as they arrive, and the candidate flags of those columns as they are formed. The flags
+of the west neighbour's columns 30 and 31 are formed in its last column group, 32/P - 1 cycles after the stripe's own
+first group, and reach the stripe after the two link registers. Every stripe therefore decides its whole row with the
+same fixed lag, so that its candidates leave in row and column order.
+
+The touch rule is a one-cycle loop from the registered flags of one column group, and at the stripe edge from the
+halo flags, into the first pixels of the next group. It reads candidate flags and never decisions, so nothing chains
+along a row and retiming is not needed.
+
+Candidate queue and centroid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No two kept pixels touch, so at most P/2 candidates are kept in one cycle. The queue takes them and the centroid takes
+one a cycle. The densest pattern, a kept pixel on every second row and column, offers 1,024 events a frame, which is
+one a cycle on average at P = 4. A table access can stall the centroid for one cycle, which the queue absorbs. A full
+queue drops the candidate and counts it.
+
+Top level
+---------
+
+The west region holds ``axi_slave`` on the AXI clock, ``cfg_master``, ``clock_divider`` with the ``axi_phase``
+output, and the two reset synchronisers. The east region holds ``lane_align``, the four ``event_fifo`` instances,
+``event_merger``, ``event_output`` and ``status_block``, which is hop 4 of the configuration bus and holds the top
+window's registers. The bottom channel carries only the clock spine, the core reset and ``scan_en``, with their
+repeaters.
+
+Event lanes
+~~~~~~~~~~~
+
+A lane carries one stripe event word, its valid bit and the stripe's row frontier (frame tag and row). Every event of
+that stripe with a smaller frame and row has been sent on the lane in this beat or earlier. A stripe has three west
+lane inputs and four east lane outputs. Its own events leave on east lane 0, and west lane i leaves on east lane i+1
+through one station register. At the east end lane j carries stripe 3-j after j stations, and ``lane_align`` adds 3-j
+registers. Every stripe's event output register is therefore 4 cycles from its merger input register, against the
+limit of 5.
+
+Merger
+~~~~~~
+
+Each cycle the merger emits the FIFO head with the least key (frame, row, stripe), as long as no stripe with an empty
+FIFO could still send a smaller key. A stripe's frontier is used only while its FIFO, head stage and input register
+hold no word, so a word on its way through the SRAM is never overtaken. The merger extends each stripe's 2-bit frame
+tag to a full frame number by counting frontier tag changes. A FIFO drops any word more than one frame ahead of the
+frame being output, so tags cannot alias during a long stall. The merger holds each event until the next is known, so
+``evt_last`` costs no bandwidth.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The request lane runs east and the response lane west, with one register per stripe each way. A station serves a
+request whose incoming hop count is zero and passes any other on with the count decremented. Stripe k is hop k and
+``status_block`` is hop 4. A request reaches stripe k in k+1 cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Reaches
+   * - ``core_clk``
+     - port ``clk``
+     - 8.333 ns
+     - func
+     - everything but the AXI slave
+   * - ``axi_clk``
+     - clock gate in ``clock_divider``, every second ``core_clk`` pulse (edges 1, 2, 5)
+     - 16.667 ns
+     - func
+     - ``axi_slave``
+   * - ``scan_clk``
+     - port ``clk``
+     - 40 ns
+     - shift
+     - every scan flop, through clock gates held open by ``scan_en``
+
+``axi_clk`` is synchronous to ``core_clk``, so the crossings between them are ordinary timed paths. The clock enters
+at the bottom-left corner. A spine runs along the bottom channel, and balanced branches reach the ``clk`` pin on the
+bottom edge of each stripe (the same place in every instance), the west region and the east region. Insertion delay
+must be at most 5.1 ns and skew at most 0.7 ns over every register of both levels.
+
+Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``, test enable on ``scan_en``) switch the correction, line-buffer and
+centroid stages, and make ``axi_clk``.
+
+Resets
+------
+
+Each reset pin enters a two-flop synchroniser on ``core_clk`` with the pin on the first flop's data input. A reset
+net therefore changes only on a timed clock edge, so a domain that is still running never samples a register of the
+other domain while it clears. The core reset leaves its synchroniser as a timed net along the bottom channel to the
+``rst_n`` pin of each stripe, the west region and the east region. In each of them two release flops of equal depth
+release the region, so every region leaves reset in the same cycle. The synchronisers and release flops are not
+scanned, and each region's reset is held inactive while ``scan_en`` is 1.
+
+The AXI clock divider is cleared only while both synchronised resets are asserted. A core reset alone therefore
+leaves the AXI clock running, and the AXI slave can end an access in progress with SLVERR.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - Clock
+     - Checked
+   * - func
+     - 0
+     - ``core_clk`` 8.333 ns, ``axi_clk`` 16.667 ns
+     - setup at slow, hold at fast
+   * - shift
+     - 1
+     - ``scan_clk`` 40 ns
+     - setup at slow, hold at fast
+
+Scan
+----
+
+The design has full scan with eight chains. Each chain enters at ``scan_in`` on the left edge, passes the west
+region, stripe 0 to stripe 3 and the east region, and leaves at ``scan_out`` on the right edge. Within a stripe a
+chain runs from the west edge to the east edge, so the chain ports of neighbouring stripes face each other across the
+channel.
+
+Floorplan
+---------
+
+The die is a strip about five times longer than it is high. From left to right it holds the west region, the four
+stripes in a row and the east region, with channels of 20 um between neighbours (limit 30 um) and a bottom channel of
+30 um for the clock spine, the core reset and ``scan_en``.
+
+Stripe
+~~~~~~
+
+The three SRAMs (2 x 784.48 x 191.34 um and 784.48 x 118.78 um, 393,400 um2 together) have all their signal pins on
+the bottom edge and block Metal1 to Metal4. They lie in the west part of the stripe. The offset and gain maps face
+each other across the correction logic, and the table faces the centroid logic. The event lanes and the
+configuration bus cross the stripe on Metal3 in a band that no SRAM covers, with pins at the same height on both
+edges. The pixel pins sit on the top edge over the logic that registers them, and ``clk``, ``rst_n`` and ``scan_en``
+on the bottom edge.
+
+The first estimate of the stripe's standard cells was 300,000 um2 with scan. At the starting utilization of 52%
+this gives (393,400 + 300,000) / 0.52 = 1.33 mm2, about 1.15 mm by 1.15 mm. The outline is recomputed from each
+first synthesis, and the figures in use are in the run records.
+
+Top
+~~~
+
+The east region holds the four FIFOs (702.83 x 136.97 um each, not rotatable) in one column as two facing pairs, R0
+above MX, each pair around the band that holds its two head stages, with a routing strip beside them to the merger.
+With about 150,000 um2 of cells the region is about 0.9 mm wide. The west region is about 0.12 mm wide. With four
+stripes of 1.15 mm and five channels of 20 um the die is about 5.7 mm by 1.2 mm.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+The stripes route signals on Metal1 to Metal4 and carry their grid on Metal5 and TopMetal1, with their power pins on
+TopMetal1. The SRAMs' supply pins run upright on Metal4 and are crossed by Metal5 straps. The top routes signals on
+Metal1 to Metal5, carries its grid on TopMetal1 and TopMetal2, and joins the stripes from TopMetal2. Top nets cross a
+stripe only through its ports. The static IR-drop limit of 3% is shared as 1.5% for each level, because the drops of
+the two levels add.
+
+Partition budgets
+-----------------
+
+Every signal between two stripes, and between a stripe and the top's regions, is registered on both sides, so each
+such path is one register, a pin, at most one channel and a register. The stripe's port budgets give each side of the
+channel its share of the 8.333 ns period. They are in the stripe's constraints, with their derivation. Pixel inputs
+keep the chip's 3.3 ns budget plus the short wire from the top pin to the stripe pin directly below it.
+
+Verification
+------------
+
+The Python reference model in ``model/`` follows this specification and writes the stimulus and expected beats of
+every test into ``tests/cases``. The self-checking testbench in ``tb/`` compares the design against them, at the
+top level, with every stripe tested where it stands. Its workload run offers more events than the output can take,
+holds ``evt_ready`` high and prints the sustained output rate, which must be 1.0 event per cycle.
