@@ -388,10 +388,11 @@ edge. In the tables, edge 0 is the first rising edge of ``clk`` at which the pin
      - During the reset
      - Accepts from
    * - Pixels
-     - Beats are ignored.
+     - Beats are ignored. The frame in progress is abandoned.
      - The beat sampled at edge 4. A frame start at edge 4 is processed.
    * - Events
-     - ``evt_valid`` is low from the second edge after ``rst_n`` is sampled low.
+     - ``evt_valid`` is low at every edge from a+4 on, where a is the edge that samples ``rst_n`` low. A beat can
+       still be taken at edge a+3.
      - Events of frames that start after the reset.
    * - AXI
      - No new address or data is accepted. An access in progress completes with SLVERR.

@@ -11,6 +11,13 @@ package ecp_pkg;
   localparam int GROUPS = STRIPE_COLUMNS / PIXELS_PER_CYCLE;
   localparam int CANDIDATE_SLOTS = PIXELS_PER_CYCLE / 2;
 
+  // line-buffer chain positions, in beats
+  localparam int CHAIN_LENGTH = 5 * GROUPS + 7;
+  localparam int MAXIMUM_POSITION = 2 * GROUPS + 1;
+  localparam int CANDIDATE_POSITION = 3 * GROUPS + 3;
+  localparam int DECISION_POSITION = 4 * GROUPS + 5;
+  localparam int HALO_TAPS = (4 * GROUPS + 4) / GROUPS + 1;
+
   // event lanes
   localparam int EVENT_BITS = 32;
   localparam int TAG_BITS = 2;
@@ -27,5 +34,6 @@ package ecp_pkg;
 
   // candidate queue
   localparam int QUEUE_DEPTH = 16;
+  localparam int SUM_BITS = 16;
 
 endpackage
