@@ -3,7 +3,7 @@
 package ecp_pkg;
 
   // stripe sizing
-  localparam int PIXELS_PER_CYCLE = 4;
+  localparam int PIXELS_PER_CYCLE = 2;
   localparam int PIXEL_BITS = 12;
   localparam int STRIPE_COLUMNS = 32;
   localparam int STRIPE_COUNT = 4;

@@ -1,0 +1,3 @@
+# Macro placement
+
+source $::env(OBJECTS_DIR)/plan/macros.tcl

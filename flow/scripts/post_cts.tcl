@@ -1,0 +1,12 @@
+# Timing repair after the tree
+
+# Read the level's SDC again with the tree built, so that port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalise and connect the new cells
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

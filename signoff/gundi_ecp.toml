@@ -1,0 +1,75 @@
+include = "signoff/gundi_ecp.limits.toml"
+design = "designs/gundi_ecp.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/gundi_ecp/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/gundi_ecp/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/gundi_ecp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/gundi_ecp/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/gundi_ecp/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "ecp_stripe"
+lef = "build/flow/results/ihp-sg13g2/ecp_stripe/base/ecp_stripe.lef"
+gds = "build/flow/results/ihp-sg13g2/ecp_stripe/base/6_final.gds"
+lib = { slow = "build/flow/results/ihp-sg13g2/ecp_stripe/base/ecp_stripe_slow.lib", typical = "build/flow/results/ihp-sg13g2/ecp_stripe/base/ecp_stripe_typ.lib", fast = "build/flow/results/ihp-sg13g2/ecp_stripe/base/ecp_stripe_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan, and the west and east regions are stitched around the stripes after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+reason = "each reset pin enters its own two-flop reset_sync, u_core_reset_sync and u_axi_reset_sync"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_phase"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "pix*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
