@@ -56,6 +56,8 @@ module event_fifo
   logic [EVENT_BITS-1:0]     write_word;
   logic [SRAM_ADDR_BITS-1:0] write_pointer;
   logic [SRAM_ADDR_BITS:0]   sram_count;
+  logic                      sram_empty_next;
+  logic                      sram_empty;
 
   logic                      read_issue;
   logic                      read_issue_next;
@@ -103,14 +105,26 @@ module event_fifo
 
   // Store the lead and its small values
 
+  // The merger gets the stored lead saturated at 3 and applies frame_advance itself, so that this
+  // port comes straight from a flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_count <= '0;
       lead_equals <= 4'b0001;
+      frontier_lead <= 2'd0;
     end else begin
       lead_count <= lead_next;
       for (int v = 0; v < 4; v++) begin
         lead_equals[v] <= lead_next == LEAD_BITS'(v);
+      end
+      if (lead_next == LEAD_BITS'(0)) begin
+        frontier_lead <= 2'd0;
+      end else if (lead_next == LEAD_BITS'(1)) begin
+        frontier_lead <= 2'd1;
+      end else if (lead_next == LEAD_BITS'(2)) begin
+        frontier_lead <= 2'd2;
+      end else begin
+        frontier_lead <= 2'd3;
       end
     end
   end
@@ -120,7 +134,6 @@ module event_fifo
   assign lead_two = frame_advance ? lead_equals[3] : lead_equals[2];
 
   assign frontier_row = input_row;
-  assign frontier_lead = lead_zero ? 2'd0 : lead_one ? 2'd1 : 2'd2;
 
   // Check the frame window
 
@@ -142,7 +155,7 @@ module event_fifo
 
   // Route the word
 
-  assign path_clear = (sram_count == '0) && !read_issue && !read_done && !read_word_valid;
+  assign path_clear = sram_empty && !read_issue && !read_done && !read_word_valid;
   assign bypass = accept && path_clear && !queue_valid[HEAD_DEPTH-1];
   assign to_sram = accept && !bypass;
   assign sram_full = sram_count == (SRAM_ADDR_BITS+1)'(SRAM_DEPTH);
@@ -167,11 +180,17 @@ module event_fifo
 
   // Count words held for the SRAM
 
+  // Keep the empty flag in a flop, because it gates the merger's frontier check.
+  assign sram_empty_next = !write_accept
+                         && ((sram_count == '0) || ((sram_count == (SRAM_ADDR_BITS+1)'(1)) && read_issue));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_count <= '0;
+      sram_empty <= 1'b1;
     end else begin
       sram_count <= sram_count + (SRAM_ADDR_BITS+1)'(write_accept) - (SRAM_ADDR_BITS+1)'(read_issue);
+      sram_empty <= sram_empty_next;
     end
   end
 

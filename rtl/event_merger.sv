@@ -29,9 +29,12 @@ module event_merger
   logic [31:0]                  frame_out;
   logic                         hold_valid;
   logic [EVENT_BITS-1:0]        hold_data;
+  logic                         send_room;
+  logic                         release_valid;
 
   logic [STRIPE_COUNT-1:0]      head_next_frame;
   logic [KEY_BITS-1:0]          head_key [STRIPE_COUNT];
+  logic [1:0]                   lead [STRIPE_COUNT];
   logic [KEY_BITS:0]            frontier_key [STRIPE_COUNT];
   logic [STRIPE_COUNT-1:0]      winner;
   logic [STRIPE_COUNT-1:0]      eligible;
@@ -51,12 +54,18 @@ module event_merger
   for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_key
     logic [TAG_BITS-1:0] tag;
     logic [ROW_BITS-1:0] row;
+    logic [1:0]          stored_lead;
 
     assign tag = head_word[s*EVENT_BITS+EVENT_BITS-1 -: TAG_BITS];
     assign row = head_word[s*EVENT_BITS+EVENT_BITS-TAG_BITS-1 -: ROW_BITS];
     assign head_next_frame[s] = tag != frame_out[TAG_BITS-1:0];
     assign head_key[s] = {head_next_frame[s], row};
-    assign frontier_key[s] = {frontier_lead[2*s +: 2], frontier_row[ROW_BITS*s +: ROW_BITS]};
+
+    // Take one frame off the FIFO's lead in the cycle after an advance, which the FIFO has not
+    // counted yet. The stored lead is at least 1 then, and 3 means three or more.
+    assign stored_lead = frontier_lead[2*s +: 2];
+    assign lead[s] = frame_advance ? stored_lead - 2'd1 : (stored_lead == 2'd3) ? 2'd2 : stored_lead;
+    assign frontier_key[s] = {lead[s], frontier_row[ROW_BITS*s +: ROW_BITS]};
   end
 
   // Pick the least head and check frontiers
@@ -85,7 +94,7 @@ module event_merger
   // Detect a complete output frame
 
   for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_done
-    assign done[s] = (frontier_lead[2*s +: 2] != 2'd0) && (empty[s] || (head_valid[s] && head_next_frame[s]));
+    assign done[s] = (lead[s] != 2'd0) && (empty[s] || (head_valid[s] && head_next_frame[s]));
   end
 
   assign complete = &done;
@@ -94,8 +103,9 @@ module event_merger
 
   // Take a head of the next frame only in the cycle that closes the output frame. The held event
   // then always belongs to frame_out.
-  assign advance = complete && beat_ready;
-  assign room = !hold_valid || beat_ready;
+  assign send_room = !beat_valid || beat_ready;
+  assign advance = complete && send_room;
+  assign room = !hold_valid || send_room;
 
   for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_pop
     assign pop[s] = eligible[s] && (head_next_frame[s] ? advance : room);
@@ -105,9 +115,25 @@ module event_merger
 
   // Release the held event or a marker
 
-  assign beat_valid = advance || (take && hold_valid);
-  assign beat_data = hold_valid ? hold_data : {frame_out[23:0], 8'h00};
-  assign beat_last = complete;
+  // Register the released beat, so that the pick loop ends at this stage and not in the output
+  // registers. send_room keeps one beat per cycle while beat_ready stays high.
+  assign release_valid = advance || (take && hold_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+    end else if (send_room) begin
+      beat_valid <= release_valid;
+      beat_last <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_room) begin
+      beat_data <= hold_valid ? hold_data : {frame_out[23:0], 8'h00};
+    end
+  end
 
   // Rewrite the stripe word to the output word
 
@@ -148,7 +174,9 @@ module event_merger
       frame_out <= '0;
       frame_advance <= 1'b0;
     end else begin
-      frame_out <= frame_out + 32'(advance);
+      if (advance) begin
+        frame_out <= frame_out + 32'd1;
+      end
       frame_advance <= advance;
     end
   end

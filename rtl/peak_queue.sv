@@ -209,10 +209,31 @@ module peak_queue
     end
   end
 
-  // Present head entry
+  // Prefetch the head entry
+  // The head register repeats entry[head], so the centroid's first divider stage starts from a flop instead of the
+  // 16:1 multiplexer. It takes the slot written this cycle when that slot becomes the head.
   entry_t head_entry;
+  logic   head_clk;
+  logic   head_from_slot;
 
-  assign head_entry    = entry[head];
+  assign head_from_slot = (count == '0) || ((count == COUNT_BITS'(1)) && head_take);
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_take || !head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_slot) begin
+      head_entry <= bank_data[int'(tail) % SLOTS];
+    end else begin
+      head_entry <= entry[POINTER_BITS'(head + 1'b1)];
+    end
+  end
+
+  // Present head entry
   assign head_valid    = (count != '0);
   assign head_tag      = head_entry.tag;
   assign head_row      = head_entry.row;
