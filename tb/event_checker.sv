@@ -259,11 +259,11 @@ module event_checker
   always @(negedge clk) begin
     int next_edge;
     next_edge = cycle + 1;
-    // The output register clears at the second edge after rst_n is sampled low, so the receiver first sees
-    // evt_valid low at the third.
+    // The reset passes two synchroniser and two release flops, so the output register clears just after edge
+    // a+3 and the receiver first sees evt_valid low at edge a+4.
     if (seen_rst_n && !rst_n) begin
       reset_low_edge = next_edge;
-      quiet_from = next_edge + 3;
+      quiet_from = next_edge + 4;
       quiet_until = -1;
     end
     if (!seen_rst_n && rst_n) begin
