@@ -3,7 +3,8 @@ Interface
 
 gundi-ecp takes the pixel stream of a 128x128 tile of a counting sensor and returns one event word for each
 electron it finds, with the peak pixel and a sub-pixel offset in 1/16 pixel. This document gives everything that
-can be seen at the ports and registers of ``gundi_ecp``. Sizes are for ``PIXELS_PER_CYCLE`` (P) = 4.
+can be seen at the ports and registers of ``gundi_ecp``. The design is built with ``PIXELS_PER_CYCLE`` (P) = 2, and
+the figures below are for that value.
 
 Ports
 -----
@@ -113,8 +114,8 @@ Pixel stream
 
 A row of a stripe is 32/P beats in consecutive cycles with ``pix{k}_valid`` high, the first with
 ``pix{k}_row_start``. A frame is 128 rows, and row 0 starts with ``pix{k}_frame_start``. Rows can be separated by any
-number of idle cycles, but a row must not be interrupted. At P = 4 a frame takes 1,024 cycles when rows follow each
-other without gaps, which is 117,000 frames per second.
+number of idle cycles, but a row must not be interrupted. At P = 2 a frame takes 2,048 cycles when rows follow each
+other without gaps, which is 58,600 frames per second.
 
 The four stripes must receive the same ``valid``, ``row_start`` and ``frame_start`` in every cycle, because the
 halo exchange between neighbouring stripes assumes one schedule. A stripe that sees its west neighbour's controls
@@ -146,7 +147,9 @@ Event rule
 ----------
 
 Let v(r, c) be the corrected value at row r and chip column c (c = 32k + local column). A position outside the tile
-reads 0. T is the stripe's ``THRESHOLD``.
+reads 0. T is the ``THRESHOLD``, which must be programmed to the same value in all four stripes. A stripe judges the
+neighbour's edge columns against its own threshold, so with different thresholds the events within two columns of a
+stripe edge are not defined.
 
 * p is a **local maximum** M(p) if v(p) > T and v(p) >= v(q) for each of its eight neighbours q.
 * p is a **shoulder** S(p) if M(p) and some neighbour q has v(q) = v(p) but is not a local maximum.
@@ -319,7 +322,7 @@ and has no effect. AXI4-Lite allows one access at a time, so two accesses never 
      - FRAME_COUNT
      - RO
      - 0
-     - frames completed at the output
+     - frames whose ``evt_last`` beat has left the merger (up to three of them can still be in the output stage)
    * - 0x0008 + 4k
      - FULL_DROPk
      - RO, write clears
@@ -366,14 +369,15 @@ When requests meet
      - The access waits up to 8 cycles for a cycle in which the centroid does not read the table, then takes the next
        cycle and the centroid stalls for that cycle. A table access never answers SLVERR.
    * - A write to CTRL or THRESHOLD during a frame
-     - The new value is used from the next frame start beat on. A frame start beat in the same cycle as the write still
-       uses the old value.
+     - The new value is used from the first frame start beat that reaches the stripe after the write. A write and a
+       frame start beat that meet in one cycle can give either value, so change these registers between frames.
    * - A counter increment and a write that clears it, in one cycle
      - The clear wins and that increment is lost.
    * - Setting a sticky STATUS bit and a write of 1 that clears it, in one cycle
      - The bit stays set.
    * - Two accesses
-     - Never overlap. The slave takes one access at a time.
+     - Never overlap. The slave takes one access at a time. A write and a read offered at the same AXI clock edge are
+       served write first.
 
 Resets
 ------
@@ -395,7 +399,9 @@ edge. In the tables, edge 0 is the first rising edge of ``clk`` at which the pin
        still be taken at edge a+3.
      - Events of frames that start after the reset.
    * - AXI
-     - No new address or data is accepted. An access in progress completes with SLVERR.
+     - The READY outputs are low at every AXI clock edge from a+4 on. An access in progress completes with SLVERR and
+       read data 0. A write that has only its address or only its data waits for the other half and then completes
+       with SLVERR.
      - The first AXI clock edge at or after edge 6.
 
 A core reset clears the stripes, the configuration bus and registers, the FIFOs and the merger. It does not stop the

@@ -30,8 +30,10 @@ One stripe netlist, abstract and timing view serve all four positions. No port, 
 its position, and a stripe learns nothing of its index. The configuration bus addresses it by hop count, and the top
 adds the stripe's offset to its column numbers.
 
-The sizing parameter is ``PIXELS_PER_CYCLE`` (P) in ``ecp_pkg``. It is 4. The RTL also builds for 2 and 8. A row of a
-stripe takes 32/P cycles and a frame 4096/P cycles.
+The sizing parameter is ``PIXELS_PER_CYCLE`` (P) in ``ecp_pkg``. It is 2, the legal value whose stripe cell count
+lay nearest the first estimate of 17,000 cells (run record ``runs/synthesis_sizing.rst``). The RTL also builds for 4
+and 8. A row of a stripe takes 32/P cycles and a frame 4096/P cycles, which is 2,048 cycles or 58,600 frames per
+second at P = 2.
 
 Stripe pipeline
 ---------------
@@ -72,15 +74,25 @@ Deciding a row
 ~~~~~~~~~~~~~~
 
 The rule in ``interface.rst`` needs a 5x5 view around each pixel. The shoulder flag of row r reads the local-maximum
-flags of rows r-1 to r+1, and those read rows r-2 to r+2. The stripe therefore decides row r while row r+3 streams
-in, and keeps the four rows before the incoming one. The last row of a frame is decided on a fixed schedule after it
-arrives, with the rows below the tile read as 0, so a frame ends without waiting for the next one.
+flags of rows r-1 to r+1, and those read rows r-2 to r+2. The line buffer is therefore a chain of 5G+7 beat
+positions (G = 32/P column groups, 87 positions at P = 2), each a bank of P corrected pixels behind its own clock
+gate. A beat moves one position each time a new beat enters, so idle cycles between rows need no special handling.
+Local-maximum flags are formed at position 2G+1, candidate flags at 3G+3 and the drop rules are applied at 4G+5, so
+row r is decided while row r+4 or r+5 streams in. While pixels stream without gaps a kept candidate leaves
+``peak_resolve`` 4G+13 cycles after its pins were sampled (77 cycles at P = 2).
+
+After the last beat of row 127 enters the chain, the part of the chain that holds that frame moves every cycle for
+4G+6 cycles, with the rows below the tile read as 0. The last row is therefore decided on a fixed schedule whether
+or not the next frame has started, and a frame ends without waiting for the next one.
 
 At a stripe edge the decision needs the neighbour's two edge columns. Each stripe sends the corrected values of its
 two edge columns to each side as they arrive, and the candidate flags of those columns as they are formed. The flags
 of the west neighbour's columns 30 and 31 are formed in its last column group, 32/P - 1 cycles after the stripe's own
-first group, and reach the stripe after the two link registers. Every stripe therefore decides its whole row with the
-same fixed lag, so that its candidates leave in row and column order.
+first group, and reach the stripe after the two link registers. The neighbours' values and flags are carried along
+the chain with the rows they belong to, and every stripe decides at the same chain position, so row r is done in the
+same cycle in all four stripes and each stripe's candidates leave in row and column order. Each stripe also sends its
+registered pixel-stream controls both ways and compares those of each live neighbour with its own, which sets
+``STATUS.misaligned`` on a difference.
 
 The touch rule is a one-cycle loop from the registered flags of one column group, and at the stripe edge from the
 halo flags, into the first pixels of the next group. It reads candidate flags and never decisions, so nothing chains
@@ -89,10 +101,13 @@ along a row and retiming is not needed.
 Candidate queue and centroid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No two kept pixels touch, so at most P/2 candidates are kept in one cycle. The queue takes them and the centroid takes
-one a cycle. The densest pattern, a kept pixel on every second row and column, offers 1,024 events a frame, which is
-one a cycle on average at P = 4. A table access can stall the centroid for one cycle, which the queue absorbs. A full
-queue drops the candidate and counts it.
+No two kept pixels touch, so at most P/2 candidates are kept in one cycle. The queue forms each candidate's 3x3 sums
+at its input and stores only the sums, the position and the frame tag, 16 entries deep. Its head entry is held in a
+prefetch register, so the first divider stage starts from a register. The centroid takes one entry a cycle through
+two radix-4 dividers of four stages each and the table blend. The densest pattern, a kept pixel on every second row
+and column, offers 1,024 events a frame, which is half an event a cycle at P = 2. A table access can stall the
+centroid for one cycle, which the queue absorbs. A full queue drops the candidate and counts it. A candidate reaches
+the stripe's lane register 11 cycles after it leaves ``peak_resolve`` when the queue is empty.
 
 Top level
 ---------
@@ -222,17 +237,22 @@ configuration bus cross the stripe on Metal3 in a band that no SRAM covers, with
 edges. The pixel pins sit on the top edge over the logic that registers them, and ``clk``, ``rst_n`` and ``scan_en``
 on the bottom edge.
 
-The first estimate of the stripe's standard cells was 300,000 um2 with scan. At the starting utilization of 52%
-this gives (393,400 + 300,000) / 0.52 = 1.33 mm2, about 1.15 mm by 1.15 mm. The outline is recomputed from each
-first synthesis, and the figures in use are in the run records.
+The first estimate of the stripe's standard cells was 300,000 um2 with scan, which gave 1.15 mm by 1.15 mm. The
+outline is now derived from the synthesised netlist at P = 2 by ``flow/scripts/stripe_floorplan.py``. The cells take
+431,500 um2, and scan flip-flops and tie cells add 83,100 um2 and 39,500 um2, so the standard cells need 554,000 um2.
+With the SRAMs this is 947,400 um2, and at the starting utilization of 52% the core is 1,822,000 um2. The stripe is
+therefore 1365.6 um wide and 1368.4 um high, with a core of 1346.4 by 1353.2 um. Most of the growth over the first
+estimate is flip-flops, because the line buffer holds about five rows and the kit has no D flip-flop without a
+reset pin.
 
 Top
 ~~~
 
 The east region holds the four FIFOs (702.83 x 136.97 um each, not rotatable) in one column as two facing pairs, R0
 above MX, each pair around the band that holds its two head stages, with a routing strip beside them to the merger.
-With about 150,000 um2 of cells the region is about 0.9 mm wide. The west region is about 0.12 mm wide. With four
-stripes of 1.15 mm and five channels of 20 um the die is about 5.7 mm by 1.2 mm.
+It is 873 um wide. The west region is 120 um wide. With four stripes of 1365.6 um and channels of 20.16 um the die is
+6579.4 um by 1436.4 um, 4.6 to 1. A strip of rows 21 um high above the stripes holds the buffers of the pixel
+inputs, so that they stay above their stripe, and the bottom channel is 30.24 um high.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
