@@ -80,7 +80,7 @@ module centroid
   );
     logic signed [8:0]  gap;
     logic signed [11:0] base;
-    gap  = far - near;
+    gap  = enable ? far - near : 9'sd0;
     base = enable ? {near, 4'd0} : 12'sd0;
     blend_corners = base + $signed({1'b0, fraction}) * gap;
   endfunction

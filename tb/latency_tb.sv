@@ -11,6 +11,7 @@ module latency_tb;
   localparam int MAX_FRAMES = 8;
   localparam int MAX_WRITES = 64;
   localparam int DRAIN_CYCLES = 3000;
+  localparam int WATCHDOG_CYCLES = 40000;
   localparam int AXI_TIMEOUT = 200;
   localparam int DEPTH = 1024;
   localparam int LINKS = 2 * (STRIPE_COUNT - 1);
@@ -127,10 +128,22 @@ module latency_tb;
     seen_bresp = bresp;
   end
 
+  // Wait for the next AXI clock edge, or give up if axi_phase stays low
+  int phase_misses = 0;
+
   task automatic next_axi_edge();
+    int waited = 0;
     do begin
       @(posedge clk);
-    end while (!axi_edge_next);
+      waited++;
+    end while (axi_edge_next !== 1'b1 && waited < 16);
+    if (axi_edge_next !== 1'b1) begin
+      if (phase_misses == 0) begin
+        $display("ERROR axi_phase is %b, not high every second cycle, at edge %0d", axi_edge_next, edge_count);
+      end
+      phase_misses++;
+      errors++;
+    end
     #1;
   endtask
 
@@ -152,6 +165,8 @@ module latency_tb;
       if (++waited > AXI_TIMEOUT) begin
         $display("ERROR write to 0x%05h not accepted", address);
         errors++;
+        awvalid = 0;
+        wvalid = 0;
         return;
       end
     end
@@ -477,6 +492,13 @@ module latency_tb;
       $display("HALO link %0d repeats %0d", link, value_kept[link] + flag_kept[link]);
     end
     $display("latency_tb: done at edge %0d, %0d errors", edge_count, errors);
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    $display("ERROR watchdog: the run did not end within %0d cycles", WATCHDOG_CYCLES);
     $finish;
   end
 

@@ -13,6 +13,7 @@ module xcheck_tb;
   localparam int DRAIN_CYCLES = 800;
   localparam int AXI_TIMEOUT = 200;
   localparam int REPORT_LIMIT = 10;
+  localparam int WATCHDOG_CYCLES = 20000;
   localparam real PERIOD_NS = 8.333;
 
   logic clk = 0;
@@ -24,9 +25,10 @@ module xcheck_tb;
   int checks = 0;
   logic checking = 0;
   string case_name = "edges";
-  int frames = 1;
 
-  // design ports, the four stripes' pixels in one vector
+  // design ports
+  // The four stripes' pixels share one flat vector, because Icarus 13 takes no loop variable as the first index
+  // of a two-dimensional packed array here.
   logic [STRIPE_COUNT*LANE_BITS-1:0] pix_data = '0;
   logic pix_valid = 0;
   logic pix_row_start = 0;
@@ -211,10 +213,22 @@ module xcheck_tb;
     seen_rresp = rresp;
   end
 
+  // Wait for the next AXI clock edge, or give up if axi_phase stays low
+  int phase_misses = 0;
+
   task automatic next_axi_edge();
+    int waited = 0;
     do begin
       @(posedge clk);
-    end while (axi_edge_next !== 1'b1);
+      waited++;
+    end while (axi_edge_next !== 1'b1 && waited < 16);
+    if (axi_edge_next !== 1'b1) begin
+      if (phase_misses == 0) begin
+        $display("ERROR axi_phase is %b, not high every second cycle, at edge %0d", axi_edge_next, edge_count);
+      end
+      phase_misses++;
+      errors++;
+    end
     #1;
   endtask
 
@@ -310,25 +324,9 @@ module xcheck_tb;
     pix_frame_start = 0;
   endtask
 
-  // Give the correction tables defined contents
-  // While table_en = 0 no table is read, so each macro's output keeps its power-up value, and the centroid
-  // multiplies it by a zero fraction. Four-state arithmetic makes x and y unknown although any content gives a
-  // correction of 0. The beats are compared with the model, so a table that leaked into the result would show.
-  function automatic logic [63:0] table_fill(input int stripe, input int address);
-    return 64'h9E37_79B9_7F4A_7C15 * (address + 1) + 64'(stripe);
-  endfunction
-
-  task automatic fill_tables();
-    for (int address = 0; address < 256; address++) begin
-      dut.u_stripe0.u_centroid.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = table_fill(0, address);
-      dut.u_stripe1.u_centroid.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = table_fill(1, address);
-      dut.u_stripe2.u_centroid.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = table_fill(2, address);
-      dut.u_stripe3.u_centroid.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = table_fill(3, address);
-    end
-    dut.u_stripe0.u_centroid.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = table_fill(0, 256);
-    dut.u_stripe1.u_centroid.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = table_fill(1, 256);
-    dut.u_stripe2.u_centroid.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = table_fill(2, 256);
-    dut.u_stripe3.u_centroid.u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = table_fill(3, 256);
+  task automatic report();
+    $display("XCHECK checks=%0d unknowns=%0d beats=%0d events=%0d mismatches=%0d accesses=%0d errors=%0d", checks,
+             unknowns, beats, events, mismatches, accesses, errors);
   endtask
 
   // Reset, set up, stream and read back
@@ -339,13 +337,6 @@ module xcheck_tb;
     $readmemh({"tests/cases/", case_name, "/pixels.hex"}, pixels);
     $readmemh({"tests/cases/", case_name, "/expected.hex"}, expected);
     $display("xcheck_tb: case %s, frame 0, %0d setup writes", case_name, meta[2]);
-
-    if ($test$plusargs("table_unknown")) begin
-      $display("xcheck_tb: correction tables left unknown (+table_unknown)");
-    end else begin
-      fill_tables();
-      $display("xcheck_tb: correction tables filled with defined values");
-    end
 
     // Leave the core reset off when asked, to see the check fail
     if ($test$plusargs("no_core_reset")) begin
@@ -371,9 +362,17 @@ module xcheck_tb;
     axi_read(setup_writes[0][48:32], setup_writes[0][31:0]);
     $display("xcheck_tb: read back the ID and a threshold at edge %0d", edge_count);
 
-    $display("XCHECK checks=%0d unknowns=%0d beats=%0d events=%0d mismatches=%0d accesses=%0d errors=%0d", checks,
-             unknowns, beats, events, mismatches, accesses, errors);
+    report();
     $display("xcheck_tb: done at edge %0d", edge_count);
+    $finish;
+  end
+
+  // Stop a run that hangs, with its figures so far
+  initial begin
+    #(WATCHDOG_CYCLES * PERIOD_NS);
+    $display("ERROR watchdog: the run did not end within %0d cycles", WATCHDOG_CYCLES);
+    errors++;
+    report();
     $finish;
   end
 
