@@ -2,10 +2,11 @@
 
 CI_OUT = build/signoff
 CI_CORES ?= 8
+TOP_RESULTS_DIR = build/flow/results/ihp-sg13g2/gundi_ecp/base
 
-.PHONY: ci ci-model ci-function ci-early
+.PHONY: ci ci-model ci-function ci-early check-floorplan-stripe
 
-ci: ci-model ci-function ci-flow ci-early check-floorplan
+ci: ci-model ci-function ci-flow ci-early check-floorplan-stripe
 
 # Check the model and see its check fail on a broken rule
 ci-model:
@@ -19,6 +20,14 @@ ci-function:
 	signoff run signoff/gundi_ecp.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/gundi_ecp.function
 	signoff run signoff/ecp_stripe.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/ecp_stripe.function
 
-# Judge the constraints of the placed stripe and the synthesised top
+# Judge the constraints of the placed stripe and of the synthesised top
+# The top is synthesised against stripe views written from the stripe's clock tree, because CI does not route.
 ci-early: ci-flow
 	signoff run signoff/ecp_stripe.toml --early $(STRIPE_RESULTS)/3_place.odb --out $(CI_OUT)/ecp_stripe.early
+	$(MAKE) --no-print-directory stripe-views-cts
+	$(TOP) synth
+	signoff run signoff/gundi_ecp.toml --early $(TOP_RESULTS_DIR)/1_2_yosys.v --out $(CI_OUT)/gundi_ecp.early
+
+# Hold the placed stripe to the floorplan and scan targets
+check-floorplan-stripe: ci-flow
+	$(STRIPE) run RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan

@@ -32,6 +32,32 @@ module status_block
   localparam logic [CFG_ADDR_BITS-1:0] AHEAD_DROP_WORD = 'd6;
   localparam logic [CFG_ADDR_BITS-1:0] SCRATCH_WORD = 'd10;
 
+  logic                     request_valid;
+  logic                     request_write;
+  logic [HOP_BITS-1:0]      request_hop;
+  logic [CFG_ADDR_BITS-1:0] request_addr;
+  logic [31:0]              request_wdata;
+  logic [3:0]               request_strb;
+
+  // Register the request at the end of the bus
+  // The request crosses the channel and the east region from stripe 3's station, so it is taken into flops
+  // here before it is decoded. This adds one cycle to accesses of the top window only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= cfg_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= cfg_req_write;
+    request_hop   <= cfg_req_hop;
+    request_addr  <= cfg_req_addr;
+    request_wdata <= cfg_req_wdata;
+    request_strb  <= cfg_req_strb;
+  end
+
   logic                    serve;
   logic                    hit_id;
   logic                    hit_frame_count;
@@ -49,19 +75,19 @@ module status_block
   // Decode the request
 
   // Refuse a request that still carries hops, because no station lies beyond this one.
-  assign serve = cfg_req_valid && (cfg_req_hop == '0);
+  assign serve = request_valid && (request_hop == '0);
 
-  assign hit_id = cfg_req_addr == ID_WORD;
-  assign hit_frame_count = cfg_req_addr == FRAME_COUNT_WORD;
-  assign hit_scratch = cfg_req_addr == SCRATCH_WORD;
+  assign hit_id = request_addr == ID_WORD;
+  assign hit_frame_count = request_addr == FRAME_COUNT_WORD;
+  assign hit_scratch = request_addr == SCRATCH_WORD;
 
   for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_hit
-    assign hit_full_drop[s] = cfg_req_addr == FULL_DROP_WORD + CFG_ADDR_BITS'(s);
-    assign hit_ahead_drop[s] = cfg_req_addr == AHEAD_DROP_WORD + CFG_ADDR_BITS'(s);
+    assign hit_full_drop[s] = request_addr == FULL_DROP_WORD + CFG_ADDR_BITS'(s);
+    assign hit_ahead_drop[s] = request_addr == AHEAD_DROP_WORD + CFG_ADDR_BITS'(s);
   end
 
   assign mapped = hit_id || hit_frame_count || hit_scratch || (|hit_full_drop) || (|hit_ahead_drop);
-  assign write_strobe = serve && mapped && cfg_req_write;
+  assign write_strobe = serve && mapped && request_write;
 
   // Count drops, letting a clearing write win
 
@@ -94,8 +120,8 @@ module status_block
       scratch <= '0;
     end else if (write_strobe && hit_scratch) begin
       for (int b = 0; b < 4; b++) begin
-        if (cfg_req_strb[b]) begin
-          scratch[8*b +: 8] <= cfg_req_wdata[8*b +: 8];
+        if (request_strb[b]) begin
+          scratch[8*b +: 8] <= request_wdata[8*b +: 8];
         end
       end
     end
@@ -132,9 +158,9 @@ module status_block
       cfg_rsp_error <= 1'b0;
       cfg_rsp_rdata <= '0;
     end else begin
-      cfg_rsp_valid <= cfg_req_valid;
-      cfg_rsp_error <= cfg_req_valid && !(serve && mapped);
-      cfg_rsp_rdata <= (serve && mapped && !cfg_req_write) ? read_value : '0;
+      cfg_rsp_valid <= request_valid;
+      cfg_rsp_error <= request_valid && !(serve && mapped);
+      cfg_rsp_rdata <= (serve && mapped && !request_write) ? read_value : '0;
     end
   end
 

@@ -1,0 +1,24 @@
+# Flat timing, clock tree and utilization checks
+
+TIMING_STRIPE_ODB ?= build/flow/results/ihp-sg13g2/ecp_stripe/base/6_final.odb
+TIMING_TOP_ODB ?= build/flow/results/ihp-sg13g2/gundi_ecp/base/6_final.odb
+TIMING_THREADS ?= 3
+TIMING_ARGS ?=
+
+TIMING_VIEWS = --stripe-odb $(TIMING_STRIPE_ODB) --top-odb $(TIMING_TOP_ODB) --threads $(TIMING_THREADS)
+
+.PHONY: flat-timing check-clock-tree check-utilization
+
+# Time both levels flat in each mode, setup at slow and hold at fast
+flat-timing:
+	python3 scripts/flat_timing.py $(TIMING_VIEWS) $(TIMING_ARGS)
+
+# Measure insertion delay and skew over every register of both levels
+check-clock-tree:
+	python3 scripts/check_clock_tree.py $(TIMING_VIEWS) $(TIMING_ARGS)
+
+# Check the stripe's starting utilization at its floorplan, and the channel widths
+TIMING_STRIPE_FLOORPLAN_ODB ?= build/flow/results/ihp-sg13g2/ecp_stripe/base/2_floorplan.odb
+
+check-utilization:
+	python3 scripts/check_utilization.py --stripe-odb $(TIMING_STRIPE_FLOORPLAN_ODB) --top-odb $(TIMING_TOP_ODB) $(TIMING_ARGS)
