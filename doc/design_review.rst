@@ -20,7 +20,7 @@ test or run that covers it.
      - high
      - A candidate is also dropped when an earlier candidate two pixels away has the same value and a pixel that
        touches both has it too. The halo carries the values and candidate flags of two edge columns.
-     - Model check, case ``edges``, bench run ``test=edges``
+     - Model check, case ``edges``, bench run ``test=edges``, ``make check-latency`` (halo 2 cycles on all six links)
    * - 2
      - The merger let a later stripe's row-5 word overtake a row-5 word still inside stripe 0's FIFO SRAM, because
        stripe 0's frontier already said row 6.
@@ -61,7 +61,8 @@ test or run that covers it.
      - Scanned reset release flops cleared whole regions during shift.
      - high
      - Synchronisers and release flops are not scanned, and region resets are held inactive while ``scan_en`` is 1.
-     - Scan flush script on the final netlist (not yet run)
+     - ``make check-scan``: all eight chains flushed through both levels with both reset pins low, on the
+       netlists after the clock tree (the final netlists are not built yet)
    * - 9
      - A master dividing the chip clock on the other phase had 34 ps of margin, and the divider had no reset.
      - high
@@ -94,7 +95,7 @@ test or run that covers it.
      - A core reset held the AXI clock divider cleared, so the slave could neither lower READY nor answer SLVERR.
      - high
      - The divider is cleared only while both resets are asserted.
-     - Bench run ``test=core_reset``
+     - Bench run ``test=core_reset`` (the read in progress ends with SLVERR)
    * - 15
      - The asynchronous assertion of one reset cleared registers that the other domain was sampling.
      - high
