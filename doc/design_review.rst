@@ -111,6 +111,7 @@ test or run that covers it.
      - Stripes with separate valid signals could run a row apart, and the fixed halo lag then mixed rows at the
        edges.
      - medium
-     - The four pixel streams must be identical in their controls. A stripe flags a difference from its west
+     - The four pixel streams must be identical in their controls. A stripe flags a difference from either
        neighbour in ``STATUS.misaligned``.
-     - Not yet covered by a bench run
+     - Bench run ``test=backlog`` (stray controls on stripes 0 to 3 between frames, bits checked and cleared, the
+       following frames exact)

@@ -118,8 +118,9 @@ number of idle cycles, but a row must not be interrupted. At P = 2 a frame takes
 other without gaps, which is 58,600 frames per second.
 
 The four stripes must receive the same ``valid``, ``row_start`` and ``frame_start`` in every cycle, because the
-halo exchange between neighbouring stripes assumes one schedule. A stripe that sees its west neighbour's controls
-differ from its own sets ``STATUS.misaligned``. Events near a stripe edge are then unreliable until the streams are
+halo exchange between neighbouring stripes assumes one schedule. A stripe that sees the controls of either
+neighbour differ from its own sets ``STATUS.misaligned``, so a stray control on one stripe sets the bit in that
+stripe and in both its neighbours. Events near a stripe edge are then unreliable until the streams are
 aligned again.
 
 The frame tag is the number of frame starts since the core reset, minus one, modulo 4. The frame number at the

@@ -17,6 +17,9 @@ COLUMNS = model.COLUMNS
 STRIPE_EDGES = (32, 64, 96)
 GAP = 2
 EDGE_THRESHOLD = 50
+FRONTIER_THRESHOLD = 0xC0B
+PEAK_TOPS = (None, 4095, 2048, 2730, 1365)
+SEGMENTS = ((0, 31), (48, 79), (96, 127))
 
 
 @dataclass
@@ -89,6 +92,15 @@ def row_pattern(name, values, events):
     return normalised(name, pixels, [(0, column) for column in events])
 
 
+def lifted(pattern, top):
+    # Raise every pixel by one amount, so that the peak reads top and the order of the values stays.
+    if top is None:
+        return pattern
+    lift = top - max(value for _, _, value in pattern.pixels)
+    pixels = tuple((row, column, value + lift) for row, column, value in pattern.pixels)
+    return Pattern(f"{pattern.name} at {top}", pixels, pattern.events, pattern.toward)
+
+
 def edge_patterns():
     directions = {"E": (0, 1), "SE": (1, 1), "S": (1, 0), "SW": (1, -1),
                   "W": (0, -1), "NW": (-1, -1), "N": (-1, 0), "NE": (-1, 1)}
@@ -137,7 +149,8 @@ def placement_requests(pattern):
     for edge in STRIPE_EDGES:
         for left in range(edge - 1 - width, edge + 2):
             requests.append((f"edge {edge - 1}|{edge} left {left}", interior_tops, [left]))
-    requests.append(("inside stripe 0", interior_tops, [10]))
+    for stripe in range(model.STRIPES):
+        requests.append((f"inside stripe {stripe}", interior_tops, [32 * stripe + 10]))
     return requests
 
 
@@ -158,12 +171,15 @@ def place(frames, pattern, tops, lefts):
 
 
 def edge_placements():
+    # The peak value changes from one placement to the next, so that the halo carries values with every
+    # bit set and every bit clear.
     frames = []
     placements = []
     for pattern in edge_patterns():
-        for label, tops, lefts in placement_requests(pattern):
-            frame, top, left = place(frames, pattern, tops, lefts)
-            placements.append(Placement(pattern, f"{pattern.name}, {label}", frame, top, left))
+        for index, (label, tops, lefts) in enumerate(placement_requests(pattern)):
+            shown = lifted(pattern, PEAK_TOPS[index % len(PEAK_TOPS)])
+            frame, top, left = place(frames, shown, tops, lefts)
+            placements.append(Placement(shown, f"{shown.name}, {label}", frame, top, left))
     return placements, len(frames)
 
 
@@ -210,6 +226,34 @@ def peak_grid(rng, frame, rows, columns, low=300):
     for row in rows:
         for column in columns(row):
             frame[row, column] = rng.integers(low, model.PIXEL_MAX + 1)
+
+
+def isolated(frame, row, column, level):
+    area = frame[max(0, row - 2):row + 3, max(0, column - 2):column + 3]
+    return area.max() < level
+
+
+def add_threshold_probes(frame, threshold, rows):
+    # Put one pixel just above the threshold and one at it into every stripe, so that each bit of the
+    # latched threshold decides whether an event appears.
+    for stripe in range(model.STRIPES):
+        values = [threshold + 1, threshold]
+        for row in rows:
+            for column in range(32 * stripe + 6, 32 * stripe + 27, 5):
+                if values and isolated(frame, row, column, threshold):
+                    frame[row, column] = values.pop(0)
+        if values:
+            raise ValueError(f"no room for a threshold probe in stripe {stripe}")
+
+
+def scatter_peaks(rng, frame, count, rows, low):
+    placed = 0
+    while placed < count:
+        row = int(rng.integers(rows.start, rows.stop))
+        column = int(rng.integers(0, COLUMNS))
+        if isolated(frame, row, column, low):
+            frame[row, column] = rng.integers(low, model.PIXEL_MAX + 1)
+            placed += 1
 
 
 def staggered(row, stripes=range(model.STRIPES)):
@@ -262,7 +306,9 @@ def basic_case():
     for _ in range(3):
         frame = noise_frame(rng, 0, 40)
         scatter_clouds(rng, frame, 30, (300, 4000))
-        frames.append(clipped(frame))
+        frame = clipped(frame)
+        add_threshold_probes(frame, 80, range(20, 120, 3))
+        frames.append(frame)
     return Case("basic", frames, threshold_writes(80))
 
 
@@ -330,6 +376,7 @@ def backlog_frame(rng, busy, late, loaded):
     peak_grid(rng, frame, [5], lambda row: [first + column for column in (3, 7, 11, 15, 20)], low=400)
     peak_grid(rng, frame, [6], lambda row: [first + column for column in (1, 5, 9, 13, 17, 24, 28)], low=400)
     peak_grid(rng, frame, [5], lambda row: [32 * late + column for column in (3, 8)], low=400)
+    add_threshold_probes(frame, 100, range(20, 120, 3))
     return frame
 
 
@@ -359,7 +406,57 @@ def stall_case():
     return Case("stall", frames, threshold_writes(80), drops=True)
 
 
-CASES = (basic_case, edges_case, correction_case, empty_case, dense_case, backlog_case, workload_case, stall_case)
+def frame_end_frame(rng, stripe):
+    # The frame's last event sits in the last column of row 127 of one stripe, so the end of the frame waits
+    # for that event alone while it is still in the centroid.
+    frame = noise_frame(rng, 0, 60)
+    scatter_peaks(rng, frame, 12, range(2, 118), FRONTIER_THRESHOLD + 1)
+    add_threshold_probes(frame, FRONTIER_THRESHOLD, range(20, 120, 3))
+    frame[ROWS - 1, 32 * stripe + 31] = rng.integers(3200, model.PIXEL_MAX + 1)
+    return frame
+
+
+def segment_frame(rng, idle_stripes):
+    # Three stripes offer 1.5 events a cycle in each segment while the fourth has none, so the output runs
+    # saturated with a short backlog and the merger leans on the idle stripe's frontier.
+    frame = noise_frame(rng, 0, 60)
+    for (first, last), idle in zip(SEGMENTS, idle_stripes):
+        busy = [stripe for stripe in range(model.STRIPES) if stripe != idle]
+        peak_grid(rng, frame, range(first, last + 1), lambda row: staggered(row, busy), low=3200)
+    return frame
+
+
+def timing_frame(rng):
+    # Each pair of rows has its events in one stripe, so most events leave as soon as they reach the merger.
+    frame = noise_frame(rng, 0, 60)
+    for row in range(ROWS):
+        stripe = (row // 2) % model.STRIPES
+        peak_grid(rng, frame, [row], lambda row: staggered(row, [stripe]), low=3200)
+    return frame
+
+
+def stall_frame(rng):
+    # Blocks of eight rows give one stripe a maximum in every even column but the last of every even row, so
+    # its centroid reads the table in nearly every cycle of those rows and a table write must force its way in.
+    # Fifteen events a row move the queue pointers by one slot from row to row.
+    frame = noise_frame(rng, 0, 60)
+    for row in range(0, ROWS, 2):
+        stripe = (row // 8) % model.STRIPES
+        peak_grid(rng, frame, [row], lambda row: range(32 * stripe, 32 * stripe + 30, 2), low=3200)
+    return frame
+
+
+def frontier_case():
+    rng = np.random.default_rng(9)
+    frames = [frame_end_frame(rng, stripe) for stripe in range(model.STRIPES)]
+    frames += [segment_frame(rng, idle) for idle in ((1, 2, 3), (2, 3, 0), (3, 0, 1))]
+    frames.append(timing_frame(rng))
+    frames.append(stall_frame(rng))
+    return Case("frontier", frames, threshold_writes(FRONTIER_THRESHOLD))
+
+
+CASES = (basic_case, edges_case, correction_case, empty_case, dense_case, backlog_case, workload_case, stall_case,
+         frontier_case)
 
 
 # Files

@@ -169,21 +169,28 @@ module axi_lite_master (
     wvalid = 1;
   endtask
 
+  // Once a channel has handed over its address or data, the master drives the inverse on it, so that a slave
+  // that samples an idle channel is caught.
   task automatic finish_write(output logic [1:0] response);
     int waited = 0;
+    logic [16:0] address = awvalid ? awaddr : ~awaddr;
     response = ABANDONED;
     while ((awvalid || wvalid) && !abandon) begin
       next_edge();
       if (abandon)
         break;
-      if (seen_awready) begin
+      if (awvalid && seen_awready) begin
         awvalid = 0;
+        awaddr = ~address;
         address_edge = cycle;
       end
-      if (seen_wready)
+      if (wvalid && seen_wready) begin
         wvalid = 0;
+        wdata = ~wdata;
+        wstrb = ~wstrb;
+      end
       if (++waited > ACCESS_TIMEOUT) begin
-        fail($sformatf("write to 0x%05h not accepted (awready/wready low for %0d AXI cycles)", awaddr, waited));
+        fail($sformatf("write to 0x%05h not accepted (awready/wready low for %0d AXI cycles)", address, waited));
         awvalid = 0;
         wvalid = 0;
         return;
@@ -200,7 +207,7 @@ module axi_lite_master (
         response = seen_bresp;
         response_edge = cycle;
       end else if (++waited > ACCESS_TIMEOUT) begin
-        fail($sformatf("no write response from 0x%05h in %0d AXI cycles", awaddr, waited));
+        fail($sformatf("no write response from 0x%05h in %0d AXI cycles", address, waited));
         b_due = 0;
         return;
       end
@@ -216,6 +223,7 @@ module axi_lite_master (
 
   task automatic finish_read(output logic [31:0] value, output logic [1:0] response);
     int waited = 0;
+    logic [16:0] address = araddr;
     value = 'x;
     response = ABANDONED;
     while (arvalid && !abandon) begin
@@ -224,9 +232,10 @@ module axi_lite_master (
         break;
       if (seen_arready) begin
         arvalid = 0;
+        araddr = ~address;
         address_edge = cycle;
       end else if (++waited > ACCESS_TIMEOUT) begin
-        fail($sformatf("read of 0x%05h not accepted in %0d AXI cycles", araddr, waited));
+        fail($sformatf("read of 0x%05h not accepted in %0d AXI cycles", address, waited));
         arvalid = 0;
         return;
       end
@@ -243,7 +252,7 @@ module axi_lite_master (
         response = seen_rresp;
         response_edge = cycle;
       end else if (++waited > ACCESS_TIMEOUT) begin
-        fail($sformatf("no read response from 0x%05h in %0d AXI cycles", araddr, waited));
+        fail($sformatf("no read response from 0x%05h in %0d AXI cycles", address, waited));
         r_due = 0;
         return;
       end
@@ -280,10 +289,13 @@ module axi_lite_master (
     wdata = ~value;
     repeat (3) next_edge();
     start_write(address, value, 4'hF);
-    if (address_first)
+    if (address_first) begin
       awvalid = 0;
-    else
+      awaddr = ~address;
+    end else begin
       wvalid = 0;
+      wdata = ~value;
+    end
     finish_write(response);
   endtask
 

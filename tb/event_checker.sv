@@ -43,6 +43,11 @@ module event_checker
   int plan_count [$];
   logic [32:0] custom [$];
 
+  // every accepted beat with the edge that took it and its output frame
+  int taken_edge [$];
+  int taken_frame [$];
+  logic [32:0] taken_beat [$];
+
   // throughput window
   int measure_from_frame = -1;
   int measure_first = -1;
@@ -109,6 +114,9 @@ module event_checker
     position = 0;
     frame_events = 0;
     held = 0;
+    taken_edge.delete();
+    taken_frame.delete();
+    taken_beat.delete();
     plan_frame.delete();
     plan_first.delete();
     plan_count.delete();
@@ -238,6 +246,9 @@ module event_checker
       return;
     end
     beats++;
+    taken_edge.push_back(at);
+    taken_frame.push_back(out_frame);
+    taken_beat.push_back({last, word});
     if (word[7:0] == 0) begin
       markers++;
     end else begin

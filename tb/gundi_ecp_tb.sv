@@ -40,9 +40,9 @@ module gundi_ecp_tb;
 
   // design ports
   logic [STRIPE_COUNT-1:0][LANE_BITS-1:0] pix_data;
-  logic pix_valid;
-  logic pix_row_start;
-  logic pix_frame_start;
+  logic [STRIPE_COUNT-1:0] pix_valid;
+  logic [STRIPE_COUNT-1:0] pix_row_start;
+  logic [STRIPE_COUNT-1:0] pix_frame_start;
   logic [31:0] evt_data;
   logic evt_valid;
   logic evt_last;
@@ -94,21 +94,21 @@ module gundi_ecp_tb;
     .scan_out(scan_out),
     .axi_phase(axi_phase),
     .pix0_data(pix_data[0]),
-    .pix0_valid(pix_valid),
-    .pix0_row_start(pix_row_start),
-    .pix0_frame_start(pix_frame_start),
+    .pix0_valid(pix_valid[0]),
+    .pix0_row_start(pix_row_start[0]),
+    .pix0_frame_start(pix_frame_start[0]),
     .pix1_data(pix_data[1]),
-    .pix1_valid(pix_valid),
-    .pix1_row_start(pix_row_start),
-    .pix1_frame_start(pix_frame_start),
+    .pix1_valid(pix_valid[1]),
+    .pix1_row_start(pix_row_start[1]),
+    .pix1_frame_start(pix_frame_start[1]),
     .pix2_data(pix_data[2]),
-    .pix2_valid(pix_valid),
-    .pix2_row_start(pix_row_start),
-    .pix2_frame_start(pix_frame_start),
+    .pix2_valid(pix_valid[2]),
+    .pix2_row_start(pix_row_start[2]),
+    .pix2_frame_start(pix_frame_start[2]),
     .pix3_data(pix_data[3]),
-    .pix3_valid(pix_valid),
-    .pix3_row_start(pix_row_start),
-    .pix3_frame_start(pix_frame_start),
+    .pix3_valid(pix_valid[3]),
+    .pix3_row_start(pix_row_start[3]),
+    .pix3_frame_start(pix_frame_start[3]),
     .evt_data(evt_data),
     .evt_valid(evt_valid),
     .evt_last(evt_last),
@@ -1300,6 +1300,227 @@ module gundi_ecp_tb;
                    worst_map_wait));
   endtask
 
+  // STATUS.misaligned of every stripe; a stripe marked in either_way may read either value
+  task automatic check_misaligned(input logic [STRIPE_COUNT-1:0] expected, input logic [STRIPE_COUNT-1:0] either_way,
+                                  input string what, output logic [STRIPE_COUNT-1:0] seen);
+    logic [31:0] value;
+    for (int k = 0; k < STRIPE_COUNT; k++) begin
+      read_ok(stripe_address(k, STATUS), value);
+      seen[k] = value[0];
+      if (value[0] !== expected[k] && !either_way[k])
+        fail($sformatf("%s: STATUS.misaligned of stripe %0d is %b, expected %b", what, k, value[0], expected[k]));
+    end
+  endtask
+
+  // Stray controls into one stripe between frames. The stripe itself and its east neighbour compare them with
+  // their west neighbour's and must set STATUS.misaligned, and stripes further away must not. A stripe may also
+  // compare with its east neighbour, so the west neighbour, and stripe 0 itself, may read either value.
+  task automatic misalign(input int stripe, input logic [2:0] controls, input int cycles);
+    logic [STRIPE_COUNT-1:0] expected = '0;
+    logic [STRIPE_COUNT-1:0] either_way = '0;
+    logic [STRIPE_COUNT-1:0] seen;
+    logic [STRIPE_COUNT-1:0] set_bits;
+    either_way[stripe] = stripe == 0;
+    if (stripe > 0) begin
+      expected[stripe] = 1;
+      either_way[stripe - 1] = 1;
+    end
+    if (stripe < STRIPE_COUNT - 1)
+      expected[stripe + 1] = 1;
+    u_pixels.stray(stripe, controls, cycles);
+    note($sformatf("stripe %0d alone saw {frame_start, row_start, valid} = %b for %0d cycles between frames", stripe,
+                   controls, cycles));
+    repeat (8) @(posedge clk);
+    #1;
+    check_misaligned(expected, either_way, $sformatf("stray controls in stripe %0d", stripe), set_bits);
+
+    // a write of 0 keeps the bits, a write of 1 clears them
+    for (int k = 0; k < STRIPE_COUNT; k++)
+      write_ok(stripe_address(k, STATUS), 32'h0);
+    check_misaligned(set_bits, '0, "STATUS written with 0", seen);
+    for (int k = 0; k < STRIPE_COUNT; k++)
+      if (set_bits[k])
+        write_ok(stripe_address(k, STATUS), 32'h1);
+    check_misaligned('0, '0, "STATUS written with 1", seen);
+    note($sformatf("STATUS.misaligned set in stripes %b (3 to 0) and cleared by a write of 1", set_bits));
+  endtask
+
+  // frontier case layout
+  localparam int SEGMENT_FIRST [3] = '{0, 48, 96};
+  localparam int SEGMENT_LAST [3] = '{31, 79, 127};
+  localparam int SETTLE_ROWS = 6;
+  localparam int SPARE_IDLE = 4;
+  localparam int TIMING_FRAME = 7;
+  localparam int STALL_FRAME = 8;
+
+  // Events of the given rows of one output frame must leave on consecutive edges. A few single idle cycles are
+  // allowed, because the merger pauses while a FIFO's next word is still on its way to the head.
+  task automatic check_saturated(input int out_frame, input int first_row, input int last_row, output int idle);
+    int previous = -1;
+    int count = 0;
+    idle = 0;
+    foreach (u_events.taken_edge[i]) begin
+      logic [32:0] beat = u_events.taken_beat[i];
+      if (u_events.taken_frame[i] != out_frame || beat[7:0] == 0 || beat[31:25] < first_row || beat[31:25] > last_row)
+        continue;
+      if (previous >= 0)
+        idle += u_events.taken_edge[i] - previous - 1;
+      previous = u_events.taken_edge[i];
+      count++;
+    end
+    if (count == 0)
+      fail($sformatf("frame %0d has no event in rows %0d to %0d", out_frame, first_row, last_row));
+    else if (idle > SPARE_IDLE)
+      fail($sformatf("frame %0d rows %0d to %0d: the output stood idle for %0d cycles with events waiting", out_frame,
+                     first_row, last_row, idle));
+  endtask
+
+  // output edges of one output frame, counted from the cycle of its frame start beat
+  task automatic frame_timing(input int out_frame, input int start, output int offsets [$]);
+    offsets.delete();
+    foreach (u_events.taken_edge[i])
+      if (u_events.taken_frame[i] == out_frame)
+        offsets.push_back(u_events.taken_edge[i] - start);
+  endtask
+
+  // Frame ends, saturated segments and table writes, with stray controls between frames. Frame k of the
+  // frontier case (k = 0 to 3) ends with one event in the last column of stripe k, frames 4 to 6 have one idle
+  // stripe in each row segment, frame 7 is sent twice, the second time under table writes that must not delay
+  // it, and frame 8 is sent twice under table writes that stall the centroid.
+
+  task automatic test_frontier();
+    int quiet [$];
+    int busy [$];
+    int table_writes = 0;
+    int full_drops;
+    int ahead_drops;
+    int queue_drops;
+    load_case("frontier");
+    watchdog_cycles = cycle + 40 * meta[2] + 16 * FRAME_CYCLES + 60000;
+    reset_all();
+    run_setup();
+    u_events.restart();
+    u_events.ready_mode = u_events.READY_HIGH;
+    u_pixels.row_gaps = 0;
+    u_pixels.start_cycle.delete();
+    for (int f = 0; f <= TIMING_FRAME; f++)
+      u_events.expect_frame(f);
+    u_events.expect_frame(TIMING_FRAME);
+    u_events.expect_frame(STALL_FRAME);
+    u_events.expect_frame(STALL_FRAME);
+
+    // frames that end on one stripe's last column, with stray controls between them
+    u_pixels.send(0);
+    u_pixels.send(1);
+    misalign(1, 3'b011, 3);
+    u_pixels.send(2);
+    u_pixels.send(3);
+    misalign(3, 3'b001, 2);
+
+    // one idle stripe in each row segment, each frame sent once the last has left
+    for (int f = 4; f < 7; f++) begin
+      int idle [3];
+      u_pixels.send(f);
+      if (f == 4)
+        misalign(0, 3'b011, 1);
+      while (u_events.out_frame < f + 1)
+        @(posedge clk);
+      repeat (50) @(posedge clk);
+      #1;
+      for (int segment = 0; segment < 3; segment++)
+        check_saturated(f, SEGMENT_FIRST[segment] + SETTLE_ROWS, SEGMENT_LAST[segment], idle[segment]);
+      note($sformatf("frame %0d: %0d, %0d and %0d idle output cycles in the saturated rows of its three segments", f,
+                     idle[0], idle[1], idle[2]));
+    end
+
+    // the same frame without and with table writes, table_en = 0
+    u_pixels.send(TIMING_FRAME);
+    while (u_events.out_frame < 8)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    #1;
+    u_pixels.send(TIMING_FRAME);
+    while (u_pixels.start_cycle.size() < 9)
+      @(posedge clk);
+    #2;
+    while (u_events.out_frame < 9) begin
+      int stripe = table_writes % STRIPE_COUNT;
+      int word = (table_writes / STRIPE_COUNT) % TABLE_WORDS;
+      write_ok(word_address(stripe, TABLE, word, 0), 32'h0101_0101 * word);
+      write_ok(word_address(stripe, TABLE, word, 1), ~(32'h0101_0101 * word));
+      table_writes++;
+    end
+    frame_timing(7, u_pixels.start_cycle[7], quiet);
+    frame_timing(8, u_pixels.start_cycle[8], busy);
+    note($sformatf("frame 7 sent again under %0d table writes", table_writes));
+    if (quiet.size() != busy.size()) begin
+      fail($sformatf("frame 7 gave %0d beats, and %0d under table writes", quiet.size(), busy.size()));
+    end else begin
+      int moved = 0;
+      foreach (quiet[i])
+        if (quiet[i] != busy[i]) begin
+          if (moved == 0)
+            fail($sformatf("beat %0d of frame 7 left %0d cycles after the frame start, and %0d under table writes with table_en = 0",
+                           i, quiet[i], busy[i]));
+          moved++;
+        end
+      if (moved != 0)
+        fail($sformatf("%0d of %0d beats moved under table writes", moved, quiet.size()));
+    end
+
+    // Table writes that stall the centroid, with table_en = 1 and zero corrections in the cells that the events
+    // use, so that the queue holds several candidates and the output stays that of the case.
+    begin
+      int cells [STRIPE_COUNT][$];
+      int stalls = 0;
+      for (int i = 0; i < u_events.frame_beats[STALL_FRAME]; i++) begin
+        logic [32:0] beat = u_events.case_beat(STALL_FRAME, i);
+        int stripe = beat[24:18] / STRIPE_COLUMNS;
+        int index;
+        if (beat[7:0] == 0)
+          continue;
+        index = cell_of(quotients(STALL_FRAME, beat[31:25], beat[24:18]));
+        if (!(index inside {cells[stripe]}))
+          cells[stripe].push_back(index);
+      end
+      for (int k = 0; k < STRIPE_COUNT; k++) begin
+        foreach (cells[k][i]) begin
+          write_ok(word_address(k, TABLE, cells[k][i], 0), 0);
+          write_ok(word_address(k, TABLE, cells[k][i], 1), 0);
+        end
+        write_ok(stripe_address(k, CTRL), ctrl_value[k] | 2);
+      end
+      u_pixels.send(STALL_FRAME);
+      u_pixels.send(STALL_FRAME);
+      while (u_pixels.start_cycle.size() < 10)
+        @(posedge clk);
+      #2;
+      while (u_pixels.busy()) begin
+        int stripe;
+
+        // Back-to-back writes keep one phase against the two-row pattern of dense rows and never wait long, so
+        // each write starts at another beat of that pattern.
+        while (u_pixels.busy() && (u_pixels.row % 2 != (stalls / GROUPS) % 2 || u_pixels.group != (5 * stalls) % GROUPS))
+          @(posedge clk);
+        #2;
+        stripe = ((u_pixels.row + FRAME_ROWS - 5) / 8) % STRIPE_COUNT;
+
+        // Write high halves only, each one an SRAM write of zero, as the staging registers hold zero from the
+        // loads above. Aim at the stripe whose dense rows are being decided, about five rows behind the input.
+        write_ok(word_address(stripe, TABLE, cells[stripe][stalls % cells[stripe].size()], 1), 0);
+        stalls++;
+      end
+      note($sformatf("frame %0d sent twice with table_en = 1 under %0d table writes into the busy stripe", STALL_FRAME,
+                     stalls));
+    end
+    wait_output("frontier");
+    u_events.finish();
+    check_counters(full_drops, ahead_drops, queue_drops);
+
+    // a stray frame start ends the run, as the stripe's frame tag no longer matches
+    misalign(2, 3'b111, 1);
+  endtask
+
   // sustained output rate with more events offered than the output can take
   task automatic test_workload();
     int full_drops;
@@ -1339,7 +1560,10 @@ module gundi_ecp_tb;
       "basic": run_case("basic", u_events.READY_RANDOM, 1);
       "edges": run_case("edges", u_events.READY_RANDOM);
       "empty": run_case("empty", u_events.READY_HIGH);
-      "backlog": run_case("backlog", u_events.READY_HIGH);
+      "backlog": begin
+        run_case("backlog", u_events.READY_HIGH);
+        test_frontier();
+      end
       "registers": test_registers();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();

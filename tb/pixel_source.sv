@@ -6,9 +6,9 @@ module pixel_source
   input  logic                                              clk,
   input  int                                                cycle,
   output logic [STRIPE_COUNT-1:0][PIXEL_BITS*PIXELS_PER_CYCLE-1:0] data,
-  output logic                                              valid,
-  output logic                                              row_start,
-  output logic                                              frame_start
+  output logic [STRIPE_COUNT-1:0]                           valid,
+  output logic [STRIPE_COUNT-1:0]                           row_start,
+  output logic [STRIPE_COUNT-1:0]                           frame_start
 );
 
   localparam int TILE_COLUMNS = STRIPE_COUNT * STRIPE_COLUMNS;
@@ -38,6 +38,14 @@ module pixel_source
   int restart_cycle = -1;
   int restart_frame = NO_FRAME;
   int probe_cycle = -1;
+
+  // Controls of one stripe forced high while no frame is sent, as {frame_start, row_start, valid}
+  int stray_stripe = -1;
+  int stray_cycles = 0;
+  logic [2:0] stray_controls = '0;
+
+  // cycle in which each frame start beat was driven, in send order
+  int start_cycle [$];
 
   initial begin
     data = '0;
@@ -85,11 +93,13 @@ module pixel_source
     for (int k = 0; k < STRIPE_COUNT; k++)
       for (int i = 0; i < PIXELS_PER_CYCLE; i++)
         data[k][PIXEL_BITS*i +: PIXEL_BITS] = sent_pixel(row, k * STRIPE_COLUMNS + group * PIXELS_PER_CYCLE + i);
-    valid = 1;
-    row_start = group == 0;
-    frame_start = group == 0 && row == 0;
-    if (group == 0 && row == 0)
+    valid = '1;
+    row_start = {STRIPE_COUNT{group == 0}};
+    frame_start = {STRIPE_COUNT{group == 0 && row == 0}};
+    if (group == 0 && row == 0) begin
       frames_started++;
+      start_cycle.push_back(cycle);
+    end
     group++;
     if (group == GROUPS) begin
       group = 0;
@@ -106,9 +116,21 @@ module pixel_source
 
   task automatic drive_idle();
     data = '0;
-    valid = 0;
-    row_start = 0;
-    frame_start = 0;
+    valid = '0;
+    row_start = '0;
+    frame_start = '0;
+  endtask
+
+  // drive stray controls into one stripe between frames
+  task automatic stray(input int stripe, input logic [2:0] controls, input int cycles);
+    while (current != NO_FRAME || queue.size() != 0)
+      @(posedge clk);
+    stray_stripe = stripe;
+    stray_controls = controls;
+    stray_cycles = cycles;
+    while (stray_cycles > 0)
+      @(posedge clk);
+    #2;
   endtask
 
   // Inputs change 1 ns after the clock edge, so no beat moves in the time step of the edge that samples it.
@@ -123,7 +145,7 @@ module pixel_source
       group = 0;
       gap = 0;
     end
-    if (current == NO_FRAME && gap == 0 && !hold && queue.size() != 0) begin
+    if (current == NO_FRAME && gap == 0 && !hold && stray_cycles == 0 && queue.size() != 0) begin
       current = queue.pop_front();
       current_raised = queue_raised.pop_front();
       row = 0;
@@ -131,9 +153,13 @@ module pixel_source
     end
     if (cycle == probe_cycle) begin
       drive_idle();
-      valid = 1;
-      row_start = 1;
-      frame_start = 1;
+      valid = '1;
+      row_start = '1;
+      frame_start = '1;
+    end else if (stray_cycles > 0 && current == NO_FRAME) begin
+      drive_idle();
+      {frame_start[stray_stripe], row_start[stray_stripe], valid[stray_stripe]} = stray_controls;
+      stray_cycles--;
     end else if (gap > 0) begin
       drive_idle();
       gap--;
