@@ -1,0 +1,68 @@
+Mutants and coverage of the top-level testbench
+===============================================
+
+The mutant check was run with ``signoff run <configuration> --only mutants`` on the RTL of commit c3d3a50 and the
+testbench of commit 3f0f41b. Coverage was run once on the same sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Bar
+   * - General mutants caught
+     - 21 of 30
+     - 26 of 30
+     - 26
+   * - Control mutants caught
+     - 17 of 20
+     - 18 of 20
+     - 14
+   * - Lines covered
+     - 
+     - 99.2% (1,150 of 1,159)
+     - 90%
+   * - Branches covered
+     - 
+     - 98.7% (455 of 461)
+     - 90%
+
+The first run left nine survivors. The testbench was strengthened, never the design: the cases now put a pixel at
+and just above the threshold in every stripe, raise each review pattern to a different peak so that every halo value
+bit is set and cleared, place plateaus inside every stripe, and add a case (``frontier``) whose frames end on an
+event in the last column of row 127, saturate three stripes beside an idle one, and force centroid stalls with
+table writes. The AXI master now drives inverted values after each handshake, which catches a slave that samples
+the bus after it has accepted.
+
+Six mutants survive. None changes the ports for any input that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Why no test at the ports can see it
+   * - 3
+     - ``line_buffer.sv:192``, west halo tap gate
+     - It needs a beat of the next frame at chain position 80 during the flush, which beats cannot reach.
+   * - 5
+     - ``pixel_correct.sv:116``, offset read
+     - The offset register would load every cycle, but the SRAM output changes only on a read.
+   * - 6
+     - ``peak_resolve.sv:162``, tie-bridge compare inverted
+     - A linking pixel equal to a candidate's neighbour is itself a local maximum of that value, so the inverted
+       compare never meets a candidate.
+   * - 25
+     - ``sram_256x64.sv:18``, read enable held during writes
+     - Write-through changes the SRAM output only after the table-word register has taken the read.
+   * - 92 (control)
+     - ``pixel_correct.sv:137``
+     - It differs only after a map time-out, which cannot occur at P = 2.
+   * - 94 (control)
+     - ``stripe_input.sv:72``
+     - It needs a row start inside an open row, which the interface forbids.
+
+Coverage misses the queue overflow and QUEUE_DROP saturation (not reached at P = 2), partial write strobes in the
+configuration station and the status block, the map time-out branch, and one tie-bridge arm of ``peak_resolve``
+(``peak_resolve.sv:168``) that is reachable but not built by any case yet.

@@ -10,42 +10,55 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
 ![Placed top level: west region, four stripes and the east region with the FIFO SRAMs](runs/pictures/gundi_ecp_placed.png)
 
-**Status: not signed off.** The RTL and testbench are complete and both levels are placed on their designed
-floorplans. Routing, GDS and the full sign-off of both levels are in progress. The figures below come from commit
-`21b610f` unless a row names another.
+**Status: not signed off.** The RTL, the testbench and the project's own checks are complete, and both levels are
+placed on their designed floorplans. Neither level is routed yet: the stripe converges in global routing but misses
+setup there, and the top still overflows at its FIFO column. No whole sign-off run exists. Figures are from commit
+`3f0f41b` or the run named in their row.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 8.333 ns (120 MHz) | setup slack +0.119 ns (stripe), +0.041 ns (top) after placement, slow corner | [runs](runs/README.rst) |
-| Output throughput | 1.0 event per cycle | 1.0 (`FIGURE output_events_per_cycle`, workload run) | testbench |
-| Lane latency | at most 5 cycles, equal for all stripes | 4 cycles (by construction, checked by the FIFO harness) | not yet run by `make check-latency` |
-| Halo latency | at most 3 cycles | 2 cycles (design) | not yet run by `make check-latency` |
-| Stripe utilization | 52% at start | 52.0% at the floorplan, 53.5% placed | `make check-floorplan` |
-| Channels | at most 30 um | 20.16 um | `make check-floorplan` |
-| Cells per stripe | 17,000 estimate | 22,970 at P = 2 | [synthesis_sizing](runs/synthesis_sizing.rst) |
-| Clock insertion and skew | 5.1 ns, 0.7 ns | not measured yet | |
-| Static IR drop | 1.5% per level | not measured yet | |
-| Flat sign-off, two modes, two corners | SIGNOFF PASS | not run yet | |
+| Core clock, slow corner | 8.333 ns, WNS within 5% (-0.42 ns) at placement | stripe +0.119 ns, top +0.041 ns placed | first placed runs, [runs](runs/README.rst) |
+| Setup after global routing, stripe | WNS 0 | -4.11 ns | run stripe-2, [record](runs/stripe_global_route.rst) |
+| Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
+| Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
+| Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
+| Clock insertion delay | at most 5.1 ns | 4.10 ns slow, 1.98 ns fast (estimates after the clock tree) | `make check-clock-tree` |
+| Clock skew | at most 0.7 ns | 0.711 ns slow (miss), 0.370 ns fast (estimates) | `make check-clock-tree` |
+| Stripe starting utilization | 52% | 52.0% | `make check-floorplan` |
+| Channels | at most 30 um | 20.16 um between stripes | `make check-utilization` |
+| Scan | 8 chains, both levels | 8 chains of 715 or 716 flops a stripe, flushed through the top | `make check-scan` (clock-tree netlists) |
+| Unknown control outputs after reset | none | none in 6,002 samples (Icarus, four-state) | `make check-x` |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `signoff run ... --only mutants` |
+| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | `signoff run ... --only coverage` |
+| Cells per stripe | 17,000 estimate | 22,970 at P = 2 (nearest legal value) | [synthesis_sizing](runs/synthesis_sizing.rst) |
+| Static IR drop | 1.5% per level | not measured | |
+| Flat sign-off, two modes, two corners | SIGNOFF PASS | not run | `signoff/pending` |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
-* Python reference model with a self-check (`model/`), and the generated test cases (`tests/cases/`).
-* RTL of every unit of both levels, built with `PIXELS_PER_CYCLE` = 2 (the value nearest the cell estimate).
-* Self-checking top-level testbench: every run passes on the RTL (`signoff run ... --only design,bench`).
-* Constraints by mode (func, shift), the flow through placement of both levels, floorplan and scan target script.
+* Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), bus plan
+  (`doc/bus_plan.rst`, on estimates) and integration notes (`doc/integration.rst`).
+* Python reference model with its self-check (`model/`), and the generated test cases (`tests/cases/`).
+* RTL of every unit of both levels, built with `PIXELS_PER_CYCLE` = 2.
+* Self-checking top-level testbench: all 11 runs pass, the mutant check passes and coverage is above 90%.
+* Constraints by mode (func, shift), the flow through placement of both levels, and the floorplan and scan target
+  script. `signoff run --early` gives SIGNOFF PARTIAL, its best verdict, on both levels.
+* Project checks for latency, unknown values, scan chains, flat timing, clock tree and utilization.
 
 Open:
 
-* Mutants: the testbench catches fewer than the 26 of 30 general mutants that sign-off asks for.
-* Routing, GDS, hand-off views and the full sign-off run of both levels.
-* The project's own checks of latency, scan chains, unknown values, flat timing, clock tree and IR drop.
+* Routing, GDS, hand-off views and the whole sign-off run of both levels. The stripe's SRAMs block Metal1 to
+  Metal4 across most of its width, so correction paths detour in global routing, and the top overflows beside its
+  FIFO column. Every check that needs a routed database stands in `signoff/pending`.
+* Clock skew over both levels misses the limit by 11 ps on estimates.
+* IR drop has not been analysed, and the figures of the bus plan rest on placement estimates.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it.
-* The items listed in `signoff/pending`.
+* Six mutants survive; none changes the ports for legal input (listed in the mutant record of `runs/`).
+* RTL freeze has not been declared.
 
 ## Using the repository
 
@@ -62,5 +75,7 @@ The test command is `make ci` (run by `.ci/run`). The main targets:
 | `make stripe-place`, `make top-place` | runs the flow of a level through placement |
 | `make ci-flow` | the stripe through placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
+| `make check-latency`, `make check-x`, `make check-scan` | latency, four-state and scan-flush simulations |
+| `make flat-timing`, `make check-clock-tree`, `make check-utilization` | flat timing, clock tree and utilization of both levels |
 
 Builds go to `build/`, which you can make a link to a cache folder. Nothing under `build/` is committed.
