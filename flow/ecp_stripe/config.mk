@@ -19,3 +19,10 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Signals stay below the grid on Metal5 and TopMetal1
 export MAX_ROUTING_LAYER = Metal4
+
+# Diodes beside the inputs, ahead of global routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+
+# Leave out the repair after global routing, whose hold pass ran for over 17 minutes without progress
+# (RSZ, -0.273 ns on a scan input of u_line_buffer); hold is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1

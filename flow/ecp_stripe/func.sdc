@@ -24,7 +24,13 @@ if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off views leave clk undriven, because write_timing_model would count that driver into every arc
+# while the top drives the pin with its own tree.
+if {[info exists ::env(FLOW_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 set outside [at_mean_arrival core_clk]

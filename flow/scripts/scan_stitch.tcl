@@ -53,11 +53,14 @@ proc scan_output_net {inst} {
 }
 
 # Order flops in a snake through 30 um strips from west to east, up in one strip and down in the next
-proc scan_snake {flops left} {
+# With rows set, the strips run from the bottom up instead, east in one and west in the next, so that a chain
+# never crosses a column of SRAMs upright.
+proc scan_snake {flops left {rows 0}} {
   set strip [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set members {}
   foreach flop $flops {
     lassign $flop inst x y
+    if {$rows} { lassign [list $y $x] x y }
     set column [expr {($x - $left) / $strip}]
     lappend members [list $inst $column [expr {$column % 2 ? -$y : $y}]]
   }
@@ -165,7 +168,7 @@ if {![llength $blocks]} {
     set tail [$exit getNet]
     set head [odb::dbNet_create $block "scan_east_$index"]
     scan_connect $exit $head
-    scan_stitch "east_$index" $head [scan_snake $east_band [lindex $last 2]] $tail
+    scan_stitch "east_$index" $head [scan_snake $east_band [[$block getCoreArea] yMin] 1] $tail
   }
 }
 

@@ -13,7 +13,7 @@ MARGIN_X = 9.60
 MARGIN_Y = 7.56
 
 # Rows between the two maps for the correction logic
-CORRECTION_GAP = 120.0
+CORRECTION_GAP = 160.0
 
 # Logic column east of the SRAMs, at least
 LOGIC_COLUMN = 240.0
@@ -207,6 +207,7 @@ def main():
     core = (core_x, core_y, core_x + width, core_y + height)
     tools.write_outline(os.path.join(out, "outline.tcl"), die, core)
     tools.write_macros(os.path.join(out, "macros.tcl"), placements)
+
     tools.write_pins(os.path.join(out, "pins.tcl"), pins)
     tools.write_plan(os.path.join(out, "plan.json"), {
         "level": "ecp_stripe",

@@ -15,9 +15,9 @@ CHANNEL = 20.0
 BOTTOM_CHANNEL = 30.0
 TOP_CHANNEL = 10.0 + 3 * tools.ROW_HEIGHT
 WEST_WIDTH = 120.0
-FIFO_BAND = 60.0
-PAIR_GAP = 30.0
-ROUTING_STRIP = 150.0
+FIFO_BAND = 90.0
+PAIR_GAP = 50.0
+ROUTING_STRIP = 250.0
 REGION_DENSITY = 0.5
 
 SIDE_PITCH = 2 * tools.HORIZONTAL_TRACK
@@ -107,8 +107,10 @@ def main():
                            "width": stripe_width, "height": stripe_height})
 
     # Stand the FIFOs in one column as two facing pairs, R0 above MX, around the head-stage bands
-    # The pairs stack at mid-height, so that the merger beside them reaches every head within the cycle.
-    fifo_x = tools.snap_up(east_x + halo_x, tools.SITE_WIDTH)
+    # The pairs stack at mid-height, so that the merger beside them reaches every head within the cycle. The
+    # column stands at the east edge and leaves the routing strip on its west side, where the lanes from stripe 3
+    # arrive, because the SRAMs block Metal1 to Metal4 and a lane that met the column had to go round it.
+    fifo_x = tools.snap_down(core_x + width - halo_x - fifo_width, tools.SITE_WIDTH)
     pair_height = 2 * fifo_height + FIFO_BAND
     column_low = core_y + (height - 2 * pair_height - PAIR_GAP) / 2
     for pair in range(2):

@@ -1,0 +1,164 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are setup figures at the slow corner, hold is
+the worst hold slack at the fast corner, both from the flow's own timing at the stage reached (placement or global
+routing parasitics), not from sign-off. Overflow is the global router's total. Area is the flow's design area
+(cells and macros) at the stage reached. A dash marks a figure that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - ``stripe-1``: old RTL, clock-tree database as handed over
+     - ecp_stripe
+     - global route, failed (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 82
+     - \-
+     - \-
+   * - ``top-1``: old RTL, stock clock tree
+     - gundi_ecp
+     - clock tree
+     - -6.49
+     - -349.1
+     - -7.99
+     - \-
+     - \-
+     - 8,115,808
+   * - ``top-2``: old RTL, own clock spine
+     - gundi_ecp
+     - clock tree
+     - -0.35
+     - -3.20
+     - -2.13
+     - \-
+     - \-
+     - 8,107,731
+   * - ``stripe-2``: new RTL, SRAM shadow step
+     - ecp_stripe
+     - global route
+     - -4.11
+     - -6.76
+     - repaired in the flow
+     - 0
+     - \-
+     - 1,065,938
+   * - ``top-3``: new RTL, FIFO column at the region's west side
+     - gundi_ecp
+     - global route, stopped at iteration 25
+     - \-
+     - \-
+     - \-
+     - 3,787
+     - \-
+     - 8,107,572
+   * - ``top-4``: FIFO column at the east edge
+     - gundi_ecp
+     - global route, failed
+     - +0.02 at placement
+     - \-
+     - \-
+     - 124
+     - \-
+     - 8,108,329
+   * - ``top-5``: clocks on Metal3 to Metal5
+     - gundi_ecp
+     - global route, failed
+     - \-
+     - \-
+     - \-
+     - 100
+     - \-
+     - 8,108,329
+   * - ``stripe-3``: correction logic fenced above the offset map
+     - ecp_stripe
+     - detailed placement, failed (DPL-0036)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``stripe-4``: fence in the gap only, 160 um gap
+     - ecp_stripe
+     - global route, stopped at iteration 10
+     - +0.01 at placement
+     - \-
+     - \-
+     - 24,556
+     - \-
+     - 1,058,290
+   * - ``top-6``: bands of 90 um, stripe views from the new clock tree
+     - gundi_ecp
+     - global route, stopped at iteration 20
+     - +0.05 at placement
+     - \-
+     - \-
+     - 531
+     - \-
+     - 8,111,047
+   * - ``top-7`` to ``top-9``: shadow step before global routing, SRAM pins counted, moved cells at the pins' corner
+     - gundi_ecp
+     - global route, stopped at iteration 15 to 25
+     - \-
+     - \-
+     - \-
+     - 733 to 4,516
+     - \-
+     - 8,111,047
+   * - ``top-10``: routing strip of 250 um, east chains along rows
+     - gundi_ecp
+     - global route, stopped at iteration 15
+     - +0.01 at placement
+     - \-
+     - \-
+     - 451
+     - \-
+     - 8,113,886
+   * - ``stripe-5``: no fence, 160 um gap, shadow step twice
+     - ecp_stripe
+     - global route, failed (GRT-0116)
+     - -0.00 at placement
+     - \-
+     - \-
+     - 5
+     - \-
+     - 1,053,243
+   * - ``stripe-6``: Metal3 adjustment 0.10
+     - ecp_stripe
+     - global route, hold repair stopped after 17 minutes
+     - +0.011 after repair
+     - 0.0
+     - -0.273
+     - 0
+     - \-
+     - 1,053,243
+   * - ``stripe-7``: no repair after global routing
+     - ecp_stripe
+     - detailed routing (running when this table was written)
+     - -6.71 at global route
+     - -163.37
+     - \-
+     - 0
+     - 6,570 after the first pass
+     - 1,053,243 at placement
+   * - ``top-11`` to ``top-13``: global routing allowed to keep overflow
+     - gundi_ecp
+     - global route, stopped in repair or failed in the incremental route (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 541 to 687
+     - \-
+     - 8,113,886
