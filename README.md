@@ -11,16 +11,17 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 ![Placed top level: west region, four stripes and the east region with the FIFO SRAMs](runs/pictures/gundi_ecp_placed.png)
 
 **Status: not signed off.** The RTL, the testbench and the project's own checks are complete, and both levels are
-placed on their designed floorplans. Neither level is routed yet: the stripe converges in global routing but misses
-setup there, and the top still overflows at its FIFO column. No whole sign-off run exists. Figures are from commit
-`3f0f41b` or the run named in their row.
+placed on their designed floorplans. Neither level is routed yet. The stripe converges in global routing with no
+overflow and reached detailed routing (run stripe-7, 6,570 router violations after the first pass), and the top
+still overflows by 451 to 687 at the mouths of its FIFO bands. No GDS and no whole sign-off run exist. Figures are
+from commit `150c81b` or the run named in their row.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner | 8.333 ns, WNS within 5% (-0.42 ns) at placement | stripe +0.119 ns, top +0.041 ns placed | first placed runs, [runs](runs/README.rst) |
-| Setup after global routing, stripe | WNS 0 | -4.11 ns | run stripe-2, [record](runs/stripe_global_route.rst) |
+| Setup after global routing, stripe | WNS 0 | +0.011 ns after the flow's repair, with hold at -0.273 ns left (stripe-6); -6.71 ns without that repair (stripe-7) | [runs](runs/README.rst), [record](runs/stripe_routed.rst) |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
@@ -52,8 +53,9 @@ Closed:
 Open:
 
 * Routing, GDS, hand-off views and the whole sign-off run of both levels. The stripe's SRAMs block Metal1 to
-  Metal4 across most of its width, so correction paths detour in global routing, and the top overflows beside its
-  FIFO column. Every check that needs a routed database stands in `signoff/pending`.
+  Metal4 across most of its width and the stripe routes no signal above Metal4, so nets that would cross an SRAM
+  are moved off it by a flow step, and the repair after that move is still being settled. The top overflows at
+  the mouths of its FIFO bands. Every check that needs a routed database stands in `signoff/pending`.
 * Clock skew over both levels misses the limit by 11 ps on estimates.
 * IR drop has not been analysed, and the figures of the bus plan rest on placement estimates.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it.
