@@ -62,6 +62,19 @@ Open:
 * Six mutants survive; none changes the ports for legal input (listed in the mutant record of `runs/`).
 * RTL freeze has not been declared.
 
+Known weaknesses:
+
+* With one stripe idle and the others saturated, the merger loses about one output cycle in 600 while a FIFO's next
+  word is still on its way to its head stage. The workload run still measures 1.0 event per cycle.
+* The testbench accepts either value of ``STATUS.misaligned`` in the west neighbour of a disturbed stripe, which is
+  looser than the specification.
+* At P = 2 the frame takes 2,048 cycles (58,600 frames per second), half the planned rate, because P = 2 was the
+  legal value nearest the cell estimate.
+* The tie-bridge arm from two columns to the left in the row above (``peak_resolve.sv:168``) is not reached by any
+  case.
+* Thresholds must be equal in all four stripes; with different values the events within two columns of a stripe
+  edge are not defined.
+
 ## Using the repository
 
 You need the installed tools of this machine: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with
