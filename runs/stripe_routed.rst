@@ -10,8 +10,9 @@ after its repair (+0.006 ns setup, +0.051 ns hold in the flow's own timing).
 
 Global routing converged with no overflow::
 
-    Metal2          131580 ...   0 /  0 /  0
-    Metal3          ...          0 /  0 /  0
+    Metal2          131580         70355           53.47%             0 /  0 /  0
+    Metal3          419723        190569           45.40%             0 /  0 /  0
+    Metal4          326199         68288           20.93%             0 /  0 /  0
     Total           877502        329212           37.52%             0 /  0 /  0
 
 With the flow's incremental repair after global routing (``stripe-6``), setup went from -0.968 ns on

@@ -75,3 +75,27 @@ one chain buffer (0.1 ns) short of the farthest.
 Note that hold repair in the flow also mends misses on the AXI clock that sign-off does not see. The flow times
 both corners in one session, and the AXI clock then takes its slow latency up to the divider at the fast corner
 as well.
+
+Views and the target
+--------------------
+
+The balance target comes straight from the stripe's slow view, so the top must be rebalanced whenever the views
+change. The views written by ``make stripe-views`` leave ``clk`` undriven (``FLOW_VIEWS`` in the stripe's SDC),
+because ``write_timing_model`` counts the port's driving cell into every arc, while the top drives the pin with its
+own tap. On the stripe's clock-tree database of ``stripe-8`` the two ways gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - clk capacitance (pF)
+     - Clock tree path, min to max (ns)
+   * - clock-tree view with ``sg13g2_buf_4`` on clk (``stripe-views-cts``, database of ``stripe-4``)
+     - 0.194
+     - 2.05 to 3.03
+   * - hand-off view, clk undriven (``write_views.tcl``, database of ``stripe-8``)
+     - 0.033
+     - 1.26 to 1.61
+
+The top of this session was balanced on the first kind (target 4.29 ns), so its stripes' registers would come
+about 0.9 ns early against its own. It has to be rebuilt from the tree on the routed stripe's hand-off views.

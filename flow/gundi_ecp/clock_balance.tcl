@@ -22,6 +22,7 @@ proc balance_chain {tap count} {
   $input connect $net
 }
 
+# Average the late arrival over a set of clock pins
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
