@@ -70,5 +70,4 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_layers.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill_before_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -164,7 +164,7 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 8,113,886
    * - ``top-14``: incremental routes allowed to keep overflow, clock-tree views of the stripe
      - gundi_ecp
-     - global route with antenna repair; detailed routing (3 passes) and GDS not reached in the session
+     - global route with overflow allowed; the antenna repair's incremental route stopped it (GRT-0232)
      - +0.01 at placement
      - \-
      - \-
@@ -173,14 +173,14 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 8,113,886
    * - ``stripe-8``: detailed routing cut at 3 passes from the command line
      - ecp_stripe
-     - detailed routing (running at the end of the session)
+     - detailed routing, 421 violations after 4 passes; antenna diodes found no site beside the fill (DPL-0034)
      - -6.71 at global route
      - -163.37
      - -0.273 at global route
      - 0
-     - \-
+     - 421 (router)
      - 1,053,243 at placement
 
-Sign-off was not run on either level in this session: neither level had a final database and GDS early enough.
+Sign-off was not run on either level: neither level reached a final database and GDS.
 The pictures in ``pictures/`` show the stripe at global routing (``ecp_stripe_global_route.png``) and the top after
 its clock tree (``gundi_ecp_clock_tree.png``), by unit.

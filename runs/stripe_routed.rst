@@ -37,3 +37,15 @@ Detailed routing started with 15,787 violations after the initial route, and had
 detailed routing was run again from the same global routes with ``DETAILED_ROUTE_END_ITERATION=3`` given on the
 command line. The committed flow keeps the default of 64 passes, so the database of this run carries the router's
 markers of a cut route, not the result of the flow.
+
+The cut route ended with 421 violations after its fourth pass (15,787, 4,001, 3,357, 421). The flow's antenna
+repair after detailed routing then found 72 violations and could not place its diodes::
+
+    [INFO GRT-0012] Found 72 antenna violations.
+    [WARNING DPL-0037] Use remove_fillers before detailed placement.
+    [INFO DPL-0034] Detailed placement failed on the following 80 instances:
+
+The fill cells had been placed ahead of detailed routing (``PRE_DETAIL_ROUTE_TCL``), which left no free site for the
+diodes, so the step failed and wrote no routed database. Fill is placed after routing again (the flow's
+``5_3_fillcell``), and the run has to be repeated from global routing with ``repair_design`` in the hook. This
+session therefore ends without a routed stripe, GDS or hand-off views, and without sign-off at either level.

@@ -68,3 +68,10 @@ routing stops at its tenth iteration, so that a routed top exists for sign-off t
 The top of these runs was synthesised at 17:20, from the RTL with the FIFO and merger timing fixes but before the
 status block registered its request, so its netlist lacks that change. The east region needs another arrangement, for example with the head stages and the logic that reads the FIFOs in
 the strip instead of the bands.
+
+In ``top-14`` the first global route kept 687 of overflow, as allowed, but the antenna repair that follows reroutes
+its nets incrementally, and that route stopped the step::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So the top has no routed database yet, and allowing the overflow does not get round the east region.

@@ -12,7 +12,8 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
 **Status: not signed off.** The RTL, the testbench and the project's own checks are complete, and both levels are
 placed on their designed floorplans. Neither level is routed yet. The stripe converges in global routing with no
-overflow and reached detailed routing (run stripe-7, 6,570 router violations after the first pass), and the top
+overflow and reached detailed routing (run stripe-8: 421 router violations after four passes, and its antenna
+repair found no free sites, so no routed database was written), and the top
 still overflows by 451 to 687 at the mouths of its FIFO bands. No GDS and no whole sign-off run exist. Figures are
 from commit `150c81b` or the run named in their row.
 
