@@ -115,3 +115,21 @@ test or run that covers it.
        neighbour in ``STATUS.misaligned``.
      - Bench run ``test=backlog`` (stray controls on stripes 0 to 3 between frames, bits checked and cleared, the
        following frames exact)
+   * - 18
+     - Two FIFOs facing one 90 um band put both SRAMs' pins behind one mouth, and global routing of the top
+       overflowed there in every run (100 to 3,787).
+     - high
+     - One column of four R0 FIFOs, each above a band of its own of about 211 um.
+     - Runs ``top-10`` to ``top-15`` (runs/top_fifo_column.rst), floorplan target script
+   * - 19
+     - In the single column the placer put 885 cells of ``u_fifo0`` above its SRAM, on the side without pins, so
+       52 nets went round the 703 um macro and ``u_fifo0/read_issue`` missed setup by 0.38 ns.
+     - medium
+     - A placement region keeps each FIFO's write side, read side and SRAM ties in the band under it.
+     - Run ``top-16`` (runs/top_fifo_column.rst)
+   * - 20
+     - The event pins at mid-height met the end of the second FIFO, which split the output stage around it and gave
+       ``evt_data[0]`` a net of 873 um.
+     - low
+     - The event pins are centred on the band between the second and third FIFO.
+     - Run ``top-16``, floorplan target script

@@ -248,11 +248,15 @@ reset pin.
 Top
 ~~~
 
-The east region holds the four FIFOs (702.83 x 136.97 um each, not rotatable) in one column as two facing pairs, R0
-above MX, each pair around the band that holds its two head stages, with a routing strip beside them to the merger.
-It is 873 um wide. The west region is 120 um wide. With four stripes of 1365.6 um and channels of 20.16 um the die is
-6579.4 um by 1436.4 um, 4.6 to 1. A strip of rows 21 um high above the stripes holds the buffers of the pixel
-inputs, so that they stay above their stripe, and the bottom channel is 30.24 um high.
+The east region holds the four FIFOs (702.83 x 136.97 um each, not rotatable) in one column at the east edge, all
+R0 with their pins on the bottom edge. Each FIFO stands above a band of its own, about 211 um high, which holds its
+write side, read side and SRAM ties in a placement region, so that every net to its pins leaves the band through
+the band's west mouth. A routing strip of 250 um on the column's west side takes the lanes from stripe 3 and holds
+the head stages, the merger and the output stage. The event pins are centred on the band between the second and
+third FIFO. The region is 973 um wide and the west region 120 um. With four stripes of 1365.6 um and channels of
+20.16 um the die is 6675.4 um by 1436.4 um (9.59 mm2), 4.6 to 1. A strip of rows 21 um high above the stripes
+holds the buffers of the pixel inputs, so that they stay above their stripe, and the bottom channel is 30.24 um
+high.
 
 Layers and power
 ~~~~~~~~~~~~~~~~

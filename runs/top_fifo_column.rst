@@ -75,3 +75,42 @@ its nets incrementally, and that route stopped the step::
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 So the top has no routed database yet, and allowing the overflow does not get round the east region.
+
+One FIFO to a band
+------------------
+
+Every run above put two SRAMs' pins behind one mouth. The column now holds the four FIFOs all R0, pins down, each
+above a band of its own of about 211 um (``flow/scripts/top_floorplan.py``). The nets that leave each band through
+its west mouth were counted at 87, 393, 360 and 150 in ``top-15``, against about 700 horizontal tracks on Metal3
+and Metal5 after the adjustments, so the fullest mouth is at 58%.
+
+``top-15`` (stripe views from the stripe's clock tree of the previous session) routed globally with no overflow
+after six extra iterations::
+
+    Metal2          149039         29534           19.82%             0 /  0 /  0
+    Metal3          269385         54278           20.15%             0 /  0 /  0
+    Metal4          366487         24617            6.72%             0 /  0 /  0
+    Metal5          462173         23848            5.16%             0 /  0 /  0
+
+Its placement still put 885 cells of ``u_fifo0`` in the band above that FIFO, on the side without pins, and 52
+nets then went round the 703 um macro. ``u_fifo0/read_issue`` ran 414 um round it and missed setup by 0.38 ns.
+The event pins at mid-height met the end of FIFO1 and split the output stage round it.
+
+A placement region for each band made global placement stall at an overflow of 0.8 after 4,000 iterations, so
+``top-16`` moves each FIFO's cells that the placer left in another FIFO's band into the band under their own SRAM
+after global placement (``flow/gundi_ecp/global_place.tcl``, 1,064 cells moved), and centres the event pins on the
+band between FIFO1 and FIFO2. Global routing again ended with no overflow::
+
+    Metal2          149039         28392           19.05%             0 /  0 /  0
+    Metal3          269385         50821           18.87%             0 /  0 /  0
+    Metal4          366487         28888            7.88%             0 /  0 /  0
+    Metal5          462173         19813            4.29%             0 /  0 /  0
+
+The flow's own worst setup figure at global routing, -0.87 ns, is a scan path from ``scan_in[7]`` to an
+``axi_clk`` register, which exists only with ``scan_en`` free as the flow leaves it, and is timed against a
+capture clock that carries the fast corner's latency. Both corners are loaded in one session there, and the
+generated ``axi_clk`` mixes them: the flow also reports removal misses of 2.63 ns from ``u_axi_reset_sync`` that a
+single corner does not show. The hold repair after the tree therefore leaves out the crossings between the two
+clocks (``flow/gundi_ecp/post_cts.tcl``), and sign-off times each corner alone.
+
+.. image:: pictures/gundi_ecp_global_route.png

@@ -11,6 +11,9 @@ import odb
 failures = []
 
 
+# Least height of the band under each FIFO, which its pins face (the floorplan script's FIFO_BAND)
+FIFO_BAND_MIN_UM = 150.0
+
 def check(passed, message):
     print(("PASS  " if passed else "FAIL  ") + message)
     if not passed:
@@ -343,18 +346,21 @@ def check_top(placed, expect):
         check(not outside, "pix%d pins stand above u_stripe%d" % (index, index))
         check_column_order(shapes, "pix%d_data*" % index, "pix%d_data" % index)
 
-    # Stand the FIFOs in one column as two facing pairs, R0 above MX
+    # Stand the FIFOs in one column, all R0 with their pins on the bottom edge, each above a band of its own
     fifos = sorted((inst for inst in placed.getInsts() if inst.getMaster().isBlock()
                     and inst.getMaster().getName() != "ecp_stripe"), key=lambda inst: inst.getBBox().yMin())
     check(len(fifos) == 4 and len({f.getBBox().xMin() for f in fifos}) == 1, "the four FIFOs stand in one column")
-    for pair in (fifos[0:2], fifos[2:4]):
-        if len(pair) == 2:
-            check_facing(pair[0], pair[1], "the FIFO pair")
-            low, high = pair[0].getBBox().yMax(), pair[1].getBBox().yMin()
-            for fifo in pair:
-                owner = fifo.getName().split("/")[0] + "/"
-                fraction = unit_fraction(placed, owner, lambda box: low <= box.yMin() and box.yMax() <= high)
-                print("note  %.0f%% of %s lies in the band of its pair" % (100 * fraction, owner[:-1]))
+    check(all(pin_edge(f) == "bottom" for f in fifos), "every FIFO has its pins on its bottom edge")
+    floor = placed.getCoreArea().yMin()
+    for fifo in fifos:
+        band = um(placed, fifo.getBBox().yMin() - floor)
+        check(band >= FIFO_BAND_MIN_UM, "the band under %s is %.1f um (at least %.1f um)"
+              % (fifo.getName(), band, FIFO_BAND_MIN_UM))
+        low, high = floor, fifo.getBBox().yMin()
+        owner = fifo.getName().split("/")[0] + "/"
+        fraction = unit_fraction(placed, owner, lambda box: low <= box.yMin() and box.yMax() <= high)
+        print("note  %.0f%% of %s lies in the band under its FIFO" % (100 * fraction, owner[:-1]))
+        floor = fifo.getBBox().yMax()
     check_layers(placed, shapes, expect)
     check_chains(placed, expect, [s.getName() for s in stripes])
 

@@ -31,6 +31,9 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # Signals up to Metal5, under the TopMetal1 and TopMetal2 grid
 export MAX_ROUTING_LAYER = Metal5
 
+# FIFO cells into their own bands, then scan stitching
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
+
 # Clock spine along the bottom channel, balanced to the stripes' own insertion delay
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_spine.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
@@ -38,10 +41,8 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 # Diodes beside the gates that the stripes drive, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
-# Let global routing finish with overflow and bound detailed routing
-# The east region's bands between the FIFOs still overflow where their nets meet the routing strip, and the
-# router's markers there are kept to be read at sign-off rather than searched for 64 iterations.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export GENERATE_ARTIFACTS_ON_FAILURE = 1
-export DETAILED_ROUTE_END_ITERATION = 3
+# Leave out the flow's repair on the global routes
+# With both corners loaded it sees hold misses of about 2.6 ns on every crossing between core_clk and axi_clk
+# (see post_cts.tcl), and its delay cells would fail setup at the slow corner. Setup is repaired in the global
+# routing hook, and sign-off times each corner alone.
 export SKIP_INCREMENTAL_REPAIR = 1

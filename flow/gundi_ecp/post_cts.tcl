@@ -4,4 +4,24 @@
 set_wire_rc -clock -layer Metal5
 
 source flow/gundi_ecp/clock_balance.tcl
-source flow/scripts/post_cts.tcl
+
+# Read the SDC again with the tree built, so that port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+# Leave the crossings between core_clk and axi_clk out of this hold repair only
+# With both corners loaded, axi_clk at the fast corner takes the slow corner's latency up to the divider's clock
+# gate (a reconvergence term of -2.62 ns), so the repair saw hold misses of about 2.6 ns on every crossing, and
+# its delay cells then failed setup at the slow corner (-0.71 ns). Sign-off times each corner alone, crossings
+# included, and the exceptions are removed again before the database is written.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+
+# Repair setup and hold, then legalise and connect the new cells
+repair_timing_helper
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+detailed_placement
+check_placement -verbose
+global_connect

@@ -15,8 +15,8 @@ CHANNEL = 20.0
 BOTTOM_CHANNEL = 30.0
 TOP_CHANNEL = 10.0 + 3 * tools.ROW_HEIGHT
 WEST_WIDTH = 120.0
-FIFO_BAND = 90.0
-PAIR_GAP = 50.0
+# Least height of the band under each FIFO, which holds the logic at its pins
+FIFO_BAND = 150.0
 ROUTING_STRIP = 250.0
 REGION_DENSITY = 0.5
 
@@ -106,20 +106,20 @@ def main():
                            "orient": "R0", "x": first_stripe + index * pitch, "y": stripe_y,
                            "width": stripe_width, "height": stripe_height})
 
-    # Stand the FIFOs in one column as two facing pairs, R0 above MX, around the head-stage bands
-    # The pairs stack at mid-height, so that the merger beside them reaches every head within the cycle. The
-    # column stands at the east edge and leaves the routing strip on its west side, where the lanes from stripe 3
-    # arrive, because the SRAMs block Metal1 to Metal4 and a lane that met the column had to go round it.
+    # Stand the FIFOs in one column, all R0 with their pins on the bottom edge, each above a band of its own
+    # The column stands at the east edge and leaves the routing strip on its west side, where the lanes from stripe 3
+    # arrive, because the SRAMs block Metal1 to Metal4 and a lane that met the column had to go round it. Every net
+    # to a FIFO's pins leaves its band through the band's west mouth. Facing pairs put two SRAMs' pins into one 90 um
+    # band, and global routing overflowed at those mouths in every run; one SRAM to a band of about 200 um gives each
+    # net over four times the mouth.
     fifo_x = tools.snap_down(core_x + width - halo_x - fifo_width, tools.SITE_WIDTH)
-    pair_height = 2 * fifo_height + FIFO_BAND
-    column_low = core_y + (height - 2 * pair_height - PAIR_GAP) / 2
-    for pair in range(2):
-        low = tools.snap_down(column_low + pair * (pair_height + PAIR_GAP), tools.ROW_HEIGHT)
-        high = tools.snap_up(low + fifo_height + FIFO_BAND, tools.ROW_HEIGHT)
-        for inst, orient, y in ((fifos[2 * pair], "MX", low), (fifos[2 * pair + 1], "R0", high)):
-            placements.append({"role": "fifo%d" % (2 * pair + (orient == "R0")), "name": inst.getName(),
-                               "master": inst.getMaster().getName(), "orient": orient, "x": fifo_x, "y": y,
-                               "width": fifo_width, "height": fifo_height})
+    band = tools.snap_down((height - 2 * halo_y - 4 * fifo_height) / 4, tools.ROW_HEIGHT)
+    if band < FIFO_BAND:
+        sys.exit("top_floorplan: bands of %.1f um under the FIFOs, less than %.1f um" % (band, FIFO_BAND))
+    for index, inst in enumerate(fifos):
+        y = tools.snap_up(core_y + halo_y + band + index * (fifo_height + band), tools.ROW_HEIGHT)
+        placements.append({"role": "fifo%d" % index, "name": inst.getName(), "master": inst.getMaster().getName(),
+                           "orient": "R0", "x": fifo_x, "y": y, "width": fifo_width, "height": fifo_height})
 
     # Put each stripe's pixel pins straight above its own, and the rest on the left and right edges
     die_width = width + 2 * MARGIN_X
@@ -139,7 +139,9 @@ def main():
     west = [n for n in port_types if n.startswith(WEST_PORTS)]
     east = [n for n in port_types if n.startswith(EAST_PORTS)]
     pins += side_pins(west, "west", 0.0, die_height / 2)
-    pins += side_pins(east, "east", die_width, die_height / 2)
+    fifo_rows = [p for p in placements if p["role"].startswith("fifo")]
+    east_centre = (fifo_rows[1]["y"] + fifo_height + fifo_rows[2]["y"]) / 2
+    pins += side_pins(east, "east", die_width, east_centre)
     pins.append({"name": "clk", "side": "south", "layer": "Metal2",
                  "x": tools.snap_up(core_x + 10.0, tools.VERTICAL_TRACK), "y": 0.0})
     placed = {pin["name"] for pin in pins}
