@@ -2,6 +2,7 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
+export WORK_HOME ?= build/flow
 
 STRIPE_CORES ?= 8
 TOP_CORES ?= 4
@@ -10,11 +11,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 STRIPE = $(ORFS) DESIGN_CONFIG=flow/ecp_stripe/config.mk NUM_CORES=$(STRIPE_CORES)
 TOP = $(ORFS) DESIGN_CONFIG=flow/gundi_ecp/config.mk NUM_CORES=$(TOP_CORES)
 
-STRIPE_RESULTS = build/flow/results/ihp-sg13g2/ecp_stripe/base
+STRIPE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ecp_stripe/base
+TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/gundi_ecp/base
+SIGNOFF_OUT = build/signoff
+SIGNOFF_CORES ?= 8
 STRIPE_VIEWS = $(STRIPE_RESULTS)/ecp_stripe.lef
 
 .PHONY: stripe-synth stripe-floorplan stripe-place stripe-cts stripe-grt stripe-route stripe-final stripe-views stripe-views-cts
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views signoff
 .PHONY: ci-flow check-floorplan cases model-check clean-stripe clean-top
 
 # Stripe stages
@@ -37,13 +41,18 @@ stripe-route:
 	$(STRIPE) route
 
 # Routed stripe with its GDS
-stripe-final:
-	$(STRIPE) finish
+stripe-final: $(STRIPE_RESULTS)/6_final.odb
 
 $(STRIPE_RESULTS)/4_cts.odb:
 	$(STRIPE) cts
 
+# Routed stripe, timing ECO on the routed database, then fill, report and GDS
+# The ECO times the routed stripe from the parasitics that sign-off extracts from a first final database.
 $(STRIPE_RESULTS)/6_final.odb $(STRIPE_RESULTS)/6_final.gds:
+	$(STRIPE) route
+	$(STRIPE) do-finish
+	signoff run signoff/ecp_stripe.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe.eco
+	$(STRIPE) ECO_PARASITICS=$(SIGNOFF_OUT)/ecp_stripe.eco/parasitics RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(STRIPE) finish
 
 # Hand-off views from the routed stripe, one corner to a session
@@ -87,8 +96,37 @@ top-route: $(STRIPE_VIEWS)
 	$(TOP) route
 
 # Routed top, its GDS merged with the stripe's
-top-final: $(STRIPE_VIEWS) $(STRIPE_RESULTS)/6_final.gds
+top-final: $(TOP_RESULTS)/6_final.odb
+
+# Hand-off views of the routed top, one corner to a session
+TOP_VIEWS = $(TOP_RESULTS)/gundi_ecp.lef
+
+top-views: $(TOP_VIEWS)
+
+$(TOP_VIEWS): $(TOP_RESULTS)/6_final.odb
+	for corner in slow typ fast; do \
+	  $(TOP) CORNERS=$$corner RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  test $(TOP_RESULTS)/gundi_ecp_$$corner.lib -nt $(TOP_RESULTS)/6_final.odb || exit 1; \
+	done
+	ls -l $(TOP_RESULTS)/gundi_ecp.lef $(TOP_RESULTS)/gundi_ecp_*.lib $(TOP_RESULTS)/6_final.v \
+	  $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.odb: $(STRIPE_VIEWS) $(STRIPE_RESULTS)/6_final.gds
+	$(TOP) route
+	$(TOP) do-finish
+	signoff run signoff/gundi_ecp.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp.eco
+	$(TOP) ECO_PARASITICS=$(SIGNOFF_OUT)/gundi_ecp.eco/parasitics RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP) finish
+
+# Sign-off of both levels, then the project's own checks on the routed data
+# Every step runs even when an earlier one fails, and the target fails if any did. The checks run in a make of
+# their own, so that the scan flush finds the final databases just written.
+signoff: $(TOP_VIEWS)
+	status=0; \
+	signoff run signoff/ecp_stripe.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe || status=1; \
+	signoff run signoff/gundi_ecp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp || status=1; \
+	$(MAKE) --no-print-directory -k checks flat-timing check-clock-tree check-utilization || status=1; \
+	exit $$status
 
 # CI: the stripe through placement, then its constraints by mode, macros and supplies
 ci-flow:

@@ -180,6 +180,60 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - 421 (router)
      - 1,053,243 at placement
+   * - ``stripe-9``: registers kept in place by the second shadow step, Metal3 adjustment 0.10
+     - ecp_stripe
+     - global route, failed (GRT-0116, one gcell at overflow 1)
+     - \-
+     - \-
+     - \-
+     - 1
+     - \-
+     - \-
+   * - ``stripe-10``: overflow allowed
+     - ecp_stripe
+     - global route, stopped after the antenna repair (EST-0005)
+     - \-
+     - \-
+     - \-
+     - 1
+     - \-
+     - \-
+   * - ``stripe-11``: Metal3 adjustment 0.06, no repair on the global routes
+     - ecp_stripe
+     - global route, stopped before detailed routing
+     - -4.38
+     - -126.95
+     - \-
+     - 0
+     - \-
+     - \-
+   * - ``stripe-12``: the flow's repair on the global routes again
+     - ecp_stripe
+     - see runs/stripe_routed.rst
+     - -1.37 at global route
+     - -5.10
+     - repaired (411 buffers)
+     - 0
+     - \-
+     - \-
+   * - ``top-15``: one FIFO to a band, all R0
+     - gundi_ecp
+     - global route
+     - -0.71
+     - -23.03
+     - \-
+     - 0
+     - \-
+     - \-
+   * - ``top-16``: FIFO cells moved into their own bands, event pins on a band, crossings left out of hold repair
+     - gundi_ecp
+     - global route, then detailed routing
+     - -0.87 (a scan path timed with mixed corners)
+     - -8.66
+     - \-
+     - 0
+     - see runs/top_fifo_column.rst
+     - \-
 
 Sign-off was not run on either level: neither level reached a final database and GDS.
 The pictures in ``pictures/`` show the stripe at global routing (``ecp_stripe_global_route.png``) and the top after

@@ -1,6 +1,6 @@
 # Project checks outside signoff
 
-CHECK_RESULTS = build/flow/results/ihp-sg13g2
+CHECK_RESULTS = $(WORK_HOME)/results/ihp-sg13g2
 CHECK_CASE ?= edges
 
 # Flush the newest database of each level: final, else after the clock tree, else placed

@@ -1,7 +1,7 @@
 # Flat timing, clock tree and utilization checks
 
-TIMING_STRIPE_ODB ?= build/flow/results/ihp-sg13g2/ecp_stripe/base/6_final.odb
-TIMING_TOP_ODB ?= build/flow/results/ihp-sg13g2/gundi_ecp/base/6_final.odb
+TIMING_STRIPE_ODB ?= $(STRIPE_RESULTS)/6_final.odb
+TIMING_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 TIMING_THREADS ?= 3
 TIMING_ARGS ?=
 
@@ -18,7 +18,13 @@ check-clock-tree:
 	python3 scripts/check_clock_tree.py $(TIMING_VIEWS) $(TIMING_ARGS)
 
 # Check the stripe's starting utilization at its floorplan, and the channel widths
-TIMING_STRIPE_FLOORPLAN_ODB ?= build/flow/results/ihp-sg13g2/ecp_stripe/base/2_floorplan.odb
+TIMING_STRIPE_FLOORPLAN_ODB ?= $(STRIPE_RESULTS)/2_floorplan.odb
 
 check-utilization:
 	python3 scripts/check_utilization.py --stripe-odb $(TIMING_STRIPE_FLOORPLAN_ODB) --top-odb $(TIMING_TOP_ODB) $(TIMING_ARGS)
+
+# Write the supply feed points of both levels from the top's grid
+.PHONY: power-sources
+power-sources:
+	openroad -python -exit scripts/power_sources.py $(TOP_RESULTS)/6_final.odb signoff/gundi_ecp.power.toml \
+	  signoff/ecp_stripe.power.toml

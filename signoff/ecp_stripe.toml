@@ -1,4 +1,4 @@
-include = "signoff/ecp_stripe.limits.toml"
+include = ["signoff/ecp_stripe.limits.toml", "signoff/ecp_stripe.power.toml"]
 design = "designs/ecp_stripe.json"
 
 [files]

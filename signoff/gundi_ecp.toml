@@ -1,4 +1,4 @@
-include = "signoff/gundi_ecp.limits.toml"
+include = ["signoff/gundi_ecp.limits.toml", "signoff/gundi_ecp.power.toml"]
 design = "designs/gundi_ecp.json"
 
 [files]

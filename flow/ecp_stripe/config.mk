@@ -23,6 +23,8 @@ export MAX_ROUTING_LAYER = Metal4
 # Diodes beside the inputs, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
-# Leave out the repair after global routing, whose hold pass ran for over 17 minutes without progress
-# (RSZ, -0.273 ns on a scan input of u_line_buffer); hold is repaired after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Stop detailed routing after ten iterations
+# From the eighth iteration on, 75 markers stayed where they were: pins on the east edge, a crowded corner of the
+# configuration station and the clock gates of the candidate queue. The ECO's route tries them again, and sign-off
+# lists any that remain.
+export DETAILED_ROUTE_END_ITERATION = 10

@@ -5,7 +5,9 @@
 # (GRT-0116 on three corrected_data nets at the offset map). The cell on the side away from the SRAM's pins goes
 # to the corner on the pins' side at the SRAM's end that has more core beyond it. The net then turns round that
 # corner inside its own box, and reaches the SRAM's pins from outside the SRAM.
-proc sram_shadow_nets {} {
+# With keep_registers set (after the clock tree), registers and clock gates stay where the tree reached them: moving
+# one stretches its clock net, which showed as a -0.273 ns hold miss at global routing in an earlier run.
+proc sram_shadow_nets {{keep_registers 0}} {
   set block [ord::get_db_block]
 
   set core [$block getCoreArea]
@@ -53,6 +55,10 @@ proc sram_shadow_nets {} {
       foreach point $points {
         lassign $point x y inst
         if {[[$inst getMaster] isBlock]} continue
+        if {$keep_registers && [[$inst getMaster] isSequential]} {
+          puts "sram_shadow: register [$inst getName] left across an SRAM on net [$net getName]"
+          continue
+        }
         if {($pins_high && $y < $bottom - $edge) || (!$pins_high && $y > $top + $edge)} {
           set width [[$inst getMaster] getWidth]
           if {[$core xMax] - $right >= $left - [$core xMin]} {

@@ -1,6 +1,6 @@
-# Hand-off views of the stripe
+# Hand-off views
 
-# Load the routed stripe at one corner, with its extracted parasitics
+# Load the routed level at one corner, with its extracted parasitics
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb

@@ -1,0 +1,88 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Time the routed nets from sign-off's parasitics, one file a corner
+# The flow's own extraction has lower via resistance and no corner spread, and read the top's worst setup path
+# 0.58 ns better than sign-off.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Leave the crossings between core_clk and axi_clk out of hold repair, as after the tree
+# With both corners loaded, a generated clock takes the slow corner's latency at the fast corner too.
+set crossings [expr {[llength [get_clocks -quiet axi_clk]] > 0}]
+if {$crossings} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+}
+
+# Note every cell's place and master, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair slew, capacitance, setup and hold
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+if {$crossings} {
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+}
+
+# Legalise the new and resized cells only
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+puts "eco: [llength $changed] cells added or changed"
+
+# Strip the wires of every net on a changed cell, and route them again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Repair antennas on the new wires
+if {[repair_antennas]} {
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Fill the rows again and write the database that the flow finishes from
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
