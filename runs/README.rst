@@ -207,15 +207,15 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - \-
      - \-
-   * - ``stripe-12``: the flow's repair on the global routes again
+   * - ``stripe-12``: the flow's repair on the global routes again, detailed routing cut at ten iterations
      - ecp_stripe
-     - see runs/stripe_routed.rst
-     - -1.37 at global route
-     - -5.10
-     - repaired (411 buffers)
+     - routed, GDS, views, whole sign-off run (before the ECO stage)
+     - -1.708 (sign-off)
+     - -20.73 (sign-off)
+     - -0.044 (sign-off, fast)
      - 0
-     - \-
-     - \-
+     - 190 (router), 17 and 1 short (sign-off)
+     - 1,778,008 cells and SRAMs
    * - ``top-15``: one FIFO to a band, all R0
      - gundi_ecp
      - global route
@@ -234,7 +234,18 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - see runs/top_fifo_column.rst
      - \-
+   * - ``top-17``: as ``top-16``, routed, timing ECO from sign-off's parasitics, stripe abstract of the previous session
+     - gundi_ecp
+     - routed, GDS, views, sign-off without drc and lvs
+     - -1.288 (sign-off, after the ECO)
+     - \-
+     - -0.420 (sign-off, slow)
+     - 0
+     - 0
+     - 261,393 cells
 
-Sign-off was not run on either level: neither level reached a final database and GDS.
-The pictures in ``pictures/`` show the stripe at global routing (``ecp_stripe_global_route.png``) and the top after
-its clock tree (``gundi_ecp_clock_tree.png``), by unit.
+Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst``. Sign-off figures name the out folder
+under ``build/signoff`` of the run: ``ecp_stripe`` (whole run), ``gundi_ecp.pre`` and ``gundi_ecp`` (top, without
+``drc`` and ``lvs``).
+The pictures in ``pictures/`` show the routed stripe (``ecp_stripe_routed.png``) and the routed top
+(``gundi_ecp_routed.png``) by unit, without fill.

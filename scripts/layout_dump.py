@@ -21,13 +21,13 @@ def main():
     shapes = {"die": [die.xMin() / scale, die.yMin() / scale, die.xMax() / scale, die.yMax() / scale],
               "macros": [], "cells": {}}
 
-    # Collect macros and standard cells by unit
+    # Collect macros and standard cells by unit, without fill
     for inst in block.getInsts():
         box = inst.getBBox()
         rect = [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale]
         if inst.getMaster().isBlock():
             shapes["macros"].append({"name": inst.getName(), "master": inst.getMaster().getName(), "box": rect})
-        elif inst.isPlaced():
+        elif inst.isPlaced() and not inst.getMaster().getName().startswith("sg13g2_fill"):
             shapes["cells"].setdefault(unit_of(inst.getName()), []).append(rect)
 
     with open(sys.argv[2], "w") as out:

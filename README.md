@@ -8,35 +8,39 @@ electron gives one event, across stripe edges too), and reports it as a peak pix
 holds the registers, maps and correction table. The design is built in IHP SG13G2 at 120 MHz as four identical
 hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
-![Placed top level: west region, four stripes and the east region with the FIFO SRAMs](runs/pictures/gundi_ecp_placed.png)
+![Routed top level (run top-17): west region, four stripes, and the east region with one FIFO SRAM above each band](runs/pictures/gundi_ecp_routed.png)
 
-**Status: not signed off.** The RTL, the testbench and the project's own checks are complete, and both levels are
-placed on their designed floorplans. Neither level is routed yet. The stripe converges in global routing with no
-overflow and reached detailed routing (run stripe-8: 421 router violations after four passes, and its antenna
-repair found no free sites, so no routed database was written), and the top
-still overflows by 451 to 687 at the mouths of its FIFO bands. No GDS and no whole sign-off run exist. Figures are
-from commit `150c81b` or the run named in their row.
+**Status: not signed off, RTL not frozen.** Both levels are routed and have GDS, and the stripe has a whole sign-off
+run (run stripe-12). The stripe misses setup by 1.71 ns on its configuration response mux, where nets run round
+its SRAMs, hold by 0.04 ns at its table SRAM, slew and capacitance limits on those nets, and 17 router markers and
+one short remain; the scripted timing ECO stage was not run on it. The top (run top-17) routes with no violation,
+but it was placed against the stripe abstract of the previous session, which is 0.96 um narrower than the routed
+stripe, so it must be built again on the routed stripe's views before its DRC, LVS and timing mean anything. The
+gate-level simulation of the synthesised top fails from one random start, which blocks RTL freeze. Figures are from
+commit `0855e8a` plus the records of this commit, or the run named in their row.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 8.333 ns, WNS within 5% (-0.42 ns) at placement | stripe +0.119 ns, top +0.041 ns placed | first placed runs, [runs](runs/README.rst) |
-| Setup after global routing, stripe | WNS 0 | +0.011 ns after the flow's repair, with hold at -0.273 ns left (stripe-6); -6.71 ns without that repair (stripe-7) | [runs](runs/README.rst), [record](runs/stripe_routed.rst) |
+| Core clock, slow corner, setup | WNS 0 | stripe -1.708 ns (26 endpoints); top -1.288 ns on stale stripe views | sign-off, stripe-12, top-17 |
+| Hold, every corner | 0 | stripe -0.044 ns (6 endpoints); top -0.420 ns on stale stripe views | sign-off, stripe-12, top-17 |
+| Routing | no marker, no open or short | stripe 17 markers and 1 short; top none | sign-off `routing` |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
-| Clock insertion delay | at most 5.1 ns | 4.10 ns slow, 1.98 ns fast (estimates after the clock tree) | `make check-clock-tree` |
-| Clock skew | at most 0.7 ns | 0.711 ns slow (miss), 0.370 ns fast (estimates) | `make check-clock-tree` |
+| Clock insertion delay | at most 5.1 ns | top registers 4.50 ns (core_clk), 4.51 ns (axi_clk) at the slow corner; flat figure over both levels not measured on routed data | sign-off `clocks`, top-17 before its ECO |
+| Clock skew | at most 0.7 ns | 0.516 ns over the top's registers; flat figure not measured on routed data | sign-off `clocks`, top-17 |
+| Static IR drop | 1.5% per level | stripe 0.11% (1.36 mV); top not measured | sign-off `ir`, stripe-12 |
 | Stripe starting utilization | 52% | 52.0% | `make check-floorplan` |
 | Channels | at most 30 um | 20.16 um between stripes | `make check-utilization` |
-| Scan | 8 chains, both levels | 8 chains of 715 or 716 flops a stripe, flushed through the top | `make check-scan` (clock-tree netlists) |
+| Scan | 8 chains, both levels | 8 chains of 715 or 716 flops a stripe, 3,121 to 3,127 through the top, flushed on the final netlists | `make check-scan` |
 | Unknown control outputs after reset | none | none in 6,002 samples (Icarus, four-state) | `make check-x` |
+| Gate-level simulation | every run from every start | stripe passes; synthesised top fails from one of three random starts | sign-off `gatesim` |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `signoff run ... --only mutants` |
-| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | `signoff run ... --only coverage` |
-| Cells per stripe | 17,000 estimate | 22,970 at P = 2 (nearest legal value) | [synthesis_sizing](runs/synthesis_sizing.rst) |
-| Static IR drop | 1.5% per level | not measured | |
-| Flat sign-off, two modes, two corners | SIGNOFF PASS | not run | `signoff/pending` |
+| Coverage | 90% lines and branches | top 99.2% and 98.7%, stripe 98.9% and 98.4% | `signoff run ... --only coverage` (CI) |
+| Cells per stripe | 17,000 estimate | 22,294 at P = 2 (nearest legal value), floorplan count of this session's synthesis | [synthesis_sizing](runs/synthesis_sizing.rst) |
+| Flat sign-off, two modes, two corners | SIGNOFF PASS | not reached at either level | `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -46,25 +50,40 @@ Closed:
   (`doc/bus_plan.rst`, on estimates) and integration notes (`doc/integration.rst`).
 * Python reference model with its self-check (`model/`), and the generated test cases (`tests/cases/`).
 * RTL of every unit of both levels, built with `PIXELS_PER_CYCLE` = 2.
-* Self-checking top-level testbench: all 11 runs pass, the mutant check passes and coverage is above 90%.
-* Constraints by mode (func, shift), the flow through placement of both levels, and the floorplan and scan target
-  script. `signoff run --early` gives SIGNOFF PARTIAL, its best verdict, on both levels.
-* Project checks for latency, unknown values, scan chains, flat timing, clock tree and utilization.
+* Self-checking top-level testbench: all 11 runs pass on the RTL, the mutant check passes and coverage is above
+  90% at both levels (coverage is part of CI).
+* Constraints by mode (func, shift), the flow of both levels from synthesis to GDS with a scripted timing ECO
+  stage (`flow/scripts/eco.tcl`), the floorplan and scan target script, and `make signoff`.
+* Both levels route globally with no overflow. The top routes in detail with no violation.
+* Project checks for latency, unknown values, scan chains, flat timing, clock tree, utilization and the supply feed
+  points of the IR-drop check (`scripts/power_sources.py`).
 
 Open:
 
-* Routing, GDS, hand-off views and the whole sign-off run of both levels. The stripe's SRAMs block Metal1 to
-  Metal4 across most of its width and the stripe routes no signal above Metal4, so nets that would cross an SRAM
-  are moved off it by a flow step, and the repair after that move is still being settled. The top overflows at
-  the mouths of its FIFO bands. Every check that needs a routed database stands in `signoff/pending`.
-* Clock skew over both levels misses the limit by 11 ps on estimates.
-* IR drop has not been analysed, and the figures of the bus plan rest on placement estimates.
+* The top must be synthesised, placed and routed again on the routed stripe's views (`make signoff` does this in
+  order), then given a whole sign-off run with DRC and LVS. Its clock tree must be balanced to the routed stripe's
+  latency, and its hold misses (-0.42 ns into `u_fifo0`) and the `u_fifo0` head-queue setup misses repaired.
+* The stripe needs its timing ECO (`flow/scripts/eco.tcl`, already in `make stripe-final`) for the setup, hold,
+  slew and capacitance misses on the configuration station's nets, and a look at its 17 router markers and one
+  short (east-edge pins and the queue's clock gates).
+* RTL freeze is not declared. The line buffer's position flags must be cleared while reset is asserted even when
+  their clock gate is closed (open the gate while `rst_n` is low), the AXI slave has the same kind of dependence on a
+  reset edge, and the bench must also run from random starts.
+* The `equiv` and `rtl` checks of the top see the first stripe's `scan_in` pins rewired by scan stitching, which
+  `[[inserted]]` cannot name.
+* Flat timing and the flat clock-tree check have not been run on a matching pair of routed levels, and the bus plan
+  still rests on placement estimates.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it.
 * Six mutants survive; none changes the ports for legal input (listed in the mutant record of `runs/`).
-* RTL freeze has not been declared.
+* Every miss stands in `signoff/pending` with its figure.
 
 Known weaknesses:
 
+* The gate-level simulation of the synthesised top fails from one random power-up state (seed 3) in every bench
+  run, with a spurious event at row 0, column 97 in the first frame. The line buffer's position flags have an
+  asynchronous clear but run on a gated clock whose gate reset closes, and in a two-state simulation the stripe's
+  reset net from its release flops can start low and never fall, so the flags keep their power-up values. Silicon
+  clears them on the level. The RTL bench runs from all-zero starts only, so it misses this class of fault.
 * With one stripe idle and the others saturated, the merger loses about one output cycle in 600 while a FIFO's next
   word is still on its way to its head stage. The workload run still measures 1.0 event per cycle.
 * The testbench accepts either value of ``STATUS.misaligned`` in the west neighbour of a disturbed stripe, which is
@@ -75,6 +94,10 @@ Known weaknesses:
   case.
 * Thresholds must be equal in all four stripes; with different values the events within two columns of a stripe
   edge are not defined.
+* The flow times the generated `axi_clk` with both corners loaded in one session, which mixes their latencies. Its
+  own reports therefore show removal misses of about 2.6 ns and a scan path miss of 0.87 ns that sign-off, one
+  corner at a time, does not show, and the hold repair after the tree leaves the crossings between the two clocks
+  to sign-off.
 
 ## Using the repository
 
@@ -89,9 +112,13 @@ The test command is `make ci` (run by `.ci/run`). The main targets:
 | `make cases` | writes `tests/cases` from the reference model |
 | `make model-check` | runs the model's self-check |
 | `make stripe-place`, `make top-place` | runs the flow of a level through placement |
+| `make stripe-final`, `make top-final` | routes a level, runs the timing ECO on the routed database and writes its GDS |
+| `make stripe-views`, `make top-views` | writes the hand-off views (LEF, Liberty one corner to a session, netlist, SPEF, SDC) |
+| `make -k signoff` | rebuilds both levels to GDS, runs `signoff` on each and then the project's checks |
 | `make ci-flow` | the stripe through placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make check-latency`, `make check-x`, `make check-scan` | latency, four-state and scan-flush simulations |
 | `make flat-timing`, `make check-clock-tree`, `make check-utilization` | flat timing, clock tree and utilization of both levels |
+| `make power-sources` | writes the supply feed points of both levels from the top's grid |
 
 Builds go to `build/`, which you can make a link to a cache folder. Nothing under `build/` is committed.
