@@ -80,3 +80,12 @@ The project's scan check flushed all eight chains of both levels on the final ne
 flops a stripe, 3,121 to 3,127 through the top).
 
 .. image:: pictures/gundi_ecp_routed.png
+
+Flat timing
+-----------
+
+``make flat-timing`` timed both routed levels of this session flat, each stripe from its own netlist and extracted
+parasitics. Setup at the slow corner was -0.921 ns inside every stripe's configuration station (the same read mux
+as the stripe's own sign-off), hold at the fast corner -0.199 ns from stripe 3's lane outputs into ``u_fifo0``, and
+the long buses kept 3.29 to 6.35 ns of setup slack on each hop. The top of this run was built on the previous
+stripe abstract, so these figures are to be taken again after its rebuild.

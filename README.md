@@ -25,13 +25,14 @@ commit `0855e8a` plus the records of this commit, or the run named in their row.
 |---|---|---|---|
 | Core clock, slow corner, setup | WNS 0 | stripe -1.708 ns (26 endpoints); top -1.288 ns on stale stripe views | sign-off, stripe-12, top-17 |
 | Hold, every corner | 0 | stripe -0.044 ns (6 endpoints); top -0.420 ns on stale stripe views | sign-off, stripe-12, top-17 |
+| Flat timing, both levels | WNS 0 | setup -0.921 ns (stripe configuration station), hold -0.199 ns (stripe 3 lanes into `u_fifo0`), buses 3.29 to 6.35 ns of slack | `make flat-timing`, stripe-12 with top-17 |
 | Routing | no marker, no open or short | stripe 17 markers and 1 short; top none | sign-off `routing` |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
 | Clock insertion delay | at most 5.1 ns | top registers 4.50 ns (core_clk), 4.51 ns (axi_clk) at the slow corner; flat figure over both levels not measured on routed data | sign-off `clocks`, top-17 before its ECO |
 | Clock skew | at most 0.7 ns | 0.516 ns over the top's registers; flat figure not measured on routed data | sign-off `clocks`, top-17 |
-| Static IR drop | 1.5% per level | stripe 0.11% (1.36 mV); top not measured | sign-off `ir`, stripe-12 |
+| Static IR drop | 1.5% per level | stripe 0.11% (1.36 mV, fed at the top's crossings); top 0.28% (3.36 mV, fed by a ring at its edges, stripe power from Liberty only) | sign-off `ir`, stripe-12, top-17 |
 | Stripe starting utilization | 52% | 52.0% | `make check-floorplan` |
 | Channels | at most 30 um | 20.16 um between stripes | `make check-utilization` |
 | Scan | 8 chains, both levels | 8 chains of 715 or 716 flops a stripe, 3,121 to 3,127 through the top, flushed on the final netlists | `make check-scan` |
@@ -71,8 +72,8 @@ Open:
   reset edge, and the bench must also run from random starts.
 * The `equiv` and `rtl` checks of the top see the first stripe's `scan_in` pins rewired by scan stitching, which
   `[[inserted]]` cannot name.
-* Flat timing and the flat clock-tree check have not been run on a matching pair of routed levels, and the bus plan
-  still rests on placement estimates.
+* Flat timing and the flat clock-tree check must be taken again on a matching pair of routed levels, and the bus
+  plan still rests on placement estimates.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it.
 * Six mutants survive; none changes the ports for legal input (listed in the mutant record of `runs/`).
 * Every miss stands in `signoff/pending` with its figure.
