@@ -30,11 +30,11 @@ commit `0855e8a` plus the records of this commit, or the run named in their row.
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
-| Clock insertion delay | at most 5.1 ns | top registers 4.50 ns (core_clk), 4.51 ns (axi_clk) at the slow corner; flat figure over both levels not measured on routed data | sign-off `clocks`, top-17 before its ECO |
-| Clock skew | at most 0.7 ns | 0.516 ns over the top's registers; flat figure not measured on routed data | sign-off `clocks`, top-17 |
+| Clock insertion delay | at most 5.1 ns | 4.571 ns slow, 2.256 ns fast over 24,993 registers of both levels | `make check-clock-tree`, stripe-12 with top-17 |
+| Clock skew | at most 0.7 ns | 1.273 ns slow, 0.707 ns fast (miss: the top's tree was balanced to the previous stripe views) | `make check-clock-tree`, stripe-12 with top-17 |
 | Static IR drop | 1.5% per level | stripe 0.11% (1.36 mV, fed at the top's crossings); top 0.28% (3.36 mV, fed by a ring at its edges, stripe power from Liberty only) | sign-off `ir`, stripe-12, top-17 |
-| Stripe starting utilization | 52% | 52.0% | `make check-floorplan` |
-| Channels | at most 30 um | 20.16 um between stripes | `make check-utilization` |
+| Stripe starting utilization | 52% | 51.98% | `make check-utilization` |
+| Channels | at most 30 um | 20.16 um between stripes, 10.08 and 15.36 um to the regions | `make check-utilization` (fails on the top's stale stripe size) |
 | Scan | 8 chains, both levels | 8 chains of 715 or 716 flops a stripe, 3,121 to 3,127 through the top, flushed on the final netlists | `make check-scan` |
 | Unknown control outputs after reset | none | none in 6,002 samples (Icarus, four-state) | `make check-x` |
 | Gate-level simulation | every run from every start | stripe passes; synthesised top fails from one of three random starts | sign-off `gatesim` |
