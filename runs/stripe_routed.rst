@@ -119,6 +119,6 @@ crossings (648 feed points) was 1.36 mV, 0.11% against 1.5%. The misses:
      - 411 ps (limit 150) on one pin
      - ``u_pixel_correct/difference_last``, behind that clock buffer
 
-The drc, lvs, rtl and mutants checks of this run had not finished when this record was written.
+rtl passed (4 of 18,367 compare points rest on random cycles). lvs found one short, the router's short between two queue clock nets. The stripe's own mutant set missed its bars (23 of 30, 13 of 20 in control logic). drc had not finished when this record was written; its back-end deck had reported 12 Metal3 and 1 Metal2 spacing markers.
 
 .. image:: pictures/ecp_stripe_routed.png

@@ -38,7 +38,7 @@ commit `0855e8a` plus the records of this commit, or the run named in their row.
 | Scan | 8 chains, both levels | 8 chains of 715 or 716 flops a stripe, 3,121 to 3,127 through the top, flushed on the final netlists | `make check-scan` |
 | Unknown control outputs after reset | none | none in 6,002 samples (Icarus, four-state) | `make check-x` |
 | Gate-level simulation | every run from every start | stripe passes; synthesised top fails from one of three random starts | sign-off `gatesim` |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `signoff run ... --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 18 of 20; stripe 23 of 30 and 13 of 20 (miss) | `signoff run ... --only mutants`, stripe-12 |
 | Coverage | 90% lines and branches | top 99.2% and 98.7%, stripe 98.9% and 98.4% | `signoff run ... --only coverage` (CI) |
 | Cells per stripe | 17,000 estimate | 22,294 at P = 2 (nearest legal value), floorplan count of this session's synthesis | [synthesis_sizing](runs/synthesis_sizing.rst) |
 | Flat sign-off, two modes, two corners | SIGNOFF PASS | not reached at either level | `signoff/pending` |
@@ -75,7 +75,10 @@ Open:
 * Flat timing and the flat clock-tree check must be taken again on a matching pair of routed levels, and the bus
   plan still rests on placement estimates.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it.
-* Six mutants survive; none changes the ports for legal input (listed in the mutant record of `runs/`).
+* Six of the top's mutants survive; none changes the ports for legal input (listed in the mutant record of
+  `runs/`). The stripe's own mutant set misses its bars (23 of 30, 13 of 20 in control logic), and its survivors
+  need better tests.
+* The stripe's DRC had not finished at landing (13 spacing markers on Metal2 and Metal3 so far).
 * Every miss stands in `signoff/pending` with its figure.
 
 Known weaknesses:
