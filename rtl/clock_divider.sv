@@ -46,9 +46,11 @@ module clock_divider (
   // Gate the core clock
   // The enable register changes only while clk is high and the gate's latch is closed, which keeps
   // runt pulses off axi_clk.
+  // Run axi_clk at the core rate while the divider is cleared, so that the AXI slave's flops see a
+  // clock edge during the reset window and not only the falling edge of their reset.
   clock_gate u_axi_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | ~divider_reset_n),
     .test_enable (scan_en),
     .gated_clk   (axi_clk)
   );

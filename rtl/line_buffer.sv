@@ -110,9 +110,11 @@ module line_buffer
         assign source_value = chain_value[position-1];
       end
 
+      // Open the gate while rst_n is low so that the control flops see their clear on a clock
+      // edge too. A two-state simulator misses a clear that arrives with no falling edge.
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (position_advance[position]),
+        .enable      (position_advance[position] | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (position_clk[position])
       );
