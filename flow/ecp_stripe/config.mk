@@ -28,3 +28,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # configuration station and the clock gates of the candidate queue. The ECO's route tries them again, and sign-off
 # lists any that remain.
 export DETAILED_ROUTE_END_ITERATION = 10
+
+# Leave the antenna repair after detailed routing to the ECO stage
+# Each of the flow's rounds routes again for up to ten iterations, and three rounds took 80 minutes in the
+# stripe's last run. The ECO stage repairs antennas after its own route, which it runs in any case.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

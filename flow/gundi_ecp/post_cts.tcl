@@ -5,6 +5,10 @@ set_wire_rc -clock -layer Metal5
 
 source flow/gundi_ecp/clock_balance.tcl
 
+# Split clock nets over the fanout limit
+source flow/scripts/clock_fanout.tcl
+split_clock_fanout 8
+
 # Read the SDC again with the tree built, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)

@@ -78,10 +78,12 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 }
 detailed_route {*}$route_args
 
-# Repair antennas on the new wires
-if {[repair_antennas]} {
+# Repair antennas on the new wires, in up to three rounds
+set round 0
+while {$round < 3 && [repair_antennas]} {
   global_connect
   detailed_route {*}$route_args
+  incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 

@@ -1,5 +1,9 @@
 # Timing repair after the tree
 
+# Split clock nets over the fanout limit
+source flow/scripts/clock_fanout.tcl
+split_clock_fanout 8
+
 # Read the level's SDC again with the tree built, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
