@@ -30,10 +30,10 @@ gds = "build/flow/results/ihp-sg13g2/ecp_stripe/base/6_final.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/ecp_stripe/base/ecp_stripe_slow.lib", typical = "build/flow/results/ihp-sg13g2/ecp_stripe/base/ecp_stripe_typ.lib", fast = "build/flow/results/ihp-sg13g2/ecp_stripe/base/ecp_stripe_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_stripe0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan, and the west and east regions are stitched around the stripes after global placement"
+reason = "scan flops are swapped in at the floorplan, and the west and east regions are stitched around the stripes after global placement; stitching drives the first stripe's scan_in pins from the west region's chains in place of the scan_in ports, and the stripe reads them only while scan_en is 1"
 
 [[allow]]
 what = "constant_output"

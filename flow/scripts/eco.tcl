@@ -34,7 +34,11 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, setup and hold
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# Buffer slow nets well inside the cells' limits
+# Unit-drive cells on 0.35 to 0.45 pF nets round the stripe's SRAMs passed the 2.5 ns slew limit at 2.3 ns, and
+# cost the configuration response path 2 ns of setup.
+repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 if {$crossings} {
