@@ -7,6 +7,34 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Trim every pin to a wire's width across the layer's direction
+# The 0.21 um pins sat 5 nm proud of the 0.20 um wires on their track, and where the router jogged into a pin beside
+# it, the step was left as a spacing marker (11 east-edge pins of the stripe in every run).
+set trimmed 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set width [$layer getWidth]
+      set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      if {$horizontal && $y2 - $y1 > $width} {
+        set y1 [expr {($y1 + $y2 - $width) / 2}]
+        set y2 [expr {$y1 + $width}]
+      } elseif {!$horizontal && $x2 - $x1 > $width} {
+        set x1 [expr {($x1 + $x2 - $width) / 2}]
+        set x2 [expr {$x1 + $width}]
+      } else {
+        continue
+      }
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+      incr trimmed
+    }
+  }
+}
+puts "eco: $trimmed pin shapes trimmed"
+
 # Time the routed nets from sign-off's parasitics, one file a corner
 # The flow's own extraction has lower via resistance and no corner spread, and read the top's worst setup path
 # 0.58 ns better than sign-off.
