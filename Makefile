@@ -142,6 +142,7 @@ check-floorplan:
 # Model
 cases:
 	python3 model/make_cases.py
+	python3 tests/make_ties_case.py
 
 model-check:
 	python3 model/check_model.py

@@ -63,17 +63,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=basic",
-      "+test=edges",
-      "+test=empty",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=basic +verilator+rand+reset+2 +verilator+seed+18",
+      "+test=edges +verilator+rand+reset+2 +verilator+seed+35",
+      "+test=ties +verilator+rand+reset+2 +verilator+seed+31",
+      "+test=empty +verilator+rand+reset+1",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+45",
+      "+test=axi_reset +verilator+rand+reset+2 +verilator+seed+6",
       "+test=map_stream",
-      "+test=stall",
+      "+test=stall +verilator+rand+reset+2 +verilator+seed+17",
       "+test=overflow",
       "+test=backlog",
       "+test=workload",
-      "+test=registers"
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+24"
     ]
   },
   "spec": "doc/spec.rst",

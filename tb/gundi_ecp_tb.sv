@@ -1559,6 +1559,7 @@ module gundi_ecp_tb;
     case (test)
       "basic": run_case("basic", u_events.READY_RANDOM, 1);
       "edges": run_case("edges", u_events.READY_RANDOM);
+      "ties": run_case("ties", u_events.READY_RANDOM, 1);
       "empty": run_case("empty", u_events.READY_HIGH);
       "backlog": begin
         run_case("backlog", u_events.READY_HIGH);
