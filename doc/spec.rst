@@ -193,6 +193,11 @@ scanned, and each region's reset is held inactive while ``scan_en`` is 1.
 The AXI clock divider is cleared only while both synchronised resets are asserted. A core reset alone therefore
 leaves the AXI clock running, and the AXI slave can end an access in progress with SLVERR.
 
+Flops with an asynchronous clear that sit behind a clock gate also get clock edges during reset. The line buffer's
+position gates are held open while the region reset is asserted, and ``axi_clk`` runs at the core rate while the
+divider is cleared. A two-state simulation that starts from random values therefore clears them as well, even
+when a reset net starts low and never falls.
+
 Modes
 -----
 
@@ -282,3 +287,11 @@ The Python reference model in ``model/`` follows this specification and writes t
 every test into ``tests/cases``. The self-checking testbench in ``tb/`` compares the design against them, at the
 top level, with every stripe tested where it stands. Its workload run offers more events than the output can take,
 holds ``evt_ready`` high and prints the sustained output rate, which must be 1.0 event per cycle.
+Seven of its twelve runs start from random or all-ones register values, so that a flop that reset does not clear
+shows up in RTL simulation too.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``f2c2b50``. A later change to ``rtl/`` needs a reason from a report, a review row or
+a failing test, and the commit that makes it names that reason.
