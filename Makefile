@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 export WORK_HOME ?= build/flow
 
 STRIPE_CORES ?= 8
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 STRIPE = $(ORFS) DESIGN_CONFIG=flow/ecp_stripe/config.mk NUM_CORES=$(STRIPE_CORES)

@@ -7,11 +7,12 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Trim every pin to a wire's width across the layer's direction
+# Trim every signal pin to a wire's width across the layer's direction
 # The 0.21 um pins sat 5 nm proud of the 0.20 um wires on their track, and where the router jogged into a pin beside
 # it, the step was left as a spacing marker (11 east-edge pins of the stripe in every run).
 set trimmed 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
