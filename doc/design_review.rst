@@ -125,8 +125,10 @@ test or run that covers it.
      - In the single column the placer put 885 cells of ``u_fifo0`` above its SRAM, on the side without pins, so
        52 nets went round the 703 um macro and ``u_fifo0/read_issue`` missed setup by 0.38 ns.
      - medium
-     - A placement region keeps each FIFO's write side, read side and SRAM ties in the band under it.
-     - Run ``top-16`` (runs/top_fifo_column.rst)
+     - After global placement, each FIFO's cells in another FIFO's band move into the band under its own SRAM. Its
+       head queue, found from its registers by connectivity, stays beside the merger, since its pop loop runs
+       through the merger's key comparison.
+     - Runs ``top-16`` and ``top-18`` (runs/top_fifo_column.rst, runs/top_rebuild.rst)
    * - 20
      - The event pins at mid-height met the end of the second FIFO, which split the output stage around it and gave
        ``evt_data[0]`` a net of 873 um.

@@ -29,7 +29,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # lists any that remain.
 export DETAILED_ROUTE_END_ITERATION = 10
 
-# Leave the antenna repair after detailed routing to the ECO stage
-# Each of the flow's rounds routes again for up to ten iterations, and three rounds took 80 minutes in the
-# stripe's last run. The ECO stage repairs antennas after its own route, which it runs in any case.
+# Leave out the antenna repair after detailed routing
+# Each of the flow's rounds routes again for up to ten iterations, and three rounds took 80 minutes in run
+# stripe-12. The ECO stage repairs antennas after its own route, but on this stripe its repair is left out (below),
+# so the antenna repair before global routing and the diodes beside the inputs are all the stripe gets.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Trim the pins in the ECO stage, but leave its repair out
+# On this stripe the ECO's detailed routing rerouted nearly every net (16,305 markers after its first pass, 4,446
+# after its fourth, at 10 to 15 minutes a pass), where the top's ECO starts at a few hundred. Until the cause is
+# found, the stripe is finished from its own routing and its timing misses stand in the pending list.
+export ECO_REPAIR = 0

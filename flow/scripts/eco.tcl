@@ -36,6 +36,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $trimmed pin shapes trimmed"
 
+# Stop after the trim where the level leaves the repair out
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 # Time the routed nets from sign-off's parasitics, one file a corner
 # The flow's own extraction has lower via resistance and no corner spread, and read the top's worst setup path
 # 0.58 ns better than sign-off.
