@@ -74,16 +74,9 @@ netlist under all four instances, reads the parasitics of the top and of each st
 constraints of one mode. Setup is checked at the slow corner and hold at the fast corner, with the 5% derates of the
 SDC.
 
-.. note::
-
-   This run rests on placement estimates of the parasitics, not on extraction, so its figures are estimates and no
-   sign-off result. It used the clock-tree databases (``4_cts.odb``) of both levels from one build, with the top
-   placed on the abstract of that stripe. The top's clock wires were estimated on Metal5, where its global routing
-   keeps them. Run both targets again on the routed databases, which are extracted with OpenRCX, and replace these
-   figures.
-
-Each row gives the hop with the least slack, and the buffers of the top on that path. Figures are in ns, in
-functional mode.
+The figures below are from the routed databases of runs ``stripe-13`` and ``top-18``, extracted with OpenRCX and
+the flow's rules (one RC corner), at the RTL freeze. Each row gives the hop with the least slack, and the buffers
+of the top on that path. Figures are in ns, in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -97,59 +90,58 @@ functional mode.
      - Top buffers
    * - Event lane, stripe 0
      - ``u_stripe3`` lane 3 into ``u_fifo0``
-     - 2.476
-     - ``u_stripe0`` lane 0 out
-     - 0.206
+     - 1.869
+     - ``u_stripe3`` lane 3 into ``u_fifo0``
+     - 0.118
      - 0
    * - Event lane, stripe 1
      - ``u_stripe2`` lane 1 out
-     - 4.925
-     - ``lane_align`` into ``u_fifo1``
-     - 0.059
+     - 4.698
+     - ``u_stripe3`` lane 2 out
+     - 0.108
      - 0
    * - Event lane, stripe 2
-     - ``u_stripe3`` lane 1 out
-     - 5.289
+     - ``u_stripe2`` lane 0 out
+     - 5.015
      - ``lane_align`` into ``u_fifo2``
-     - 0.125
+     - 0.155
      - 0
    * - Event lane, stripe 3
      - ``u_stripe3`` lane 0 out
-     - 5.436
-     - ``lane_align`` into ``u_fifo3``
-     - 0.136
+     - 5.453
+     - ``u_stripe3`` lane 0 out
+     - 0.091
      - 0
    * - Configuration request
-     - ``u_stripe3`` into ``status_block``
-     - -0.090
+     - into ``u_stripe1``
+     - 3.405
      - ``cfg_master`` into ``u_stripe0``
-     - 0.157
-     - 2
+     - 0.165
+     - 0
    * - Configuration response
+     - into ``u_stripe2``
+     - 2.129
      - ``u_stripe0`` into ``cfg_master``
-     - 4.364
-     - ``status_block`` into ``u_stripe3``
-     - 0.391
-     - 4
+     - 0.404
+     - 0
    * - Halo
      - ``u_stripe3`` to ``u_stripe2``
-     - 4.590
-     - ``u_stripe2`` to ``u_stripe3``
-     - 0.391
+     - 4.478
+     - ``u_stripe1`` to ``u_stripe0``
+     - 0.412
      - 0
    * - Core reset
-     - ``rst_n`` of ``u_stripe3``
-     - 2.775
+     - ``rst_n`` of ``u_stripe2``
+     - 4.398
      - West release flops
-     - 0.248
+     - 0.167
      - 4
 
-The configuration request into ``status_block`` fails setup by 0.090 ns at four endpoints. ``status_block`` compares
-the incoming address and clears its drop counters in the same cycle, so the path from the address register in
-``u_stripe3`` ends at ``ahead_drop_count``. The stripe's ``sg13g2_buf_1`` output buffer drives the 0.17 pF top net
-to ``status_block`` with no repeater, which costs 1.0 ns of the path. The two buffers on it are repair buffers inside
-``status_block``. These four endpoints are the only setup misses of the whole flat run (TNS -0.278 ns). Hold is met in both modes, by at least 0.050 ns in functional mode and
-0.021 ns in shift mode.
+Every bus meets setup and hold on every hop. The longest lane hop, from ``u_stripe3`` lane 3 into ``u_fifo0``, keeps
+1.87 ns, because ``u_fifo0`` sits at the far end of the FIFO column. The whole flat run still fails: setup by
+2.217 ns inside every stripe's configuration station (48 endpoints, TNS -31.9 ns) and hold by 0.051 ns inside every
+stripe, into the table SRAM's data pins (66 endpoints). Both are the stripe's own misses, which its ECO was to
+repair. In shift mode setup is met by 3.654 ns and hold fails on the same stripe paths.
 
 ``scan_en`` is held by case analysis in both modes, so it has no timed path there. The shift-mode run lifts the case
 analysis and gives the port a 0 ns input delay on ``scan_clk``. ``scan_en`` then reaches the input buffer of
@@ -172,17 +164,17 @@ The SRAM clock pins are listed in the run output but are not counted in the skew
      - Earliest register
      - Latest register
    * - slow
-     - 24,940
-     - 4.102 ns (limit 5.1)
-     - 0.711 ns (limit 0.7)
-     - ``u_stripe2``, 3.391 ns
-     - ``u_axi_slave``, 4.102 ns
+     - 24,993
+     - 4.179 ns (limit 5.1)
+     - 0.917 ns (limit 0.7)
+     - ``u_stripe0``, 3.262 ns
+     - ``u_stripe3``, 4.179 ns
    * - fast
-     - 24,940
-     - 1.984 ns (limit 5.1)
-     - 0.370 ns (limit 0.7)
-     - ``u_cfg_master``, 1.614 ns
-     - ``u_stripe3``, 1.984 ns
+     - 24,993
+     - 2.254 ns (limit 5.1)
+     - 0.753 ns (limit 0.7)
+     - ``u_cfg_master``, 1.501 ns
+     - ``u_stripe3``, 2.254 ns
 
 .. list-table::
    :header-rows: 1
@@ -192,21 +184,22 @@ The SRAM clock pins are listed in the run output but are not counted in the skew
      - ``u_stripe1``
      - ``u_stripe2``
      - ``u_stripe3``
-   * - First buffer in the stripe
-     - 1.660 ns
-     - 1.653 ns
-     - 1.649 ns
-     - 1.747 ns
+   * - Stripe clock input buffer
+     - 1.703 ns
+     - 1.746 ns
+     - 1.772 ns
+     - 1.878 ns
    * - Registers of the stripe
-     - 3.403 to 3.676 ns
-     - 3.395 to 3.668 ns
-     - 3.391 to 3.664 ns
-     - 3.490 to 3.763 ns
+     - 3.262 to 4.004 ns
+     - 3.305 to 4.047 ns
+     - 3.331 to 4.073 ns
+     - 3.437 to 4.179 ns
 
-The east region's registers lie between 3.622 and 3.827 ns and the west region's between 3.778 and 4.102 ns, and the
-SRAM clock pins between 3.569 and 3.722 ns. Inside one stripe the registers spread over 0.273 ns. The skew misses
-its limit by 0.011 ns at the slow corner. The latest registers are those of ``u_axi_slave``, behind the clock gate
-that makes ``axi_clk``.
+The east region's registers lie between 3.584 and 3.901 ns and the west region's between 3.489 and 3.813 ns. Inside
+one stripe the registers spread over 0.742 ns at the slow corner, which alone is over the limit, so the skew miss
+(0.917 ns slow, 0.753 ns fast) comes from the stripe's own tree. Its earliest register is
+``u_centroid/table_rdata[11]`` and its latest ``u_stripe_input/frame_tag[0]``; the branches between them were not
+traced in this run. The top's tree reaches the four stripes' clock input buffers within 0.175 ns of each other.
 
 Running the checks
 ------------------

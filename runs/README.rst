@@ -243,9 +243,28 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - 0
      - 261,393 cells
+   * - ``stripe-13``: frozen RTL, clock fanout split, no antenna rounds after routing, ECO stopped
+     - ecp_stripe
+     - routed, pins trimmed, GDS, views, whole sign-off run
+     - -3.108 (sign-off)
+     - -20.1 (sign-off)
+     - -0.087 (sign-off, fast)
+     - 0
+     - 23 (router), 11 and 1 short (sign-off)
+     - see runs/stripe_rebuild.rst
+   * - ``top-18``: frozen RTL, head queues kept beside the merger, views of ``stripe-13``
+     - gundi_ecp
+     - routed, ECO, GDS, views, whole sign-off run
+     - -0.070 (sign-off)
+     - -0.38 (sign-off)
+     - +0.019 (sign-off, fast)
+     - 0
+     - 0
+     - 260,560 cells
 
-Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst``. Sign-off figures name the out folder
-under ``build/signoff`` of the run: ``ecp_stripe`` (whole run), ``gundi_ecp.pre`` and ``gundi_ecp`` (top, without
-``drc`` and ``lvs``).
+Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
+``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``). Sign-off figures come from the out folders
+under ``build/signoff``: ``ecp_stripe`` (whole run), ``gundi_ecp`` (every check but ``drc``) and ``gundi_ecp.drc``
+(``drc`` alone), all on runs ``stripe-13`` and ``top-18``.
 The pictures in ``pictures/`` show the routed stripe (``ecp_stripe_routed.png``) and the routed top
 (``gundi_ecp_routed.png``) by unit, without fill.

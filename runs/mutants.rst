@@ -66,3 +66,40 @@ Six mutants survive. None changes the ports for any input that the interface all
 Coverage misses the queue overflow and QUEUE_DROP saturation (not reached at P = 2), partial write strobes in the
 configuration station and the status block, the map time-out branch, and one tie-bridge arm of ``peak_resolve``
 (``peak_resolve.sv:168``) that is reachable but not built by any case yet.
+
+Random starts and the stripe's own mutants
+------------------------------------------
+
+Seven of the twelve bench runs now start from random register values (``+verilator+rand+reset+2`` with a fixed seed)
+or from all ones. On the RTL before commit ``f2c2b50`` six of them fail (spurious events from stale line-buffer
+flags, and AXI ready or response flags set during reset); on the frozen RTL all twelve pass, and 186 further runs
+of six tests from seeds 1 to 30 and all ones passed in a scratch build. The all-ones run passes on both RTL
+versions, so it does not tell them apart.
+
+A new case (``ties``, written by ``tests/make_ties_case.py``) places shoulders and near ties in eight directions,
+two-row tie bridges and lone peaks at the first row of back-to-back frames. With it, and with the random starts,
+the stripe's own mutants (drawn in ``u_stripe0``) pass their bars in run stripe-13's sign-off and in a separate
+mutant run, and the top's still pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stripe before
+     - Stripe after
+     - Top after
+   * - General mutants caught
+     - 23 of 30
+     - 26 of 30
+     - 27 of 30
+   * - Control mutants caught
+     - 13 of 20
+     - 17 of 20
+     - 18 of 20
+
+The new case catches the bridge compare (``peak_resolve.sv:169``), the shoulder compare (``peak_detect.sv:174``), a
+stray valid beat at chain position 48 and the link chain moving while idle. The stripe's survivors cannot be
+reached from the top: ``u_stripe0``'s lane stations carry only the top's tie-offs, its west halo column is tied to
+zero, an empty beat can be inserted only at positions 0, 16, 32, 48 and 64 because idle cycles come only between
+rows, the configuration hop field is read only with valid, and a halo candidate load reaches the neighbour one edge
+after it samples. A bench that drives the stripe's own ports would reach the first two.

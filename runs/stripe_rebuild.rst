@@ -62,3 +62,36 @@ The stripe of this run is therefore the routed database before the ECO's repair.
 wire width by the ECO stage's first step, run alone (634 pins), and its finish, GDS and views were written from it.
 The first version of that trim also narrowed the TopMetal1 supply pins, and the top's grid then failed its
 connectivity check (PSM-0069). The trim now leaves supply pins alone.
+
+Sign-off
+--------
+
+``signoff run signoff/ecp_stripe.toml --record`` (out folder ``ecp_stripe``, 6 threads) passed lock, design, size,
+structure, equiv, rtl, crossings, placement, grid, macros, bench, coverage, gatesim (synthesised and final netlists,
+random and all-ones starts), parasitics, corners, power, ir (0.13%, 1.52 mV on VDD, fed at the top's TopMetal2
+crossings), sdc, constrained and exceptions. The trim cleared the east-edge pin markers. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Where
+   * - slack, setup (slow)
+     - -3.108 ns on 28 endpoints
+     - ``u_cfg_station/read_from_table`` to ``cfg_w_rsp_rdata``
+   * - slack, hold
+     - -0.087 ns on 24 endpoints (fast)
+     - ``u_cfg_station/cfg_e_req_wdata`` to the table SRAM's ``A_DIN``
+   * - electrical
+     - slew 4.01 ns (limit 2.507) on 65 pins, capacitance 484 fF (limit 300) on 25 pins
+     - ``u_cfg_station`` nets round the SRAMs, ``u_pixel_correct/word_control[0]``
+   * - antenna
+     - 84 nets, worst ratio 315 (limit 200) on Metal3
+     - output buffers and hold buffers on long Metal3 nets
+   * - routing and lvs
+     - 11 markers and 1 short on Metal2 and Metal3
+     - ``u_peak_detect`` at (542, 678) um
+   * - clocks, slew (typical)
+     - 669 ps (limit 150) on 5 pins
+     - ``u_pixel_correct/request_control[1]``

@@ -31,3 +31,39 @@ The ECO stage read sign-off's parasitics: setup -1.35 ns on ``u_fifo0/queue_word
 hold misses of the crossings, which it leaves out. Resizing 33 cells took the worst setup slack to +0.03 ns in its
 own timing, and 9 hold buffers met every other hold endpoint. It rerouted 153 nets (466 markers after the first pass,
 0 after the fourth) and one antenna round (47, then 0).
+
+Sign-off
+--------
+
+The top's sign-off ran every check but ``drc`` in one run (out folder ``gundi_ecp``, 6 threads, ``--record``) and
+``drc`` in a run of its own (``gundi_ecp.drc``). Passed: lock, size, design, structure, equiv and rtl (with the first
+stripe's scan inputs held), placement, crossings, parasitics, antenna, corners, grid, constrained, exceptions, sdc,
+bench, coverage, routing (no marker), macros (the stripe's LEF equals the one the top was built with), gatesim,
+power (27.8 mW, stripes from Liberty only), ir (0.35%, 4.15 mV, fed by a ring at the die's edges) and mutants (27 of
+30, 18 of 20 in control logic). The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Where
+   * - slack, setup (slow)
+     - -0.070 ns on 8 endpoints, TNS -0.38 ns
+     - ``u_fifo0/input_word[31]`` to ``u_fifo0/queue_word[0][2]``, through unit-drive XNOR gates on 70 to 95 fF
+   * - clocks, slew (typical)
+     - 171 ps (limit 150) on 1 pin
+     - ``u_fifo0/read_pointer[0]``
+   * - electrical
+     - 65.4 fF (limit 64) on 1 pin (slow)
+     - FIFO0 SRAM ``B_DOUT[0]``
+   * - lvs
+     - the top's own netlist matches; the stripe inside has no clean LVS of its own
+     - ``u_stripe*``
+   * - levels
+     - the stripe has no passing whole sign-off run
+     - 
+
+Hold is met at every corner (worst +0.019 ns). The hold misses of run top-17 from stripe 3's lanes into ``u_fifo0``
+are gone, now that the tree and the ECO read the final stripe views. The worst ``u_fifo0`` setup path moved from the
+head queue's pop loop (-1.288 ns in run top-17) to the FIFO's input tag compare.

@@ -8,39 +8,43 @@ electron gives one event, across stripe edges too), and reports it as a peak pix
 holds the registers, maps and correction table. The design is built in IHP SG13G2 at 120 MHz as four identical
 hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
-![Routed top level (run top-17): west region, four stripes, and the east region with one FIFO SRAM above each band](runs/pictures/gundi_ecp_routed.png)
+![Routed top level (run top-18): west region, four stripes, and the east region with one FIFO SRAM above each band](runs/pictures/gundi_ecp_routed.png)
 
-**Status: not signed off, RTL not frozen.** Both levels are routed and have GDS, and the stripe has a whole sign-off
-run (run stripe-12). The stripe misses setup by 1.71 ns on its configuration response mux, where nets run round
-its SRAMs, hold by 0.04 ns at its table SRAM, slew and capacitance limits on those nets, and 17 router markers and
-one short remain; the scripted timing ECO stage was not run on it. The top (run top-17) routes with no violation,
-but it was placed against the stripe abstract of the previous session, which is 0.96 um narrower than the routed
-stripe, so it must be built again on the routed stripe's views before its DRC, LVS and timing mean anything. The
-gate-level simulation of the synthesised top fails from one random start, which blocks RTL freeze. Figures are from
-commit `0855e8a` plus the records of this commit, or the run named in their row.
+**Status: not signed off. RTL frozen at `f2c2b50`.** Both levels were built again from synthesis on the frozen RTL
+(runs stripe-13 and top-18), routed, and written out as GDS and hand-off views, and each has a whole sign-off run.
+The top misses setup by 0.070 ns on 8 endpoints in `u_fifo0`, one clock pin's slew (171 ps against 150 ps) and one
+SRAM pin's capacitance (65.4 fF against 64 fF), and its LVS cannot pass while the stripe inside is not clean. The
+stripe misses setup by 3.11 ns in its configuration response mux, hold by 0.087 ns into its table SRAM, the antenna
+rule on 84 nets, slew and capacitance limits, and keeps one cluster of router markers with a short in
+`u_peak_detect`. Its timing ECO stage rerouted nearly the whole stripe and was stopped, so the stripe was finished
+from its own routing without the ECO's repair. Figures are from commit `ad4a3e0` plus the records of this commit,
+or the run named in their row.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | WNS 0 | stripe -1.708 ns (26 endpoints); top -1.288 ns on stale stripe views | sign-off, stripe-12, top-17 |
-| Hold, every corner | 0 | stripe -0.044 ns (6 endpoints); top -0.420 ns on stale stripe views | sign-off, stripe-12, top-17 |
-| Flat timing, both levels | WNS 0 | setup -0.921 ns (stripe configuration station), hold -0.199 ns (stripe 3 lanes into `u_fifo0`), buses 3.29 to 6.35 ns of slack | `make flat-timing`, stripe-12 with top-17 |
-| Routing | no marker, no open or short | stripe 17 markers and 1 short; top none | sign-off `routing` |
+| Core clock, slow corner, setup | WNS 0 | stripe -3.108 ns (28 endpoints); top -0.070 ns (8 endpoints) | sign-off, stripe-13, top-18 |
+| Hold, every corner | 0 | stripe -0.087 ns (24 endpoints, fast); top met (+0.019 ns) | sign-off, stripe-13, top-18 |
+| Flat timing, both levels | WNS 0 | setup -2.217 ns (stripe configuration station), hold -0.051 ns (stripe table SRAM inputs); every bus hop met, setup 1.87 to 7.04 ns | `make flat-timing`, stripe-13 with top-18 |
+| Routing | no marker, no open or short | stripe 11 markers and 1 short in one cluster; top none | sign-off `routing` |
+| Antenna | no violation | stripe 84 nets; top none | sign-off `antenna` |
+| DRC | no violation | see the DRC row of `signoff/pending` | sign-off `drc` |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
-| Clock insertion delay | at most 5.1 ns | 4.571 ns slow, 2.256 ns fast over 24,993 registers of both levels | `make check-clock-tree`, stripe-12 with top-17 |
-| Clock skew | at most 0.7 ns | 1.273 ns slow, 0.707 ns fast (miss: the top's tree was balanced to the previous stripe views) | `make check-clock-tree`, stripe-12 with top-17 |
-| Static IR drop | 1.5% per level | stripe 0.11% (1.36 mV, fed at the top's crossings); top 0.28% (3.36 mV, fed by a ring at its edges, stripe power from Liberty only) | sign-off `ir`, stripe-12, top-17 |
-| Stripe starting utilization | 52% | 51.98% | `make check-utilization` |
-| Channels | at most 30 um | 20.16 um between stripes, 10.08 and 15.36 um to the regions | `make check-utilization` (fails on the top's stale stripe size) |
+| Clock insertion delay | at most 5.1 ns | 4.179 ns slow, 2.254 ns fast over 24,993 registers of both levels | `make check-clock-tree`, stripe-13 with top-18 |
+| Clock skew | at most 0.7 ns | 0.917 ns slow, 0.753 ns fast (miss: 0.742 ns inside each stripe alone) | `make check-clock-tree`, stripe-13 with top-18 |
+| Static IR drop | 1.5% per level | stripe 0.13% (1.52 mV, fed at the top's TopMetal2 crossings); top 0.35% (4.15 mV, fed by a ring at its edges, stripe power from Liberty only) | sign-off `ir`, stripe-13, top-18 |
+| Power | estimate | top 27.8 mW, with the stripes from Liberty only | sign-off `power`, top-18 |
+| Stripe starting utilization | 52% | 51.96% | `make check-utilization` |
+| Channels | at most 30 um | 20.16 um between stripes, 14.88 and 10.08 um to the regions, 30.24 um under the stripes | `make check-utilization` |
 | Scan | 8 chains, both levels | 8 chains of 715 or 716 flops a stripe, 3,121 to 3,127 through the top, flushed on the final netlists | `make check-scan` |
-| Unknown control outputs after reset | none | none in 6,002 samples (Icarus, four-state) | `make check-x` |
-| Gate-level simulation | every run from every start | stripe passes; synthesised top fails from one of three random starts | sign-off `gatesim` |
-| Mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 18 of 20; stripe 23 of 30 and 13 of 20 (miss) | `signoff run ... --only mutants`, stripe-12 |
-| Coverage | 90% lines and branches | top 99.2% and 98.7%, stripe 98.9% and 98.4% | `signoff run ... --only coverage` (CI) |
-| Cells per stripe | 17,000 estimate | 22,294 at P = 2 (nearest legal value), floorplan count of this session's synthesis | [synthesis_sizing](runs/synthesis_sizing.rst) |
+| Unknown control outputs after reset | none | none in 6,006 samples (Icarus, four-state) | `make check-x` |
+| Gate-level simulation | every run from every start | both levels pass, synthesised and final netlists, random and all-ones starts | sign-off `gatesim` |
+| Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 18 of 20; stripe 26 of 30 and 17 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | top 99.8% and 99.6% | sign-off `coverage` (CI) |
+| Die | from 52% stripe utilization and the channels | 6683.04 um x 1436.40 um (9.60 mm2) | top-18 floorplan |
 | Flat sign-off, two modes, two corners | SIGNOFF PASS | not reached at either level | `signoff/pending` |
 
 ## What is closed and what is open
@@ -48,46 +52,40 @@ commit `0855e8a` plus the records of this commit, or the run named in their row.
 Closed:
 
 * Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), bus plan
-  (`doc/bus_plan.rst`, on estimates) and integration notes (`doc/integration.rst`).
+  (`doc/bus_plan.rst`, with the routed slacks of runs stripe-13 and top-18) and integration notes
+  (`doc/integration.rst`).
 * Python reference model with its self-check (`model/`), and the generated test cases (`tests/cases/`).
-* RTL of every unit of both levels, built with `PIXELS_PER_CYCLE` = 2.
-* Self-checking top-level testbench: all 11 runs pass on the RTL, the mutant check passes and coverage is above
-  90% at both levels (coverage is part of CI).
-* Constraints by mode (func, shift), the flow of both levels from synthesis to GDS with a scripted timing ECO
-  stage (`flow/scripts/eco.tcl`), the floorplan and scan target script, and `make signoff`.
-* Both levels route globally with no overflow. The top routes in detail with no violation.
+* RTL of every unit of both levels, built with `PIXELS_PER_CYCLE` = 2, frozen at commit `f2c2b50`. A later RTL change
+  needs a reason from a report, a review row or a failing test.
+* Self-checking top-level testbench: all 12 runs pass, seven of them from random or all-ones register values. The
+  mutant checks of both levels pass and coverage is above 90% (coverage and the top's mutants are part of CI).
+* Constraints by mode (func, shift), the flow of both levels from synthesis to GDS with a scripted timing ECO stage
+  (`flow/scripts/eco.tcl`), the floorplan and scan target script, and `make signoff`.
+* Both levels route globally with no overflow. The top routes in detail with no violation and no antenna violation,
+  and its equivalence, RTL, crossings, gate-level, IR-drop and placement checks pass.
 * Project checks for latency, unknown values, scan chains, flat timing, clock tree, utilization and the supply feed
   points of the IR-drop check (`scripts/power_sources.py`).
 
 Open:
 
-* The top must be synthesised, placed and routed again on the routed stripe's views (`make signoff` does this in
-  order), then given a whole sign-off run with DRC and LVS. Its clock tree must be balanced to the routed stripe's
-  latency, and its hold misses (-0.42 ns into `u_fifo0`) and the `u_fifo0` head-queue setup misses repaired.
-* The stripe needs its timing ECO (`flow/scripts/eco.tcl`, already in `make stripe-final`) for the setup, hold,
-  slew and capacitance misses on the configuration station's nets, and a look at its 17 router markers and one
-  short (east-edge pins and the queue's clock gates).
-* RTL freeze is not declared. The line buffer's position flags must be cleared while reset is asserted even when
-  their clock gate is closed (open the gate while `rst_n` is low), the AXI slave has the same kind of dependence on a
-  reset edge, and the bench must also run from random starts.
-* The `equiv` and `rtl` checks of the top see the first stripe's `scan_in` pins rewired by scan stitching, which
-  `[[inserted]]` cannot name.
-* Flat timing and the flat clock-tree check must be taken again on a matching pair of routed levels, and the bus
-  plan still rests on placement estimates.
+* The stripe's configuration response path misses setup by 3.11 ns at sign-off. The select of the response mux is
+  formed from the map's and the table's done signals and picks data from the maps, the table and the east
+  neighbour, so the path crosses the stripe twice (runs/stripe_rebuild.rst). It needs a register stage (the sign-off
+  report is the reason for the RTL change) or a placement that keeps the mux together.
+* The stripe's ECO stage rerouted nearly every net (16,305 markers after its first pass), so it is left out on the
+  stripe (`ECO_REPAIR = 0`), and the stripe keeps its hold, slew, capacitance and antenna misses. With the antenna
+  rounds after detailed routing also left out, 84 nets break the antenna rule.
+* One cluster of router markers and a short in `u_peak_detect` at (542, 678) um, which LVS also reports.
+* The top's last setup miss (-0.070 ns in `u_fifo0`'s input tag compare), one clock pin's slew and one SRAM pin's
+  capacitance.
+* Clock skew over both levels is 0.917 ns against 0.7 ns, with 0.742 ns inside each stripe.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it.
-* Six of the top's mutants survive; none changes the ports for legal input (listed in the mutant record of
-  `runs/`). The stripe's own mutant set misses its bars (23 of 30, 13 of 20 in control logic), and its survivors
-  need better tests.
-* The stripe's DRC had not finished at landing (13 spacing markers on Metal2 and Metal3 so far).
+* Three of the top's mutants and four of the stripe's survive; the stripe's survivors cannot be reached from the top
+  (listed in the mutant record of `runs/`).
 * Every miss stands in `signoff/pending` with its figure.
 
 Known weaknesses:
 
-* The gate-level simulation of the synthesised top fails from one random power-up state (seed 3) in every bench
-  run, with a spurious event at row 0, column 97 in the first frame. The line buffer's position flags have an
-  asynchronous clear but run on a gated clock whose gate reset closes, and in a two-state simulation the stripe's
-  reset net from its release flops can start low and never fall, so the flags keep their power-up values. Silicon
-  clears them on the level. The RTL bench runs from all-zero starts only, so it misses this class of fault.
 * With one stripe idle and the others saturated, the merger loses about one output cycle in 600 while a FIFO's next
   word is still on its way to its head stage. The workload run still measures 1.0 event per cycle.
 * The testbench accepts either value of ``STATUS.misaligned`` in the west neighbour of a disturbed stripe, which is
@@ -98,10 +96,15 @@ Known weaknesses:
   case.
 * Thresholds must be equal in all four stripes; with different values the events within two columns of a stripe
   edge are not defined.
+* The ties case is written by its own script (`tests/make_ties_case.py`), and the model's self-check does not derive
+  it again.
 * The flow times the generated `axi_clk` with both corners loaded in one session, which mixes their latencies. Its
-  own reports therefore show removal misses of about 2.6 ns and a scan path miss of 0.87 ns that sign-off, one
-  corner at a time, does not show, and the hold repair after the tree leaves the crossings between the two clocks
-  to sign-off.
+  own reports therefore show hold misses of about 2.3 ns on the crossings that sign-off, one corner at a time, does
+  not show, and the hold repair after the tree and in the ECO leaves the crossings between the two clocks to
+  sign-off.
+* The top of run top-18 was built with the flow's `do-` targets against views written from the stripe while the
+  stripe's ECO was still running; those views are identical to the stripe's final views. `make` builds the top only
+  after the stripe's views, so a rebuild from the committed files takes the same order.
 
 ## Using the repository
 
