@@ -56,7 +56,9 @@ every endpoint with 90 buffers. Its buffering of the long nets failed (RSZ-0075)
 parasitics in that session. The detailed routing that followed rerouted nearly the whole stripe: 16,305 markers
 after its first pass, then 6,355, 6,119 and 4,446, at 10 to 15 minutes a pass, where the top's ECO had 617 after
 its first pass. It was stopped after the fourth pass so that both levels could be finished and signed off in this
-session. The cause is not known yet.
+session. A probe in a work folder of its own, without the pin trim and without the slew margin, changed 130 cells
+and 258 nets and still started at 5,738 markers (1,733 after the second pass). The trim is therefore not the cause,
+and the stripe's incremental routing does not stay local to the changed nets; the cause is not known yet.
 
 The stripe of this run is therefore the routed database before the ECO's repair. Its signal pins were trimmed to the
 wire width by the ECO stage's first step, run alone (634 pins), and its finish, GDS and views were written from it.

@@ -29,7 +29,7 @@ or the run named in their row.
 | Flat timing, both levels | WNS 0 | setup -2.217 ns (stripe configuration station), hold -0.051 ns (stripe table SRAM inputs); every bus hop met, setup 1.87 to 7.04 ns | `make flat-timing`, stripe-13 with top-18 |
 | Routing | no marker, no open or short | stripe 11 markers and 1 short in one cluster; top none | sign-off `routing` |
 | Antenna | no violation | stripe 84 nets; top none | sign-off `antenna` |
-| DRC | no violation | see the DRC row of `signoff/pending` | sign-off `drc` |
+| DRC | no violation | not finished at landing; stripe 4 markers so far, all in the `u_peak_detect` cluster; top none so far (well deck only) | sign-off `drc`, stripe-13, top-18 |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
