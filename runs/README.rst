@@ -251,7 +251,7 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - -0.087 (sign-off, fast)
      - 0
      - 23 (router), 11 and 1 short (sign-off)
-     - see runs/stripe_rebuild.rst
+     - 1,070,267 cells and SRAMs
    * - ``top-18``: frozen RTL, head queues kept beside the merger, views of ``stripe-13``
      - gundi_ecp
      - routed, ECO, GDS, views, whole sign-off run
