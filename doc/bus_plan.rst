@@ -198,8 +198,10 @@ The SRAM clock pins are listed in the run output but are not counted in the skew
 The east region's registers lie between 3.584 and 3.901 ns and the west region's between 3.489 and 3.813 ns. Inside
 one stripe the registers spread over 0.742 ns at the slow corner, which alone is over the limit, so the skew miss
 (0.917 ns slow, 0.753 ns fast) comes from the stripe's own tree. Its earliest register is
-``u_centroid/table_rdata[11]`` and its latest ``u_stripe_input/frame_tag[0]``; the branches between them were not
-traced in this run. The top's tree reaches the four stripes' clock input buffers within 0.175 ns of each other.
+``u_centroid/table_rdata[11]`` and its latest ``u_stripe_input/frame_tag[0]``. All but 134 of the stripe's 5,723
+registers arrive by 3.7 ns (0.44 ns of spread). The late 134 sit in ``u_pixel_correct``'s control and
+``u_stripe_input``, on the branch whose clock slew is 669 ps at the typical corner (a sign-off clock miss of the
+stripe), so repairing that branch is the first step towards the skew limit. The top's tree reaches the four stripes' clock input buffers within 0.175 ns of each other.
 
 Running the checks
 ------------------
