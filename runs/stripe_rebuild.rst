@@ -97,3 +97,8 @@ crossings), sdc, constrained and exceptions. The trim cleared the east-edge pin 
    * - clocks, slew (typical)
      - 669 ps (limit 150) on 5 pins
      - ``u_pixel_correct/request_control[1]``
+   * - drc
+     - 4 markers, 3 of M2.b and 1 of M3.b (density not checked)
+     - the same ``u_peak_detect`` cluster
+
+The stripe's own mutants passed in this run (26 of 30, 17 of 20 in control logic), and its power is 60.0 mW.

@@ -29,14 +29,14 @@ or the run named in their row.
 | Flat timing, both levels | WNS 0 | setup -2.217 ns (stripe configuration station), hold -0.051 ns (stripe table SRAM inputs); every bus hop met, setup 1.87 to 7.04 ns | `make flat-timing`, stripe-13 with top-18 |
 | Routing | no marker, no open or short | stripe 11 markers and 1 short in one cluster; top none | sign-off `routing` |
 | Antenna | no violation | stripe 84 nets; top none | sign-off `antenna` |
-| DRC | no violation | not finished at landing; stripe 4 markers so far, all in the `u_peak_detect` cluster; top none so far (well deck only) | sign-off `drc`, stripe-13, top-18 |
+| DRC | no violation | stripe 4 markers (3 M2.b, 1 M3.b), all in the `u_peak_detect` cluster; top not finished at landing, none so far (well deck only) | sign-off `drc`, stripe-13, top-18 |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
 | Clock insertion delay | at most 5.1 ns | 4.179 ns slow, 2.254 ns fast over 24,993 registers of both levels | `make check-clock-tree`, stripe-13 with top-18 |
 | Clock skew | at most 0.7 ns | 0.917 ns slow, 0.753 ns fast (miss: 0.742 ns inside each stripe alone) | `make check-clock-tree`, stripe-13 with top-18 |
 | Static IR drop | 1.5% per level | stripe 0.13% (1.52 mV, fed at the top's TopMetal2 crossings); top 0.35% (4.15 mV, fed by a ring at its edges, stripe power from Liberty only) | sign-off `ir`, stripe-13, top-18 |
-| Power | estimate | top 27.8 mW, with the stripes from Liberty only | sign-off `power`, top-18 |
+| Power | estimate | stripe 60.0 mW; top 27.8 mW with the stripes from Liberty only | sign-off `power`, stripe-13, top-18 |
 | Stripe starting utilization | 52% | 51.96% | `make check-utilization` |
 | Channels | at most 30 um | 20.16 um between stripes, 14.88 and 10.08 um to the regions, 30.24 um under the stripes | `make check-utilization` |
 | Scan | 8 chains, both levels | 8 chains of 715 or 716 flops a stripe, 3,121 to 3,127 through the top, flushed on the final netlists | `make check-scan` |
