@@ -67,3 +67,11 @@ power (27.8 mW, stripes from Liberty only), ir (0.35%, 4.15 mV, fed by a ring at
 Hold is met at every corner (worst +0.019 ns). The hold misses of run top-17 from stripe 3's lanes into ``u_fifo0``
 are gone, now that the tree and the ECO read the final stripe views. The worst ``u_fifo0`` setup path moved from the
 head queue's pop loop (-1.288 ns in run top-17) to the FIFO's input tag compare.
+
+A stricter copy of the kit's antenna deck (a gate counts as protected only by a diode of more than 0.16 um2) was run
+once by hand on the top's GDS, outside sign-off. It reports 171 gate areas inside the stripe cell and 8 in the top's
+own cells with cumulative ratios over 200 (827 of its 895 items over 220, worst 1,328 at (1351.74, 474.97) um in
+the stripe). These were not analysed further in this run.
+
+The top's ``drc`` run had not finished when the session ended: its well deck reported no marker, and its
+front-end, back-end and extra decks were still running after about 130 minutes and were stopped.

@@ -102,6 +102,10 @@ Known weaknesses:
   own reports therefore show hold misses of about 2.3 ns on the crossings that sign-off, one corner at a time, does
   not show, and the hold repair after the tree and in the ECO leaves the crossings between the two clocks to
   sign-off.
+* A stricter copy of the kit's antenna deck, which counts a gate as protected only by a diode of more than
+  0.16 um2, was run once on the top's GDS of run top-18 (not a project check). It reports 171 gate areas inside the
+  stripe cell and 8 in the top's own cells with cumulative ratios over 200, up to 1,328 near a stripe's east edge.
+  They were not analysed further; the stripe's own 84 antenna nets, which sign-off reports, are among them.
 * The top of run top-18 was built with the flow's `do-` targets against views written from the stripe while the
   stripe's ECO was still running; those views are identical to the stripe's final views. `make` builds the top only
   after the stripe's views, so a rebuild from the committed files takes the same order.
