@@ -143,7 +143,9 @@ Configuration bus
 
 The request lane runs east and the response lane west, with one register per stripe each way. A station serves a
 request whose incoming hop count is zero and passes any other on with the count decremented. Stripe k is hop k and
-``status_block`` is hop 4. A request reaches stripe k in k+1 cycles.
+``status_block`` is hop 4. A request reaches stripe k in k+1 cycles. A station registers its own response once
+before the response register, so its answer leaves it two cycles after the cycle in which it is ready, and a
+response from further east passes in one.
 
 Clocks
 ------
@@ -295,3 +297,15 @@ RTL freeze
 
 The RTL is frozen at commit ``f2c2b50``. A later change to ``rtl/`` needs a reason from a report, a review row or
 a failing test, and the commit that makes it names that reason.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``cfg_station`` registers its local response once before the westward response register, so a local
+       access answers one cycle later.
+     - Sign-off setup report of run stripe-13: -3.108 ns at the slow corner from ``read_from_table`` to
+       ``cfg_w_rsp_rdata``, a path that gathers the maps' and the table's read words and crosses the stripe twice.

@@ -325,19 +325,42 @@ module cfg_station
     end
   end
 
+  // Register the local response
+  // The local response gathers the maps' and the table's read words and done signals and the station's registers
+  // from across the stripe, and the response register sits at the west edge. In one cycle the two missed setup
+  // by 3.1 ns at the slow corner (sign-off run stripe-13), so the local response takes a register of its own and
+  // answers one cycle later. One access is outstanding at a time, so it never meets a response from the east.
+  logic        local_q_valid;
+  logic        local_q_error;
+  logic [31:0] local_q_rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_q_valid <= 1'b0;
+      local_q_error <= 1'b0;
+    end else begin
+      local_q_valid <= local_rsp_valid;
+      local_q_error <= local_rsp_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    local_q_rdata <= local_rsp_rdata;
+  end
+
   // Register the response
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_w_rsp_valid <= 1'b0;
       cfg_w_rsp_error <= 1'b0;
     end else begin
-      cfg_w_rsp_valid <= local_rsp_valid || cfg_e_rsp_valid;
-      cfg_w_rsp_error <= local_rsp_valid ? local_rsp_error : cfg_e_rsp_error;
+      cfg_w_rsp_valid <= local_q_valid || cfg_e_rsp_valid;
+      cfg_w_rsp_error <= local_q_valid ? local_q_error : cfg_e_rsp_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    cfg_w_rsp_rdata <= local_rsp_valid ? local_rsp_rdata : cfg_e_rsp_rdata;
+    cfg_w_rsp_rdata <= local_q_valid ? local_q_rdata : cfg_e_rsp_rdata;
   end
 
 endmodule
