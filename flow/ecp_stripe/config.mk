@@ -29,11 +29,24 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # lists any that remain.
 export DETAILED_ROUTE_END_ITERATION = 10
 
-# Leave out the antenna repair after detailed routing
-# Each of the flow's rounds routes again for up to ten iterations, and three rounds took 80 minutes in run
-# stripe-12. The ECO stage repairs antennas after its own route, but on this stripe its repair is left out (below),
-# so the antenna repair before global routing and the diodes beside the inputs are all the stripe gets.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Repair with margins under the limits, since the stripe is finished without a repair after routing
+# In run stripe-13 the flow's last repair, on the global routes, left unit-drive cells on 0.35 to 0.48 pF of routed
+# wire round the SRAMs: sign-off read 4.01 ns of slew against 2.5 ns and 484 fF against 300 fF. Setup read -1.92 ns
+# at global route, -2.22 ns in the flow's final report and -3.11 ns at sign-off, and hold at the table SRAM's data
+# pins fell from the flow's margin of +0.05 ns to -0.087 ns at the fast corner.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 25
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.15
+
+# Repair antennas after global routing with a margin, and once more after detailed routing
+# Run stripe-13 had only the flow's repair on the global routes and no round after detailed routing, and sign-off
+# found 84 nets over the ratio (worst 315 against 200). The hook repairs with 30% margin on the global routes, and
+# one round after detailed routing (up to ten more router passes, about 25 minutes in run stripe-12) takes what
+# is left.
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Trim the pins in the ECO stage, but leave its repair out
 # On this stripe the ECO's detailed routing rerouted nearly every net (16,305 markers after its first pass, 4,446

@@ -46,3 +46,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # (see post_cts.tcl), and its delay cells would fail setup at the slow corner. Setup is repaired in the global
 # routing hook, and sign-off times each corner alone.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Repair setup and capacitance with margins, for the wire that routing adds
+# Run top-18 missed setup by 0.070 ns at sign-off on u_fifo0's input compare after one ECO round, and the FIFO0
+# SRAM's B_DOUT[0] carried 65.4 fF against 64 fF.
+export SETUP_SLACK_MARGIN = 0.15
+export CAP_MARGIN = 10

@@ -13,9 +13,9 @@ sram_shadow_nets 1
 
 # Buffer the nets that the moves have lengthened
 # With the incremental repair after global routing left out, nothing else would, and a moved cell's nets then
-# reached 0.4 pF and 5 ns of slew on unit-drive cells.
+# reached 0.4 pF and 5 ns of slew on unit-drive cells. The level's margins apply (config.mk).
 estimate_parasitics -placement
-repair_design
+repair_design_helper
 
 # Repair setup on the moved and rebuffered nets with placement parasitics, since the flow's repair after global
 # routing is left out; hold was repaired after the tree and the moves leave registers and clock nets alone.

@@ -64,3 +64,98 @@ proc split_clock_fanout {limit} {
   }
   puts "split_clock_fanout: $split nets split"
 }
+
+# Give the loads of a clock net on the far side of an SRAM a buffer of their own at the SRAM's end
+# The SRAMs block Metal1 to Metal4, and the tree builder clusters sinks across them. In run stripe-13 a branch buffer
+# between the maps drove four leaf buffers and a register below the offset map, and its wire went round the map's
+# east end: 669 ps of slew at the typical corner, and 134 registers behind it up to 0.3 ns later than the rest of
+# the stripe. The new buffer, of the driver's type, stands just outside the SRAM's end on the loads' side, so each
+# wire is driven over half the detour.
+proc split_clock_across_srams {} {
+  set block [ord::get_db_block]
+  set edge [expr {2 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf* [$master getName]]} continue
+    set index 0
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} continue
+    foreach sram $srams {
+      lassign $sram left bottom right top
+      if {$dx < $left || $dx > $right} continue
+      set below [expr {$dy >= $top}]
+      if {!$below && $dy > $bottom} continue
+
+      # Loads inside the SRAM's width on its other side
+      set far {}
+      foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found || $x < $left || $x > $right} continue
+        if {($below && $y <= $bottom) || (!$below && $y >= $top)} { lappend far $iterm }
+      }
+      if {![llength $far]} continue
+
+      # A buffer at the end of the SRAM with more core beyond it, on the loads' side
+      set width [$master getWidth]
+      if {[$core xMax] - $right >= $left - [$core xMin]} {
+        set x [expr {$right + 2 * $width}]
+      } else {
+        set x [expr {$left - 3 * $width}]
+      }
+      if {$below} {
+        set y [expr {$bottom - $edge - [$master getHeight]}]
+      } else {
+        set y [expr {$top + $edge}]
+      }
+      set name "[[$driver getInst] getName]_detour$index"
+      incr index
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      $branch setSigType CLOCK
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach iterm [$buffer getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+          $iterm connect $net
+        } else {
+          $iterm connect $branch
+        }
+      }
+      set rest {}
+      foreach iterm $loads {
+        if {$iterm ni $far} { lappend rest $iterm }
+      }
+      set loads $rest
+      puts "split_clock_across_srams: [$net getName], [llength $far] loads behind $name"
+      incr split
+    }
+  }
+  puts "split_clock_across_srams: $split nets split"
+}

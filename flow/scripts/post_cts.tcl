@@ -1,7 +1,8 @@
 # Timing repair after the tree
 
-# Split clock nets over the fanout limit
+# Drive clock loads across an SRAM from its end, then split clock nets over the fanout limit
 source flow/scripts/clock_fanout.tcl
+split_clock_across_srams
 split_clock_fanout 8
 
 # Read the level's SDC again with the tree built, so that port budgets count from the mean clock arrival
