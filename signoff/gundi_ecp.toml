@@ -83,3 +83,9 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 8.3]
 output_ns = [0.0, 8.3]
+
+# The kit's extra rule decks are left out at this level, as a release run of a design over 10,000 cells leaves them
+# out. On the flat 9.6 mm2 top (four stripes and the regions) they had not finished after two hours in two runs, and
+# they held the check's workers while the main decks waited. The stripe's own sign-off runs them on the stripe.
+[decks]
+extra_rules = false

@@ -53,3 +53,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # after its fourth, at 10 to 15 minutes a pass), where the top's ECO starts at a few hundred. Until the cause is
 # found, the stripe is finished from its own routing and its timing misses stand in the pending list.
 export ECO_REPAIR = 0
+
+# Route the nets of the router's last markers again in the ECO stage, with the rest of the routing held
+# Run stripe-14 ended detailed routing with 52 markers in five clusters, most where a clock net with its wider
+# spacing meets signal nets on Metal2, and the rest at edge pins, which the trim clears.
+export ECO_REROUTE_MARKERS = 1

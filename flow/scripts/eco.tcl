@@ -36,8 +36,35 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $trimmed pin shapes trimmed"
 
-# Stop after the trim where the level leaves the repair out
+# Where the level leaves the repair out, route the nets of the router's last markers again, then stop
+# The flow's detailed routing ends with its markers in a few clusters where clock nets with their wider spacing
+# meet signal nets on Metal2. Their wires are taken out and routed again from their global routes, with the rest
+# of the routing held.
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  if {[info exists ::env(ECO_REROUTE_MARKERS)] && $::env(ECO_REROUTE_MARKERS)} {
+    set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+    set marked [dict create]
+    foreach line [split [read $report] "\n"] {
+      if {![regexp {^\s*srcs:} $line]} continue
+      foreach {_ name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet [string map {\\ ""} $name]]
+        if {$net eq "NULL"} { set net [$block findNet $name] }
+        if {$net eq "NULL"} { error "eco: marker net $name not found" }
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![llength [$net getBTerms]]} { dict set marked [$net getName] $net }
+      }
+    }
+    close $report
+    dict for {name net} $marked {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [dict size $marked] nets of the router's markers routed again"
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+      lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+    detailed_route {*}$route_args
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
