@@ -103,3 +103,16 @@ reached from the top: ``u_stripe0``'s lane stations carry only the top's tie-off
 zero, an empty beat can be inserted only at positions 0, 16, 32, 48 and 64 because idle cycles come only between
 rows, the configuration hop field is read only with valid, and a halo candidate load reaches the neighbour one edge
 after it samples. A bench that drives the stripe's own ports would reach the first two.
+
+Coverage with the ties case
+---------------------------
+
+A coverage run on commit ``ddb84a2`` (``--only bench,coverage``) reaches 99.8% of lines (1,166 of 1,168) and 99.6%
+of branches (461 of 463). The tie-bridge arm at ``peak_resolve.sv:168``, listed above as unreached, is now taken by
+the ties case. Its bridges from (r-1, c-2) through (r-1, c-1) or (r, c-1) hold 43 candidates that only this arm
+drops, in local columns 0 and 1 through the west halo and in columns 12, 13, 30 and 31. A scratch build with the arm
+switched off fails the ties run at the first of them (frame 1, row 68, chip column 126).
+
+The empty run also takes that branch, but only during reset from its all-ones start. The coverage figure alone would
+therefore not show a loss of these bridges. Only the map time-out branch (``cfg_station.sv:270``) and a partial write
+strobe of the scratch register (``status_block.sv:123``) stay unreached.

@@ -92,8 +92,6 @@ Known weaknesses:
   looser than the specification.
 * At P = 2 the frame takes 2,048 cycles (58,600 frames per second), half the planned rate, because P = 2 was the
   legal value nearest the cell estimate.
-* The tie-bridge arm from two columns to the left in the row above (``peak_resolve.sv:168``) is not reached by any
-  case.
 * Thresholds must be equal in all four stripes; with different values the events within two columns of a stripe
   edge are not defined.
 * The ties case is written by its own script (`tests/make_ties_case.py`), and the model's self-check does not derive
