@@ -48,13 +48,15 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
-# Trim the pins in the ECO stage, but leave its repair out
-# On this stripe the ECO's detailed routing rerouted nearly every net (16,305 markers after its first pass, 4,446
-# after its fourth, at 10 to 15 minutes a pass), where the top's ECO starts at a few hundred. Until the cause is
-# found, the stripe is finished from its own routing and its timing misses stand in the pending list.
+# Route the router's marker nets again in the ECO stage, but leave its repair out
+# The stripe is repaired with margins before routing, so few sign-off misses are left after routing (run stripe-14
+# before its ECO: setup -0.366 ns on 7 endpoints, slew on 5 pins and capacitance on 4 pins, 11 antenna nets). A
+# repair with 10% margins changed 38 cells and 85 nets in run stripe-15, but the ECO's router then spent about 30
+# minutes on one net in each of its guide-tile passes (66 markers after five passes, 55 after six), so that run was
+# stopped. The last markers of the flow's routing (52, where a gated clock net meets signal nets on Metal2, and at
+# edge pins) are routed again with the rest held.
 export ECO_REPAIR = 0
-
-# Route the nets of the router's last markers again in the ECO stage, with the rest of the routing held
-# Run stripe-14 ended detailed routing with 52 markers in five clusters, most where a clock net with its wider
-# spacing meets signal nets on Metal2, and the rest at edge pins, which the trim clears.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_ANTENNA_ROUNDS = 1
 export ECO_REROUTE_MARKERS = 1

@@ -36,31 +36,37 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $trimmed pin shapes trimmed"
 
-# Where the level leaves the repair out, route the nets of the router's last markers again, then stop
+# Take the nets of the router's last markers, to route them again
 # The flow's detailed routing ends with its markers in a few clusters where clock nets with their wider spacing
 # meet signal nets on Metal2. Their wires are taken out and routed again from their global routes, with the rest
-# of the routing held.
+# of the routing held. Edge-pin nets are left to the trim.
+set marked [dict create]
+if {[info exists ::env(ECO_REROUTE_MARKERS)] && $::env(ECO_REROUTE_MARKERS)} {
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ ""} $name]]
+      if {$net eq "NULL"} { set net [$block findNet $name] }
+      if {$net eq "NULL"} { error "eco: marker net $name not found" }
+      if {[$net getSigType] in {SIGNAL CLOCK} && ![llength [$net getBTerms]]} { dict set marked [$net getName] 1 }
+    }
+  }
+  close $report
+  puts "eco: [dict size $marked] nets of the router's markers to route again"
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+
+# Where the level leaves the repair out, route the marker nets again and stop
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
-  if {[info exists ::env(ECO_REROUTE_MARKERS)] && $::env(ECO_REROUTE_MARKERS)} {
-    set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-    set marked [dict create]
-    foreach line [split [read $report] "\n"] {
-      if {![regexp {^\s*srcs:} $line]} continue
-      foreach {_ name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet [string map {\\ ""} $name]]
-        if {$net eq "NULL"} { set net [$block findNet $name] }
-        if {$net eq "NULL"} { error "eco: marker net $name not found" }
-        if {[$net getSigType] in {SIGNAL CLOCK} && ![llength [$net getBTerms]]} { dict set marked [$net getName] $net }
-      }
-    }
-    close $report
-    dict for {name net} $marked {
+  if {[dict size $marked]} {
+    foreach name [dict keys $marked] {
+      set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: [dict size $marked] nets of the router's markers routed again"
-    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-    if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-      lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
     detailed_route {*}$route_args
     check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
@@ -97,10 +103,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Buffer slow nets well inside the cells' limits
+# Buffer slow nets inside the cells' limits, by the level's margins (50% of slew and 20% of capacitance unless set)
 # Unit-drive cells on 0.35 to 0.45 pF nets round the stripe's SRAMs passed the 2.5 ns slew limit at 2.3 ns, and
-# cost the configuration response path 2 ns of setup.
-repair_design -slew_margin 50 -cap_margin 20
+# cost the configuration response path 2 ns of setup. A margin counts every net near the limit as a miss, so on a
+# level repaired with margins before routing the ECO takes a small one, to keep the changes few.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 50}]
+set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 20}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 if {$crossings} {
@@ -132,21 +141,23 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
   }
 }
+# The repair may have removed a marker net with its buffer
+foreach name [dict keys $marked] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
 detailed_route {*}$route_args
 
-# Repair antennas on the new wires, in up to three rounds
+# Repair antennas on the new wires, in up to three rounds unless the level sets fewer
+set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 set round 0
-while {$round < 3 && [repair_antennas]} {
+while {$round < $rounds && [repair_antennas]} {
   global_connect
   detailed_route {*}$route_args
   incr round
