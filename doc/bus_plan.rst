@@ -74,9 +74,10 @@ netlist under all four instances, reads the parasitics of the top and of each st
 constraints of one mode. Setup is checked at the slow corner and hold at the fast corner, with the 5% derates of the
 SDC.
 
-The figures below are from the routed databases of runs ``stripe-13`` and ``top-18``, extracted with OpenRCX and
-the flow's rules (one RC corner), at the RTL freeze. Each row gives the hop with the least slack, and the buffers
-of the top on that path. Figures are in ns, in functional mode.
+The figures below are from the routed databases of runs ``stripe-15`` and ``top-20``, extracted with OpenRCX and
+the flow's rules (one RC corner), on the frozen RTL with the registered local response of the configuration
+station. Each row gives the hop with the least slack, and the buffers of the top on that path. Figures are in ns,
+in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -90,63 +91,64 @@ of the top on that path. Figures are in ns, in functional mode.
      - Top buffers
    * - Event lane, stripe 0
      - ``u_stripe3`` lane 3 into ``u_fifo0``
-     - 1.869
+     - 1.609
      - ``u_stripe3`` lane 3 into ``u_fifo0``
-     - 0.118
-     - 0
+     - 0.365
+     - 1
    * - Event lane, stripe 1
-     - ``u_stripe2`` lane 1 out
-     - 4.698
-     - ``u_stripe3`` lane 2 out
-     - 0.108
+     - ``u_stripe1`` lane 0 out
+     - 5.050
+     - ``lane_align`` into ``u_fifo1``
+     - 0.165
      - 0
    * - Event lane, stripe 2
      - ``u_stripe2`` lane 0 out
-     - 5.015
+     - 5.291
      - ``lane_align`` into ``u_fifo2``
-     - 0.155
+     - 0.161
      - 0
    * - Event lane, stripe 3
      - ``u_stripe3`` lane 0 out
-     - 5.453
-     - ``u_stripe3`` lane 0 out
-     - 0.091
+     - 5.372
+     - ``lane_align`` into ``u_fifo3``
+     - 0.110
      - 0
    * - Configuration request
      - into ``u_stripe1``
-     - 3.405
+     - 2.688
      - ``cfg_master`` into ``u_stripe0``
-     - 0.165
+     - 0.161
      - 0
    * - Configuration response
      - into ``u_stripe2``
-     - 2.129
+     - 3.804
      - ``u_stripe0`` into ``cfg_master``
-     - 0.404
+     - 0.465
      - 0
    * - Halo
      - ``u_stripe3`` to ``u_stripe2``
-     - 4.478
-     - ``u_stripe1`` to ``u_stripe0``
-     - 0.412
+     - 4.654
+     - ``u_stripe2`` to ``u_stripe3``
+     - 0.585
      - 0
    * - Core reset
-     - ``rst_n`` of ``u_stripe2``
-     - 4.398
+     - ``rst_n`` of ``u_stripe3``
+     - 4.276
      - West release flops
-     - 0.167
-     - 4
+     - 0.162
+     - 5
 
 Every bus meets setup and hold on every hop. The longest lane hop, from ``u_stripe3`` lane 3 into ``u_fifo0``, keeps
-1.87 ns, because ``u_fifo0`` sits at the far end of the FIFO column. The whole flat run still fails: setup by
-2.217 ns inside every stripe's configuration station (48 endpoints, TNS -31.9 ns) and hold by 0.051 ns inside every
-stripe, into the table SRAM's data pins (66 endpoints). Both are the stripe's own misses, which its ECO was to
-repair. In shift mode setup is met by 3.654 ns and hold fails on the same stripe paths.
+1.61 ns, because ``u_fifo0`` sits at the far end of the FIFO column. Setup is met across the whole flat design
+(+0.197 ns, inside every stripe's configuration station, from ``u_pixel_correct/rdata_select`` to
+``u_cfg_station/local_q_rdata[8]``). The flat run still fails on hold at the fast corner by 0.135 ns, on 7
+input-port endpoints: ``pix3_valid`` into ``u_stripe3/u_stripe_input/pin_valid`` and ``evt_ready`` into
+``u_event_output``. In shift mode setup is met by 3.653 ns and hold fails on the same port paths.
 
 ``scan_en`` is held by case analysis in both modes, so it has no timed path there. The shift-mode run lifts the case
 analysis and gives the port a 0 ns input delay on ``scan_clk``. ``scan_en`` then reaches the input buffer of
-``u_stripe3`` 5.60 ns after the clock edge at the slow corner, with a slew of 0.70 ns, and its worst setup slack is
-25.2 ns of the 40 ns shift period, through six buffers.
+``u_stripe3`` 4.24 ns after the clock edge at the slow corner, with a slew of 0.38 ns, and its worst setup slack is
+29.7 ns of the 40 ns shift period, through seven buffers (into ``u_stripe1``).
 
 Clock
 -----
@@ -164,17 +166,17 @@ The SRAM clock pins are listed in the run output but are not counted in the skew
      - Earliest register
      - Latest register
    * - slow
-     - 24,993
-     - 4.179 ns (limit 5.1)
+     - 25,129
+     - 4.260 ns (limit 5.1)
      - 0.917 ns (limit 0.7)
-     - ``u_stripe0``, 3.262 ns
-     - ``u_stripe3``, 4.179 ns
+     - ``u_stripe0``, 3.343 ns
+     - ``u_stripe3``, 4.260 ns
    * - fast
-     - 24,993
-     - 2.254 ns (limit 5.1)
-     - 0.753 ns (limit 0.7)
-     - ``u_cfg_master``, 1.501 ns
-     - ``u_stripe3``, 2.254 ns
+     - 25,129
+     - 2.198 ns (limit 5.1)
+     - 0.688 ns (limit 0.7)
+     - west release flops, 1.510 ns
+     - ``u_stripe3``, 2.198 ns
 
 .. list-table::
    :header-rows: 1
@@ -185,23 +187,23 @@ The SRAM clock pins are listed in the run output but are not counted in the skew
      - ``u_stripe2``
      - ``u_stripe3``
    * - Stripe clock input buffer
-     - 1.703 ns
+     - 1.704 ns
+     - 1.716 ns
      - 1.746 ns
-     - 1.772 ns
-     - 1.878 ns
+     - 2.001 ns
    * - Registers of the stripe
-     - 3.262 to 4.004 ns
-     - 3.305 to 4.047 ns
-     - 3.331 to 4.073 ns
-     - 3.437 to 4.179 ns
+     - 3.343 to 3.964 ns
+     - 3.356 to 3.976 ns
+     - 3.386 to 4.007 ns
+     - 3.640 to 4.260 ns
 
-The east region's registers lie between 3.584 and 3.901 ns and the west region's between 3.489 and 3.813 ns. Inside
-one stripe the registers spread over 0.742 ns at the slow corner, which alone is over the limit, so the skew miss
-(0.917 ns slow, 0.753 ns fast) comes from the stripe's own tree. Its earliest register is
-``u_centroid/table_rdata[11]`` and its latest ``u_stripe_input/frame_tag[0]``. All but 134 of the stripe's 5,723
-registers arrive by 3.7 ns (0.44 ns of spread). The late 134 sit in ``u_pixel_correct``'s control and
-``u_stripe_input``, on the branch whose clock slew is 669 ps at the typical corner (a sign-off clock miss of the
-stripe), so repairing that branch is the first step towards the skew limit. The top's tree reaches the four stripes' clock input buffers within 0.175 ns of each other.
+The east region's registers lie between 3.759 and 4.048 ns and the west region's between 3.514 and 3.845 ns. Inside
+one stripe the registers spread over 0.620 ns at the slow corner (0.742 ns before the stripe's tree drove the clock
+loads across an SRAM from the SRAM's end). The skew miss comes from the top's tree: it reaches ``u_stripe3``'s
+clock input buffer 0.255 ns after ``u_stripe2``'s, where the first three stripes lie within 0.042 ns of each other.
+With ``u_stripe3`` in line with the others, the skew would still be 0.705 ns at the slow corner, from
+``u_stripe0``'s earliest register (3.343 ns) to the east region's latest (4.048 ns), so the east region's tree must
+come in by a few tens of picoseconds too.
 
 Running the checks
 ------------------
