@@ -262,9 +262,47 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - 260,560 cells
 
+   * - ``stripe-14``: registered local response, repair margins, antenna rounds, marker ECO
+     - ecp_stripe
+     - routed, marker ECO, sign-off not finished when the machine was replaced
+     - -0.366 (sign-off)
+     - \-
+     - met (sign-off)
+     - 0
+     - 52 (router), 10 after the marker ECO
+     - 1,112,753 cells and SRAMs
+   * - ``top-19``: views of ``stripe-14``
+     - gundi_ecp
+     - detailed routing, lost when the machine was replaced
+     - -0.49 (global route)
+     - -4.48 (global route)
+     - \-
+     - 0
+     - \-
+     - \-
+   * - ``stripe-15``: as ``stripe-14``, rebuilt; the ECO's repair stalled in routing and is left out
+     - ecp_stripe
+     - routed, marker ECO, GDS, views, whole sign-off run
+     - -0.366 (sign-off)
+     - -1.28 (sign-off)
+     - met (sign-off)
+     - 0
+     - 10 (router), 3 short markers (sign-off)
+     - 1,113,189 cells and SRAMs
+   * - ``top-20``: views of ``stripe-15``
+     - gundi_ecp
+     - routed, ECO, GDS, views, whole sign-off run
+     - +0.091 (sign-off)
+     - 0 (sign-off)
+     - -0.065 (sign-off, shift, fast, output hold)
+     - 0
+     - 0
+     - 8,147,471 cells and macros
+
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
-``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``). Sign-off figures come from the out folders
-under ``build/signoff``: ``ecp_stripe`` (whole run), ``gundi_ecp`` (every check but ``drc``) and ``gundi_ecp.drc``
-(``drc`` alone), all on runs ``stripe-13`` and ``top-18``.
-The pictures in ``pictures/`` show the routed stripe (``ecp_stripe_routed.png``) and the routed top
-(``gundi_ecp_routed.png``) by unit, without fill.
+``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
+``top_signoff.rst`` (runs ``stripe-14``, ``stripe-15`` and ``top-20``). Sign-off figures of the last runs come from
+the out folders under ``build/signoff``: ``ecp_stripe`` (whole run, on ``stripe-15``), ``gundi_ecp`` (every check
+but ``drc``) and ``gundi_ecp.drc`` (``drc`` alone), both on ``top-20``.
+The pictures in ``pictures/`` show the routed stripe (``ecp_stripe_routed.png``, run ``stripe-15``) and the routed
+top (``gundi_ecp_routed.png``, run ``top-20``) by unit, without fill.

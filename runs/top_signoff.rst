@@ -1,0 +1,86 @@
+Top on the stripe of run stripe-15
+==================================
+
+Run ``top-20`` built the top from synthesis with 8 threads against the hand-off views of run ``stripe-15``, on the
+committed files of commit ``92bf090``, through routing, the ECO stage, GDS and views, and then ran sign-off and the
+project's checks on both levels. Run ``top-19``, the same build on the views of ``stripe-14``, was in detailed
+routing when its machine was replaced, and nothing of it was kept.
+
+Synthesis gave 9,531 cells, the four stripes and the four FIFO SRAMs among them. The die is 6694.56 um x 1436.40 um
+(9.62 mm2), 11.52 um wider than in run ``top-18`` because the stripe grew by 2.88 um.
+
+Flow
+----
+
+Global routing ended with no overflow (9.6% of the routing resources used) at -0.49 ns of setup slack in the flow's
+own timing (TNS -4.48 ns). Detailed routing took 9.7 minutes: 3,105, 566, 370, 6, 2, 2, 0 and 0 markers. The ECO
+stage read sign-off's parasitics, trimmed 280 pins, and repaired 47 slew, 5 capacitance, 55 setup and 12 hold
+violations with 48 changed cells. It routed 156 nets again (373 markers after the first pass, none after the last),
+and its antenna round cleared the two antenna nets it found. The flow's final report read setup +0.47 ns with no
+slew, capacitance or fanout violation. Its 212 hold violations are on the crossings between ``core_clk`` and
+``axi_clk``, which the flow times with both corners in one session (a known weakness in the README).
+
+Sign-off
+--------
+
+``signoff run signoff/gundi_ecp.toml`` was run as two runs beside each other: every check but ``drc`` with
+``--record`` (out folder ``gundi_ecp``, 5 threads) and ``drc`` alone (out folder ``gundi_ecp.drc``, 6 threads), after
+the power sources had been written again from this top's grid (``make power-sources``). Every check but these
+passed, ``routing``, ``antenna``, ``ir`` (0.28%, 3.40 mV on VSS) and ``mutants`` (27 of 30, 18 of 20 in control
+logic) included. The checks frozen, rebuilt and faults did not apply, and record wrote the run's figures to
+``signoff.csv``. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Where
+   * - slack, output hold (shift, fast)
+     - -0.065 ns on 38 of 82 endpoints
+     - ``s_axi_wready`` and the other AXI outputs: the budget's capture clock arrives through the east region's
+       tree at 1.77 ns, the slave's registers at 1.56 ns
+   * - clocks, slew (typical)
+     - 156.45 ps (limit 150) on 2 pins
+     - ``u_fifo0/read_pointer[6]``
+   * - electrical, capacitance (slow)
+     - 66.65 fF (limit 64) on 1 pin
+     - the FIFO2 SRAM's ``B_DOUT[7]``
+   * - lvs
+     - the top's own netlist matches
+     - the stripe inside has no clean LVS of its own
+   * - levels
+     - \-
+     - the stripe has no passing whole sign-off run
+   * - drc
+     - not finished at landing
+     - the front-end, back-end and well decks were still running after about 90 minutes
+
+Setup is met at sign-off with +0.091 ns (``top-18``: -0.070 ns on 8 endpoints in ``u_fifo0``).
+
+Project checks
+--------------
+
+``make -k checks flat-timing check-clock-tree check-utilization`` on the final databases of ``stripe-15`` and
+``top-20``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - latency, unknown values, scan flush of both levels
+     - pass
+   * - flat timing
+     - setup met (+0.197 ns, inside every stripe's configuration station; every bus hop 1.61 ns and more); hold
+       -0.135 ns at the fast corner on 7 input-port endpoints (``pix3_valid`` into ``u_stripe3``, ``evt_ready``
+       into ``u_event_output``), every bus hop met (0.110 ns and more)
+   * - clock tree
+     - insertion 4.260 ns (limit 5.1); skew 0.917 ns slow (limit 0.7) and 0.688 ns fast over 25,129 registers;
+       ``u_stripe3`` starts 0.30 ns after ``u_stripe0``, and each stripe spreads 0.620 ns alone (0.742 ns in
+       ``stripe-13``)
+   * - utilization and channels
+     - pass: 51.96% in each stripe, channels 10.08 to 20.16 um, 30.24 um under the stripes
+
+The stripe's own sign-off (``runs/stripe_margins.rst``) and the two misses of the flat checks are the next work:
+the clock of ``u_stripe3`` from the top's spine, and hold at the input ports of the pixel and event interfaces.

@@ -8,43 +8,43 @@ electron gives one event, across stripe edges too), and reports it as a peak pix
 holds the registers, maps and correction table. The design is built in IHP SG13G2 at 120 MHz as four identical
 hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
-![Routed top level (run top-18): west region, four stripes, and the east region with one FIFO SRAM above each band](runs/pictures/gundi_ecp_routed.png)
+![Routed top level (run top-20): west region, four stripes, and the east region with one FIFO SRAM above each band](runs/pictures/gundi_ecp_routed.png)
 
-**Status: not signed off. RTL frozen at `f2c2b50`.** Both levels were built again from synthesis on the frozen RTL
-(runs stripe-13 and top-18), routed, and written out as GDS and hand-off views, and each has a whole sign-off run.
-The top misses setup by 0.070 ns on 8 endpoints in `u_fifo0`, one clock pin's slew (171 ps against 150 ps) and one
-SRAM pin's capacitance (65.4 fF against 64 fF), and its LVS cannot pass while the stripe inside is not clean. The
-stripe misses setup by 3.11 ns in its configuration response mux, hold by 0.087 ns into its table SRAM, the antenna
-rule on 84 nets, slew and capacitance limits, and keeps one cluster of router markers with a short in
-`u_peak_detect`. Its timing ECO stage rerouted nearly the whole stripe and was stopped, so the stripe was finished
-from its own routing without the ECO's repair. Figures are from commit `ad4a3e0` plus the records of this commit,
-or the run named in their row.
+**Status: not signed off. RTL frozen at `f2c2b50`, with one later change (`b056041`, reason in `doc/spec.rst`).**
+Both levels were built from synthesis on the committed files (runs stripe-15 and top-20), routed, and written out as
+GDS and hand-off views, and each has a whole sign-off run. The top meets setup and every routing, antenna, grid and
+IR check, and misses output hold in shift mode by 0.065 ns on the AXI outputs, two clock pins' slew (156 ps against
+150 ps) and one SRAM pin's capacitance (66.7 fF against 64 fF); its LVS cannot pass while the stripe inside is not
+clean. The stripe misses setup by 0.366 ns on 7 endpoints, the antenna rule on 11 nets, slew and capacitance on a
+few pins, and keeps two router shorts on Metal2 where gated clock nets meet signal nets. Its ECO stage routes the
+router's marker nets again but leaves its repair out, because the repair's routing stalled. Figures are from runs
+stripe-15 and top-20, built from commit `92bf090`, or the run named in their row.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | WNS 0 | stripe -3.108 ns (28 endpoints); top -0.070 ns (8 endpoints) | sign-off, stripe-13, top-18 |
-| Hold, every corner | 0 | stripe -0.087 ns (24 endpoints, fast); top met (+0.019 ns) | sign-off, stripe-13, top-18 |
-| Flat timing, both levels | WNS 0 | setup -2.217 ns (stripe configuration station), hold -0.051 ns (stripe table SRAM inputs); every bus hop met, setup 1.87 to 7.04 ns | `make flat-timing`, stripe-13 with top-18 |
-| Routing | no marker, no open or short | stripe 11 markers and 1 short in one cluster; top none | sign-off `routing` |
-| Antenna | no violation | stripe 84 nets; top none | sign-off `antenna` |
-| DRC | no violation | stripe 4 markers (3 M2.b, 1 M3.b), all in the `u_peak_detect` cluster; top not finished at landing, none so far (well deck only) | sign-off `drc`, stripe-13, top-18 |
+| Core clock, slow corner, setup | WNS 0 | stripe -0.366 ns (7 endpoints); top met (+0.091 ns) | sign-off, stripe-15, top-20 |
+| Hold, every corner | 0 | stripe met; top -0.065 ns output hold on 38 AXI outputs (shift mode, fast) | sign-off, stripe-15, top-20 |
+| Flat timing, both levels | WNS 0 | setup met (+0.197 ns); hold -0.135 ns on 7 input-port endpoints (`pix3_valid`, `evt_ready`); every bus hop met, setup 1.61 ns and more, hold 0.110 ns and more | `make flat-timing`, stripe-15 with top-20 |
+| Routing | no marker, no open or short | stripe 3 short markers and 2 shorts on Metal2 in two places; top none | sign-off `routing` |
+| Antenna | no violation | stripe 11 nets (worst ratio 565); top none | sign-off `antenna` |
+| DRC | no violation | stripe: no marker in the main decks and four of six extra decks, two extra decks not finished at landing; top: not finished at landing | sign-off `drc`, stripe-15, top-20 |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
-| Clock insertion delay | at most 5.1 ns | 4.179 ns slow, 2.254 ns fast over 24,993 registers of both levels | `make check-clock-tree`, stripe-13 with top-18 |
-| Clock skew | at most 0.7 ns | 0.917 ns slow, 0.753 ns fast (miss: 0.742 ns inside each stripe alone) | `make check-clock-tree`, stripe-13 with top-18 |
-| Static IR drop | 1.5% per level | stripe 0.13% (1.52 mV, fed at the top's TopMetal2 crossings); top 0.35% (4.15 mV, fed by a ring at its edges, stripe power from Liberty only) | sign-off `ir`, stripe-13, top-18 |
-| Power | estimate | stripe 60.0 mW; top 27.8 mW with the stripes from Liberty only | sign-off `power`, stripe-13, top-18 |
+| Clock insertion delay | at most 5.1 ns | 4.260 ns slow, 2.198 ns fast over 25,129 registers of both levels | `make check-clock-tree`, stripe-15 with top-20 |
+| Clock skew | at most 0.7 ns | 0.917 ns slow (miss: `u_stripe3`'s clock arrives 0.255 ns late from the top), 0.688 ns fast; 0.620 ns inside each stripe | `make check-clock-tree`, stripe-15 with top-20 |
+| Static IR drop | 1.5% per level | stripe 0.17% (2.07 mV on VSS, fed at the top's TopMetal2 crossings); top 0.28% (3.40 mV on VSS, fed by a ring at its edges, stripe power from Liberty only) | sign-off `ir`, stripe-15, top-20 |
+| Power | estimate | stripe 61.3 mW; top 28.1 mW with the stripes from Liberty only | sign-off `power`, stripe-15, top-20 |
 | Stripe starting utilization | 52% | 51.96% | `make check-utilization` |
 | Channels | at most 30 um | 20.16 um between stripes, 14.88 and 10.08 um to the regions, 30.24 um under the stripes | `make check-utilization` |
-| Scan | 8 chains, both levels | 8 chains of 715 or 716 flops a stripe, 3,121 to 3,127 through the top, flushed on the final netlists | `make check-scan` |
+| Scan | 8 chains, both levels | 8 chains of 719 or 720 flops a stripe, 3,137 to 3,143 through the top, flushed on the final netlists | `make check-scan` |
 | Unknown control outputs after reset | none | none in 6,006 samples (Icarus, four-state) | `make check-x` |
 | Gate-level simulation | every run from every start | both levels pass, synthesised and final netlists, random and all-ones starts | sign-off `gatesim` |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 18 of 20; stripe 26 of 30 and 17 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | top 99.8% and 99.6% | sign-off `coverage` (CI) |
-| Die | from 52% stripe utilization and the channels | 6683.04 um x 1436.40 um (9.60 mm2) | top-18 floorplan |
+| Die | from 52% stripe utilization and the channels | 6694.56 um x 1436.40 um (9.62 mm2) | top-20 floorplan |
 | Flat sign-off, two modes, two corners | SIGNOFF PASS | not reached at either level | `signoff/pending` |
 
 ## What is closed and what is open
@@ -52,33 +52,39 @@ or the run named in their row.
 Closed:
 
 * Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), bus plan
-  (`doc/bus_plan.rst`, with the routed slacks of runs stripe-13 and top-18) and integration notes
+  (`doc/bus_plan.rst`, with the routed slacks of runs stripe-15 and top-20) and integration notes
   (`doc/integration.rst`).
 * Python reference model with its self-check (`model/`), and the generated test cases (`tests/cases/`).
-* RTL of every unit of both levels, built with `PIXELS_PER_CYCLE` = 2, frozen at commit `f2c2b50`. A later RTL change
-  needs a reason from a report, a review row or a failing test.
+* RTL of every unit of both levels, built with `PIXELS_PER_CYCLE` = 2, frozen at commit `f2c2b50`. One later change,
+  the registered local response of the configuration station (`b056041`), has its reason from the sign-off setup
+  report of run stripe-13. A later RTL change needs a reason from a report, a review row or a failing test.
 * Self-checking top-level testbench: all 12 runs pass, seven of them from random or all-ones register values. The
   mutant checks of both levels pass and coverage is above 90% (coverage and the top's mutants are part of CI).
-* Constraints by mode (func, shift), the flow of both levels from synthesis to GDS with a scripted timing ECO stage
+* Constraints by mode (func, shift), the flow of both levels from synthesis to GDS with a scripted ECO stage
   (`flow/scripts/eco.tcl`), the floorplan and scan target script, and `make signoff`.
-* Both levels route globally with no overflow. The top routes in detail with no violation and no antenna violation,
-  and its equivalence, RTL, crossings, gate-level, IR-drop and placement checks pass.
+* Both levels route with no overflow. The top routes in detail with no marker and no antenna violation, meets setup
+  at sign-off, and its equivalence, RTL, crossings, gate-level, grid, IR-drop and placement checks pass. So do the
+  stripe's, with its hold.
 * Project checks for latency, unknown values, scan chains, flat timing, clock tree, utilization and the supply feed
-  points of the IR-drop check (`scripts/power_sources.py`).
+  points of the IR-drop check (`scripts/power_sources.py`). Latency, unknown values, scan, utilization and channels
+  pass.
 
 Open:
 
-* The stripe's configuration response path misses setup by 3.11 ns at sign-off. The select of the response mux is
-  formed from the map's and the table's done signals and picks data from the maps, the table and the east
-  neighbour, so the path crosses the stripe twice (runs/stripe_rebuild.rst). It needs a register stage (the sign-off
-  report is the reason for the RTL change) or a placement that keeps the mux together.
-* The stripe's ECO stage rerouted nearly every net (16,305 markers after its first pass), so it is left out on the
-  stripe (`ECO_REPAIR = 0`), and the stripe keeps its hold, slew, capacitance and antenna misses. With the antenna
-  rounds after detailed routing also left out, 84 nets break the antenna rule.
-* One cluster of router markers and a short in `u_peak_detect` at (542, 678) um, which LVS also reports.
-* The top's last setup miss (-0.070 ns in `u_fifo0`'s input tag compare), one clock pin's slew and one SRAM pin's
-  capacitance.
-* Clock skew over both levels is 0.917 ns against 0.7 ns, with 0.742 ns inside each stripe.
+* The stripe misses setup by 0.366 ns on 7 endpoints (`u_pixel_correct/rdata_select` to
+  `u_cfg_station/local_q_rdata[8]`), slew on 5 pins and capacitance on 4 pins. The ECO's repair would mend them, but
+  its routing spent about 30 minutes a pass on one net in run stripe-15 and was stopped, so it is left out
+  (`ECO_REPAIR = 0`, runs/stripe_margins.rst).
+* 11 stripe nets into output buffers break the antenna rule (worst ratio 565) after the flow's antenna repair and
+  one round after detailed routing.
+* Two router shorts on Metal2 in the stripe, where gated clock nets (`u_line_buffer` position clock,
+  `u_peak_queue` entry clock) meet signal nets. LVS of the stripe reports them, and the top's LVS cannot pass while
+  they stand.
+* The top's output hold in shift mode (-0.065 ns on 38 AXI outputs), two clock pins' slew in `u_fifo0` and one FIFO
+  SRAM pin's capacitance.
+* Clock skew over both levels is 0.917 ns against 0.7 ns at the slow corner, because the top's tree reaches
+  `u_stripe3` 0.255 ns after the other stripes. Flat hold misses by 0.135 ns at the input ports `pix3_valid` and
+  `evt_ready`.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it.
 * Three of the top's mutants and four of the stripe's survive; the stripe's survivors cannot be reached from the top
   (listed in the mutant record of `runs/`).
@@ -104,9 +110,9 @@ Known weaknesses:
   0.16 um2, was run once on the top's GDS of run top-18 (not a project check). It reports 171 gate areas inside the
   stripe cell and 8 in the top's own cells with cumulative ratios over 200, up to 1,328 near a stripe's east edge.
   They were not analysed further; the stripe's own 84 antenna nets, which sign-off reports, are among them.
-* The top of run top-18 was built with the flow's `do-` targets against views written from the stripe while the
-  stripe's ECO was still running; those views are identical to the stripe's final views. `make` builds the top only
-  after the stripe's views, so a rebuild from the committed files takes the same order.
+* The repair ECO of the stripe stalled in detailed routing (run stripe-15), so the stripe's last timing and electrical
+  misses have no scripted repair after routing yet. The marker ECO that runs in its place leaves 10 router markers,
+  3 of which sign-off counts as shorts.
 
 ## Using the repository
 
