@@ -82,5 +82,8 @@ Project checks
    * - utilization and channels
      - pass: 51.96% in each stripe, channels 10.08 to 20.16 um, 30.24 um under the stripes
 
-The stripe's own sign-off (``runs/stripe_margins.rst``) and the two misses of the flat checks are the next work:
-the clock of ``u_stripe3`` from the top's spine, and hold at the input ports of the pixel and event interfaces.
+Both misses of the flat checks have one cause. The top's tree reaches ``u_stripe3``'s clock input 0.255 ns after
+``u_stripe2``'s, so ``u_stripe3``'s registers (and the east region's) are clocked late. That sets the skew, and the
+input ports, which are timed from the mean clock arrival (1.657 ns at the fast corner), then meet registers clocked
+at up to 1.998 ns: ``pix3_valid`` into ``u_stripe3`` misses hold by 0.135 ns. The tap of ``u_stripe3`` on the top's
+spine is the next change, with the stripe's own misses (``runs/stripe_margins.rst``).
