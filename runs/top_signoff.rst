@@ -85,5 +85,12 @@ Project checks
 Both misses of the flat checks have one cause. The top's tree reaches ``u_stripe3``'s clock input 0.255 ns after
 ``u_stripe2``'s, so ``u_stripe3``'s registers (and the east region's) are clocked late. That sets the skew, and the
 input ports, which are timed from the mean clock arrival (1.657 ns at the fast corner), then meet registers clocked
-at up to 1.998 ns: ``pix3_valid`` into ``u_stripe3`` misses hold by 0.135 ns. The tap of ``u_stripe3`` on the top's
-spine is the next change, with the stripe's own misses (``runs/stripe_margins.rst``).
+at up to 1.998 ns: ``pix3_valid`` into ``u_stripe3`` misses hold by 0.135 ns. The balance step after the tree
+(``flow/gundi_ecp/clock_balance.tcl``) left ``u_stripe3``, the farthest stripe, 0.1 ns late on placement estimates
+because a gap under one chain buffer (0.105 ns) gets no buffer::
+
+    clock_balance: round 3, stripes 1.633 1.626 1.630 1.728 ns, target 3.672 ns, west 3.645 ns, east 3.638 ns
+
+After routing the gap grew to 0.255 ns at the slow corner, so the spine's far end is longer on the routed wires than
+the estimate says. Balancing the taps again on global-route parasitics, with a finer step, is the next change, with
+the stripe's own misses (``runs/stripe_margins.rst``).
