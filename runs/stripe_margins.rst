@@ -81,7 +81,7 @@ Sign-off
 ``signoff run signoff/ecp_stripe.toml --record`` on run ``stripe-15`` (out folder ``ecp_stripe``, 6 threads)
 passed lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, bench, coverage, mutants (26
 of 30, 17 of 20 in control logic), gatesim, parasitics, corners, power (61.3 mW), ir (0.17%, 2.07 mV on VSS), sdc,
-constrained and exceptions. Hold is met at every corner in both modes. The misses, against run ``stripe-13``:
+constrained, exceptions and drc (the kit's main and extra decks, 95 minutes). Hold is met (+0.045 ns) at every corner in both modes. The misses, against run ``stripe-13``:
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ constrained and exceptions. Hold is met at every corner in both modes. The misse
      - 155.4 ps (limit 150) on one pin of ``u_halo_link``
    * - drc
      - 4 markers (M2.b, M3.b)
-     - no marker in the front-end, back-end and well decks and in four of the six extra decks; decks 0 and 4 not finished at landing
+     - none, in the main and all six extra decks (density not checked)
 
 The margins before routing cut every class of miss but the antenna ratio of the worst nets. The remaining setup
 path runs from the map's read-select register to the new local response register, and the slew and capacitance
