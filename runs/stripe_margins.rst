@@ -78,10 +78,12 @@ capacitance violation and 20 fanout violations.
 Sign-off
 --------
 
-``signoff run signoff/ecp_stripe.toml --record`` on run ``stripe-15`` (out folder ``ecp_stripe``, 6 threads)
-passed lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, bench, coverage, mutants (26
-of 30, 17 of 20 in control logic), gatesim, parasitics, corners, power (61.3 mW), ir (0.17%, 2.07 mV on VSS), sdc,
-constrained, exceptions and drc (the kit's main and extra decks, 95 minutes). Hold is met (+0.045 ns) at every corner in both modes. The misses, against run ``stripe-13``:
+``signoff run signoff/ecp_stripe.toml --record`` on run ``stripe-15`` (out folder ``ecp_stripe``, 6 threads) passed
+lock, design, size, structure, equiv, rtl, crossings, placement, grid, macros, bench, coverage, mutants (26 of 30,
+17 of 20 in control logic), gatesim, parasitics, corners, power (61.3 mW), ir (0.17%, 2.07 mV on VSS), sdc,
+constrained, exceptions and drc (the kit's main and extra decks, 95 minutes). Hold is met (+0.045 ns) at every
+corner in both modes. The DRC item failed only on the pending row that this run made obsolete, which was then
+removed. The misses, against run ``stripe-13``:
 
 .. list-table::
    :header-rows: 1
