@@ -125,7 +125,7 @@ signoff: $(TOP_VIEWS)
 	status=0; \
 	signoff run signoff/ecp_stripe.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe || status=1; \
 	signoff run signoff/gundi_ecp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp || status=1; \
-	$(MAKE) --no-print-directory -k checks flat-timing check-clock-tree check-utilization || status=1; \
+	$(MAKE) --no-print-directory -k checks flat-timing check-clock-tree check-utilization check-drc-srams || status=1; \
 	exit $$status
 
 # CI: the stripe through placement, then its constraints by mode, macros and supplies

@@ -52,16 +52,23 @@ logic) included. The checks frozen, rebuilt and faults did not apply, and record
    * - levels
      - \-
      - the stripe has no passing whole sign-off run
-   * - drc
-     - not finished at landing
-     - the front-end, back-end and well decks were still running after about 90 minutes
+   * - drc, ``rule/metal1_pin_Offgrid``
+     - 12,288 markers (125 minutes for the main decks, extra decks left out)
+     - every one inside the kit's SRAMs within the stripes, 1,024 in each
+
+The off-grid markers lie on Metal1 pin shapes of the kit's SRAM subcells (``RM_IHPSG13_1P_BLDRV``, ``COLCTRL2``,
+``CTRL``, the decoders and others). The check's copy of the GDS keeps those SRAMs whole inside the stripe cell, while
+the top's own FIFO SRAMs and the stripe's SRAMs in the stripe's own run are left out as the kit's black boxes. The
+row stands in the pending list as a fault of the command, and ``make check-drc-srams`` (``scripts/check_drc_srams.py``)
+places every marker inside one of the 16 SRAMs of the kit; it fails as it should on a copy of the report with one
+marker moved to (10, 10) um. The front-end and well decks found nothing.
 
 Setup is met at sign-off with +0.091 ns (``top-18``: -0.070 ns on 8 endpoints in ``u_fifo0``).
 
 Project checks
 --------------
 
-``make -k checks flat-timing check-clock-tree check-utilization`` on the final databases of ``stripe-15`` and
+``make -k checks flat-timing check-clock-tree check-utilization`` (and ``check-drc-srams`` above) on the final databases of ``stripe-15`` and
 ``top-20``:
 
 .. list-table::

@@ -13,7 +13,7 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 **Status: not signed off. RTL frozen at `f2c2b50`, with one later change (`b056041`, reason in `doc/spec.rst`).**
 Both levels were built from synthesis on the committed files (runs stripe-15 and top-20), routed, and written out as
 GDS and hand-off views, and each has a whole sign-off run. The top meets setup and every routing, antenna, grid and
-IR check, and misses output hold in shift mode by 0.065 ns on the AXI outputs, two clock pins' slew (156 ps against
+IR check, finds no DRC marker outside the kit's SRAMs, and misses output hold in shift mode by 0.065 ns on the AXI outputs, two clock pins' slew (156 ps against
 150 ps) and one SRAM pin's capacitance (66.7 fF against 64 fF); its LVS cannot pass while the stripe inside is not
 clean. The stripe passes DRC and hold, and misses setup by 0.366 ns on 7 endpoints, the antenna rule on 11 nets, slew and capacitance on a
 few pins, and keeps two router shorts on Metal2 where gated clock nets meet signal nets. Its ECO stage routes the
@@ -29,7 +29,7 @@ stripe-15 and top-20, built from commit `92bf090`, or the run named in their row
 | Flat timing, both levels | WNS 0 | setup met (+0.197 ns); hold -0.135 ns on 7 input-port endpoints (`pix3_valid`, `evt_ready`); every bus hop met, setup 1.61 ns and more, hold 0.110 ns and more | `make flat-timing`, stripe-15 with top-20 |
 | Routing | no marker, no open or short | stripe 3 short markers and 2 shorts on Metal2 in two places; top none | sign-off `routing` |
 | Antenna | no violation | stripe 11 nets (worst ratio 565); top none | sign-off `antenna` |
-| DRC | no violation | stripe none (main and extra decks; density not checked); top not finished at landing | sign-off `drc`, stripe-15, top-20 |
+| DRC | no violation | stripe none (main and extra decks; density not checked); top none but 12,288 off-grid Metal1 pin markers, every one inside the kit's SRAMs within the stripes, which the check keeps whole there (a `tool:` row; `make check-drc-srams` stands in) | sign-off `drc`, stripe-15, top-20 |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
@@ -65,9 +65,11 @@ Closed:
 * Both levels route with no overflow. The top routes in detail with no marker and no antenna violation, meets setup
   at sign-off, and its equivalence, RTL, crossings, gate-level, grid, IR-drop and placement checks pass. So do the
   stripe's, with its hold.
-* Project checks for latency, unknown values, scan chains, flat timing, clock tree, utilization and the supply feed
-  points of the IR-drop check (`scripts/power_sources.py`). Latency, unknown values, scan, utilization and channels
-  pass.
+* Project checks for latency, unknown values, scan chains, flat timing, clock tree, utilization, the top's DRC
+  markers inside the kit's SRAMs, and the supply feed points of the IR-drop check (`scripts/power_sources.py`).
+  Latency, unknown values, scan, utilization, channels and the DRC markers pass.
+* Both levels have GDS and a whole sign-off run: the stripe's DRC is clean, and the top's finds nothing outside the
+  kit's SRAMs.
 
 Open:
 
@@ -85,6 +87,9 @@ Open:
 * Clock skew over both levels is 0.917 ns against 0.7 ns at the slow corner, because the top's tree reaches
   `u_stripe3` 0.255 ns after the other stripes. Flat hold misses by 0.135 ns at the input ports `pix3_valid` and
   `evt_ready`.
+* The top's DRC reports 12,288 off-grid Metal1 pin markers inside the kit's SRAMs within the stripes. Sign-off keeps
+  those SRAMs whole there, where it treats the kit's SRAMs as black boxes elsewhere; the row in `signoff/pending`
+  starts with `tool:`, and `make check-drc-srams` stands in for it.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it.
 * Three of the top's mutants and four of the stripe's survive; the stripe's survivors cannot be reached from the top
   (listed in the mutant record of `runs/`).
@@ -134,6 +139,7 @@ The test command is `make ci` (run by `.ci/run`). The main targets:
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make check-latency`, `make check-x`, `make check-scan` | latency, four-state and scan-flush simulations |
 | `make flat-timing`, `make check-clock-tree`, `make check-utilization` | flat timing, clock tree and utilization of both levels |
+| `make check-drc-srams` | places the top's off-grid Metal1 pin markers of sign-off's DRC inside the kit's SRAMs, and fails on a copy with one moved out |
 | `make power-sources` | writes the supply feed points of both levels from the top's grid |
 
 Builds go to `build/`, which you can make a link to a cache folder. Nothing under `build/` is committed.
