@@ -334,12 +334,31 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - 0
      - 8,150,132 cells and macros
+   * - ``stripe-17``: gap 240 um with rows throughout, west channel of 48 um, longest wire 300 um, Metal3 at 0.10
+     - ecp_stripe
+     - global route, failed (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 1,080
+     - \-
+     - \-
+   * - ``stripe-18``: as ``stripe-17``, the gap's bottom 80 um without rows
+     - ecp_stripe
+     - global route, failed (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 140
+     - \-
+     - \-
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
 ``top_signoff.rst`` (runs ``stripe-14``, ``stripe-15`` and ``top-20``), ``stripe_correlation.rst`` (run ``stripe-16``
 and its two placement trials), ``stripe_eco_stall.rst`` (the ECO's stalled routing, on ``stripe-15``'s databases),
-``stripe_clock_skew.rst`` (the late registers behind the SRAM detours) and ``top_rebalance.rst`` (run ``top-21``).
+``stripe_clock_skew.rst`` (the late registers behind the SRAM detours), ``top_rebalance.rst`` (run ``top-21``) and
+``stripe_gap.rst`` (runs ``stripe-17`` to ``stripe-19``, the gap between the maps).
 Sign-off figures of the last runs come from
 the out folders under ``build/signoff``: ``ecp_stripe`` (whole run, on ``stripe-15``), ``gundi_ecp`` (every check
 but ``drc``) and ``gundi_ecp.drc`` (``drc`` alone), both on ``top-20``.

@@ -20,6 +20,18 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # Signals stay below the grid on Metal5 and TopMetal1
 export MAX_ROUTING_LAYER = Metal4
 
+# Longest wire between repeaters, in um, at placement and before global routing
+# A Metal3 wire of 663 um into the smallest scan input broke the antenna ratio at 303 against 200 (run stripe-16),
+# so 400 um stays near 183. At 300 um placement added 2,325 repeaters on 1,172 nets (run stripe-18), and they
+# crowded the offset map's east end.
+export MAX_WIRE_LENGTH = 400
+
+# Placement density
+# The stripe's cells fill about 41% of the rows. At the flow's 0.60 the cells beside the offset map's east end
+# reached 90% to 110% of their area after repair and hold buffering (runs stripe-16 and stripe-18), and global
+# routing overflowed there.
+export PLACE_DENSITY = 0.50
+
 # Clock nets on the default rule, since the tree's double spacing left marker clusters and shorts beside the gates
 export CLOCK_DEFAULT_RULE = 1
 
@@ -51,14 +63,14 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
-# Route the router's marker nets again in the ECO stage, but leave its repair out
-# The stripe is repaired with margins before routing, so few sign-off misses are left after routing (run stripe-14
-# before its ECO: setup -0.366 ns on 7 endpoints, slew on 5 pins and capacitance on 4 pins, 11 antenna nets). A
-# repair with 10% margins changed 38 cells and 85 nets in run stripe-15, but the ECO's router then spent about 30
-# minutes on one net in each of its guide-tile passes (66 markers after five passes, 55 after six), so that run was
-# stopped. The last markers of the flow's routing (52, where a gated clock net meets signal nets on Metal2, and at
-# edge pins) are routed again with the rest held.
-export ECO_REPAIR = 0
+# Repair the routed stripe in the ECO stage, on sign-off's extraction, and route the router's marker nets again
+# A repair with 10% margins changed 38 cells and 85 nets in run stripe-15, and the ECO's router then spent about 30
+# minutes on one net in each of its guide-tile passes; that stall is found and fixed in flow/scripts/eco.tcl (long
+# guides cut, far resizes undone, wires stripped after the incremental global route), and on stripe-15's databases
+# the ECO with its repair then ended at 1 marker in 72 minutes. From run stripe-19 the repair is on: the detours
+# that global routing took round the offset map's east end left nets of 0.4 to 0.5 pF on unit buffers, and the
+# flow's timing at global routing read -1.56 ns.
+export ECO_REPAIR = 1
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ANTENNA_ROUNDS = 1

@@ -2,12 +2,14 @@
 
 source flow/scripts/global_route_layers.tcl
 
-# Leave Metal3 every track, because it is the only horizontal layer out of the gap between the maps
+# Keep a small reserve on Metal3, the only horizontal signal layer out of the gap between the maps
 # At 0.15 the gap's mouth at the maps' east edge kept 5 cells of overflow after 30 iterations, and at 0.10 one
 # gcell by the configuration station kept an overflow of 1. With the wire capacitance raised to sign-off's, repair
 # buffered more nets, and at 0.06 the mouth (x 763 to 799 um) kept an overflow of 1 on 20 gcells. Metal3 is 46%
-# used over the stripe.
-set_global_routing_layer_adjustment Metal3 0.0
+# used over the stripe, so run stripe-16 routed with no reserve at all.
+# With the gap 240 um tall and a strip without rows along its floor (from run stripe-18), the mouth has 571 Metal3
+# tracks for about 300 nets, and Metal3 keeps a reserve of 0.10 for the detailed router.
+set_global_routing_layer_adjustment Metal3 0.10
 
 # Move the cells that repair and hold buffering left on nets across an SRAM
 # Buffers added after placement land on either side of a map and cut a net into pieces that the router cannot
@@ -19,7 +21,7 @@ sram_shadow_nets 1
 # A moved cell's nets reached 0.4 pF and 5 ns of slew on unit-drive cells. The flow's own repair on the global
 # routes follows.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing_helper -setup
 
 # Add a diode beside every input pin and every output port's buffer, then legalise and connect them
