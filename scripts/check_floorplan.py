@@ -1,6 +1,7 @@
 # Floorplan and scan targets
 
 import fnmatch
+import json
 import os
 import re
 import sys
@@ -316,8 +317,36 @@ def check_stripe(placed, expect):
         owner = lower.getName().split("/")[0] + "/"
         gap = unit_fraction(placed, owner, lambda box: lower.getBBox().yMax() <= box.yMin() and box.yMax() <= upper.getBBox().yMin())
         print("note  %.0f%% of %s lies between the maps" % (100 * gap, owner[:-1]))
+    check_row_free(placed)
     check_layers(placed, shapes, expect)
     check_chains(placed, expect, [])
+
+
+def check_row_free(placed):
+    """The plan's boxes without rows hold neither a row nor a cell."""
+    path = os.environ.get("CHECK_PLAN", os.path.join(os.environ["OBJECTS_DIR"], "plan", "plan.json"))
+    if not os.path.exists(path):
+        check(False, "%s exists" % path)
+        return
+    with open(path) as plan_file:
+        boxes = json.load(plan_file).get("row_free")
+    if not boxes:
+        check(False, "the plan lists its boxes without rows")
+        return
+    dbu = placed.getDbUnitsPerMicron()
+    for x1, y1, x2, y2 in boxes:
+        x1, y1, x2, y2 = (round(value * dbu) for value in (x1, y1, x2, y2))
+
+        def inside(box):
+            return box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2
+
+        rows = [row.getName() for row in placed.getRows() if inside(row.getBBox())]
+        cells = [inst.getName() for inst in placed.getInsts()
+                 if not inst.getMaster().isBlock() and inst.isPlaced() and inside(inst.getBBox())]
+        check(not rows and not cells, "no row and no cell in the box without rows (%.1f, %.1f) to (%.1f, %.1f) um%s"
+              % (x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu,
+                 "" if not rows and not cells else " (%d rows, %d cells, first %s)"
+                 % (len(rows), len(cells), (rows + cells)[0])))
 
 
 def check_top(placed, expect):
