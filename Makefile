@@ -111,12 +111,24 @@ $(TOP_VIEWS): $(TOP_RESULTS)/6_final.odb
 	ls -l $(TOP_RESULTS)/gundi_ecp.lef $(TOP_RESULTS)/gundi_ecp_*.lib $(TOP_RESULTS)/6_final.v \
 	  $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.gds
 
+# The top's ECO runs one mode and one corner a session, each on sign-off's extraction of the database before it:
+# the tap balance with the repair at the slow corner in func mode, then hold passes for the rest.
+# With both corners in one session, axi_clk took the slow corner's latency at the fast corner, and hold repair had
+# to leave the crossings out (run top-21); func mode alone left 72 hold misses on the AXI inputs in shift mode.
+TOP_ECO_PASSES = func:slow shift:slow func:fast shift:fast
+
 $(TOP_RESULTS)/6_final.odb: $(STRIPE_VIEWS) $(STRIPE_RESULTS)/6_final.gds
 	$(TOP) route
 	$(TOP) do-finish
-	signoff run signoff/gundi_ecp.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp.eco
-	$(TOP) ECO_PARASITICS=$(SIGNOFF_OUT)/gundi_ecp.eco/parasitics RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(TOP) finish
+	first=1; for pass in $(TOP_ECO_PASSES); do \
+	  mode=$${pass%%:*}; corner=$${pass##*:}; \
+	  signoff run signoff/gundi_ecp.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp.eco || exit 1; \
+	  if [ $$first = 1 ]; then extra="ECO_SOURCE=5_3_fillcell.odb"; else extra="ECO_SOURCE=5_route.odb ECO_HOLD_ONLY=1"; fi; \
+	  $(TOP) CORNERS=$$corner LEVEL_SDC=flow/gundi_ecp/$$mode.sdc $$extra ECO_PARASITICS=$(SIGNOFF_OUT)/gundi_ecp.eco/parasitics \
+	    RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$$corner run || exit 1; \
+	  $(TOP) finish || exit 1; \
+	  first=0; \
+	done
 
 # Sign-off of both levels, then the project's own checks on the routed data
 # Every step runs even when an earlier one fails, and the target fails if any did. The checks run in a make of

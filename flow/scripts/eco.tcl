@@ -1,7 +1,22 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The routed database, or the finished one for a second pass in another mode (ECO_SOURCE)
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_fillcell.odb"}]
+# A hold pass leaves out the level's step, the marker nets, and the repair of slew, capacitance and setup
+# It loads no constraints with the database, since the flow's own file is func mode's, and reading shift mode's
+# file over it crashed the timer at the first arrival in a trial on run top-21's databases. The mode's file follows.
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+if {$hold_only} {
+  set ::env(ECO_PRE_REPAIR_TCL) ""
+  set ::env(ECO_REROUTE_MARKERS) 0
+  set channel [open $::env(RESULTS_DIR)/eco_mode.sdc w]
+  puts $channel "# Written by flow/scripts/eco.tcl: no constraints, since the pass reads LEVEL_SDC next"
+  close $channel
+  load_design $source eco_mode.sdc
+} else {
+  load_design $source 5_1_grt.sdc
+}
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
@@ -85,9 +100,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Leave the crossings between core_clk and axi_clk out of hold repair, as after the tree
-# With both corners loaded, a generated clock takes the slow corner's latency at the fast corner too.
-set crossings [expr {[llength [get_clocks -quiet axi_clk]] > 0}]
+# Leave the crossings between core_clk and axi_clk out of hold repair when both corners are loaded, as after the tree
+# With both corners loaded, a generated clock takes the slow corner's latency at the fast corner too. A level that
+# runs its ECO one corner a session (ECO_PASSES) times the crossings as sign-off does.
+set crossings [expr {[llength [get_clocks -quiet axi_clk]] > 0 && [llength $::env(CORNERS)] > 1}]
 if {$crossings} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
   set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
@@ -115,8 +131,10 @@ global_route -start_incremental
 # level repaired with margins before routing the ECO takes a small one, to keep the changes few.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 50}]
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 20}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if {!$hold_only} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05
 if {$crossings} {
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
@@ -167,6 +185,12 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 puts "eco: [llength $changed] cells added or changed"
+if {$hold_only && ![llength $changed]} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
 if {$reverted} {
   report_worst_slack -max
   report_worst_slack -min
