@@ -21,7 +21,9 @@ CELL_LIBS = {
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 SDC = {"func": "flow/gundi_ecp/func.sdc", "shift": "flow/gundi_ecp/shift.sdc"}
-SESSIONS = [("func", "slow", "setup"), ("func", "fast", "hold"), ("shift", "slow", "setup"), ("shift", "fast", "hold")]
+# Setup and hold at both corners in both modes: the slow corner's hold is not implied by the fast one's, since the
+# clock arrivals that the port budgets count from scale with the corner (run top-21 missed input hold at slow only)
+SESSIONS = [(mode, corner, check) for mode in ("func", "shift") for corner in ("slow", "fast") for check in ("setup", "hold")]
 
 
 class Failed(Exception):

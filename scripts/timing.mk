@@ -9,7 +9,7 @@ TIMING_VIEWS = --stripe-odb $(TIMING_STRIPE_ODB) --top-odb $(TIMING_TOP_ODB) --t
 
 .PHONY: flat-timing check-clock-tree check-utilization
 
-# Time both levels flat in each mode, setup at slow and hold at fast
+# Time both levels flat in each mode, setup and hold at both corners
 flat-timing:
 	python3 scripts/flat_timing.py $(TIMING_VIEWS) $(TIMING_ARGS)
 

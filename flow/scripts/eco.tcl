@@ -121,6 +121,51 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}
   source $::env(ECO_PRE_REPAIR_TCL)
 }
 
+# Size up every driver that still carries more than its capacitance limit on the routed parasitics
+# repair_design buffers a net by its Steiner tree, not its route, so a routed detour can stay over the limit after
+# it: in run stripe-19 the ECO found 3 capacitance misses, inserted one buffer, and sign-off still read 356.2 fF
+# on u_peak_detect/place11493/X (sg13g2_buf_1) and 354.3 fF on u_centroid/_09401_/X against 300 fF. Each such
+# driver takes the next drive of its own function (sg13g2_buf_1, _2, _4 ...) until its limit covers the load.
+proc eco_violating_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} { lappend pins [lindex $line 0] }
+  }
+  return $pins
+}
+
+proc eco_drive_up {} {
+  set db [ord::get_db]
+  set sized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins [eco_violating_drivers]
+    if {![llength $pins]} break
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} { error "eco: capacitance miss on $name, which is not an instance pin" }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_)([0-9]+)$} $master _ stem drive]} { error "eco: no drive strength in $master at $name" }
+      set bigger ""
+      foreach next {2 3 4 8 12 16} {
+        if {$next > $drive && [$db findMaster $stem$next] ne "NULL"} { set bigger $stem$next; break }
+      }
+      if {$bigger eq ""} {
+        puts "eco: $name of $master is over its capacitance limit and has no larger drive"
+        continue
+      }
+      $inst swapMaster [$db findMaster $bigger]
+      puts "eco: [$inst getName] sized up from $master to $bigger for the capacitance on $name"
+      incr sized
+    }
+  }
+  set left [llength [eco_violating_drivers]]
+  puts "eco: $sized drivers sized up for capacitance, $left pins still over their limit"
+}
+
 # Repair slew, capacitance, setup and hold
 remove_fillers
 global_route -start_incremental
@@ -133,6 +178,7 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 20}]
 if {!$hold_only} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  eco_drive_up
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.05
@@ -221,6 +267,42 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_connect
+
+# Give a touched net that the incremental global route left without guides the guides of its own cells
+# In run top-22 a chain buffer that the tap balance added was legalised against its tap, the incremental global
+# route wrote no guide for the net between them, and detailed routing left that net open.
+set grid [$block getGCellGrid]
+set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+set tech [[ord::get_db] getTech]
+set guided 0
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set box ""
+  foreach iterm [$net getITerms] {
+    set inst_box [[$iterm getInst] getBBox]
+    if {$box eq ""} {
+      set box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [$inst_box xMin])}] [expr {min($y1, [$inst_box yMin])}] \
+        [expr {max($x2, [$inst_box xMax])}] [expr {max($y2, [$inst_box yMax])}]]
+    }
+  }
+  if {[llength [$net getBTerms]]} { error "eco: net $name reaches a port and has no guide" }
+  lassign $box x1 y1 x2 y2
+  set x1 [expr {($x1 / $step_x) * $step_x}]
+  set y1 [expr {($y1 / $step_y) * $step_y}]
+  set x2 [expr {(($x2 + $step_x - 1) / $step_x) * $step_x}]
+  set y2 [expr {(($y2 + $step_y - 1) / $step_y) * $step_y}]
+  set area [odb::new_Rect $x1 $y1 $x2 $y2]
+  foreach {layer via} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal3} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $area 0
+  }
+  puts "eco: $name had no guide, and takes its cells' global-routing cells on Metal1 to Metal3"
+  incr guided
+}
+puts "eco: $guided touched nets given guides of their own"
 
 # Cut every guide longer than ten global-routing cells into pieces of ten
 # From a few markers on, the router's guide-tile passes build one worker from each guide of a marked net that
