@@ -145,6 +145,70 @@ Every bus meets setup and hold on every hop. The longest lane hop, from ``u_stri
 input-port endpoints: ``pix3_valid`` into ``u_stripe3/u_stripe_input/pin_valid`` and ``evt_ready`` into
 ``u_event_output``. In shift mode setup is met by 3.653 ns and hold fails on the same port paths.
 
+Runs ``stripe-19`` and ``top-22``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on runs ``stripe-19`` and ``top-22`` (the stripe with its taller gap between the maps; side
+pins 41.6 um lower than in the runs above) timed setup and hold at both corners in both modes. Each row gives the
+hop with the least slack over the slow and the fast corner, in func mode; figures in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 9 24 9
+
+   * - Bus
+     - Worst setup hop
+     - Setup
+     - Worst hold hop
+     - Hold
+   * - Event lane, stripe 0
+     - ``u_stripe3`` lane 3 into ``u_fifo0`` (4 top repeaters)
+     - 0.985
+     - ``u_stripe3`` lane 3 into ``u_fifo0``
+     - 0.241
+   * - Event lane, stripe 1
+     - ``u_stripe2`` lane 1 out
+     - 4.610
+     - ``lane_align`` into ``u_fifo1``
+     - 0.156
+   * - Event lane, stripe 2
+     - ``u_stripe2`` lane 0 out
+     - 5.212
+     - ``u_stripe3`` lane 1 out
+     - 0.150
+   * - Event lane, stripe 3
+     - ``u_stripe3`` lane 0 out
+     - 5.693
+     - ``lane_align`` into ``u_fifo3``
+     - 0.130
+   * - Configuration request
+     - into ``u_stripe2``
+     - 3.280
+     - ``u_stripe3`` out into ``status_block``
+     - 0.156
+   * - Configuration response
+     - into ``u_stripe0``
+     - 4.234
+     - ``u_stripe0`` out into ``cfg_master``
+     - 0.379
+   * - Halo
+     - ``u_stripe1`` to ``u_stripe0``
+     - 4.106
+     - ``u_stripe0`` to ``u_stripe1``
+     - 0.370
+   * - Core reset
+     - ``rst_n`` of ``u_stripe3`` (4 top repeaters)
+     - 4.929
+     - West release flops
+     - 0.164
+
+Every bus meets setup and hold on every hop in both modes (shift mode: setup at least 27.8 ns, on ``scan_en`` into
+``u_stripe3`` through 11 repeaters; hold as in func mode). The flat run as a whole does not meet hold: -0.183 ns
+(func) and -0.191 ns (shift) at the slow corner on the AXI and scan inputs into the AXI slave, and -0.006 ns at the
+fast corner on ``evt_ready``; setup is met by 0.165 ns (func, slow corner, ``u_lane_align`` into ``u_fifo2``). The
+clock skew over both levels is 1.012 ns at the slow corner (``make check-clock-tree``), from the stripe's own tree.
+These figures are not yet final: neither level is signed off.
+
 ``scan_en`` is held by case analysis in both modes, so it has no timed path there. The shift-mode run lifts the case
 analysis and gives the port a 0 ns input delay on ``scan_clk``. ``scan_en`` then reaches the input buffer of
 ``u_stripe3`` 4.24 ns after the clock edge at the slow corner, with a slew of 0.38 ns, and its worst setup slack is

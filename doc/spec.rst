@@ -406,6 +406,11 @@ placement, the clock tree, repair and the ECO stage the cells take 719,800 um2 a
 554,000 um2 against the first estimate of 300,000 um2, the stripe came out 19% wider and higher than that estimate,
 and the die is 4.7 to 1 instead of about 4.8 to 1.
 
+From run ``stripe-19`` on, the stripe's floorplan leaves two strips of the core without rows, for the wires that
+leave the gap between the two maps: 80 um along the gap's floor (834.48 um long) and 40 um down the offset map's
+east end (211.34 um long), 75,200 um2 in all, 4.1% of the core. The outline is unchanged; placement aims at a
+density of 0.50 in the rows that remain.
+
 Verification
 ------------
 

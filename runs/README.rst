@@ -352,18 +352,46 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 140
      - \-
      - \-
+   * - ``stripe-19``: gap 240 um with strips without rows along its floor and down the offset map's east end,
+       density 0.50, longest wire 400 um, ECO repair with drivers sized up on the routed parasitics
+     - ecp_stripe
+     - routed, ECO, GDS, views, whole sign-off
+     - +0.372 (sign-off)
+     - 0 (sign-off)
+     - +0.065 (sign-off, fast)
+     - 0
+     - 0 (router and sign-off ``routing``)
+     - 1,151,785 cells and SRAMs
+   * - ``top-21`` trial: ECO one mode and one corner a session, on ``top-21``'s routed database and ``stripe-16``'s
+       views
+     - gundi_ecp
+     - ECO passes, GDS, sign-off of layout and timing
+     - +0.473 (sign-off)
+     - 0 (sign-off)
+     - +0.015 (sign-off, func, slow)
+     - 0
+     - 0
+     - \-
+   * - ``top-22``: views of ``stripe-19``; ECO one mode and one corner a session, local nets guided
+     - gundi_ecp
+     - routed, ECO passes, GDS, views, sign-off of every check but ``drc`` and ``levels``, flat checks
+     - -0.072 (sign-off, 1 endpoint)
+     - -0.072 (sign-off)
+     - -0.021 (sign-off, shift, slow, 4 AXI inputs)
+     - 0
+     - 0
+     - 8,152,065 cells and macros
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
 ``top_signoff.rst`` (runs ``stripe-14``, ``stripe-15`` and ``top-20``), ``stripe_correlation.rst`` (run ``stripe-16``
 and its two placement trials), ``stripe_eco_stall.rst`` (the ECO's stalled routing, on ``stripe-15``'s databases),
-``stripe_clock_skew.rst`` (the late registers behind the SRAM detours), ``top_rebalance.rst`` (run ``top-21``) and
-``stripe_gap.rst`` (runs ``stripe-17`` to ``stripe-19``, the gap between the maps).
-Sign-off figures of the last runs come from
-the out folders under ``build/signoff``: ``ecp_stripe`` (whole run, on ``stripe-15``), ``gundi_ecp`` (every check
-but ``drc``) and ``gundi_ecp.drc`` (``drc`` alone), both on ``top-20``.
-The layout and timing checks of runs ``stripe-16`` and ``top-21`` are in ``ecp_stripe.layout`` and
-``gundi_ecp.layout``.
+``stripe_clock_skew.rst`` (the late registers behind the SRAM detours), ``top_rebalance.rst`` (run ``top-21``),
+``stripe_gap.rst`` (runs ``stripe-17`` to ``stripe-19``, the gap between the maps) and ``top_eco_passes.rst`` (the
+top's ECO one mode and one corner a session, trial on ``top-21``).
+Sign-off figures of the last runs come from the out folders under ``build/signoff``: ``ecp_stripe`` (whole run, on
+``stripe-19``) and ``gundi_ecp`` (every check but ``drc`` and ``levels``, on ``top-22``); ``gundi_ecp.drc`` holds the
+top's ``drc`` alone, on ``top-20``. Whole runs of ``stripe-15`` and ``top-20`` are in the records above.
 The pictures in ``pictures/`` show the routed stripe (``ecp_stripe_routed.png``, run ``stripe-15``;
-``ecp_stripe_routed_16.png``, run ``stripe-16``) and the routed
+``ecp_stripe_routed_16.png``, run ``stripe-16``; ``ecp_stripe_routed_19.png``, run ``stripe-19``) and the routed
 top (``gundi_ecp_routed.png``, run ``top-20``) by unit, without fill.

@@ -41,3 +41,49 @@ down the offset map's east end, a placement density of 0.50 and a longest wire o
 
 * 3,277 cells in the gap (2,413 of them the correction logic's), and 386 nets crossed its edge after the tree.
   The longest-wire repair added 1,607 repeaters on 1,010 nets at placement.
+* Global routing ended with no overflow after 15 extra iterations, at a Metal3 reserve of 0.10 (Metal2 62%,
+  Metal3 47%, Metal4 22% used). Its timing read -1.56 ns of setup, on nets that it took round the offset map's
+  east end (``u_peak_detect/place11493``, a unit buffer on 0.48 pF).
+* Detailed routing reached 0 markers at its seventh iteration (13,016, 2,976, 2,574, 183, 12, 8, 8, 0). The
+  antenna round after it found nets to repair, routed them again from 216 markers to 0, and ended with no antenna
+  violation in the router's check.
+* The flow's timing of the first final database read +0.61 ns of setup. On sign-off's extraction the ECO read
+  +0.23 ns of setup and +0.07 ns of hold, and its repair changed one cell (2 slew, 3 capacitance and 1 fanout
+  misses under its 10% margins) and routed 2 nets again.
+
+Sign-off of run ``stripe-19``
+-----------------------------
+
+A whole sign-off run on the first final database (ECO as above) was stopped in its ``drc`` check, when the cause of
+its one miss was found and fixed. The checks that had ended: setup +0.229 ns (func mode, slow corner, into
+``u_peak_detect/east_maximum[0]``), hold at least +0.065 ns at every corner; routing, antenna and LVS pass, so the
+pending rows of run ``stripe-16`` for routing (148 short markers), antenna (8 nets) and LVS (28 shorts) are gone;
+the bench, coverage, equivalence, RTL, crossings, structure, placement, macros, clocks, SDC, constrained and
+exceptions pass. The one miss was ``electrical``: capacitance 356.2 fF on ``u_peak_detect/place11493/X`` (a
+``sg13g2_buf_1``) and 354.3 fF on ``u_centroid/_09401_/X`` (a ``sg13g2_mux2_1``), against 300 fF at the slow
+corner. The ECO's ``repair_design`` had counted 3 capacitance misses on sign-off's extraction and inserted one
+buffer, since it buffers a net by its Steiner tree and not by its routed detour.
+
+``flow/scripts/eco.tcl`` now sizes up every driver that is still over its limit on the routed parasitics
+(``eco_drive_up``). The ECO was run again from the same routed database and extraction, at 4 threads: it sized up
+3 drivers (``sg13g2_buf_1`` to ``_2``, ``sg13g2_mux2_1`` to ``_2``, ``sg13g2_sdfrbpq_1`` to ``_2``), routed 14 nets
+again (222 markers after the first pass, 0 after the fourth), and sign-off's placement, antenna, electrical,
+parasitics and slack checks passed on the result. That database is run ``stripe-19``'s final one.
+
+The ECO was re-run in a scratch work folder, and its GDS merge there read no cell views (``Macro not found in LEF
+file`` for every standard cell): the table SRAM and every flipped row came out mirrored about the wrong origin, and
+the next whole sign-off run failed ``lvs`` with 199,284 cells "not at" their places in the GDS. That run was
+stopped; the GDS was merged again in the main build from the same ``6_final.def`` (no warning, outline
+(0, 0) to (1370.4, 1368.36) um), the views were written again, and the whole run started again.
+
+Clock skew over both levels
+---------------------------
+
+``make check-clock-tree`` on runs ``stripe-19`` and ``top-22`` fails: skew 1.012 ns at the slow corner and 0.750 ns
+at the fast corner, against 0.7 ns (insertion 4.576 ns and 2.392 ns, within 5.1 ns). The top's taps hold the four
+stripes' clock pins within 0.06 ns, and the top's regions lie inside 3.750 to 4.159 ns; the spread is inside each
+stripe, 0.954 ns at the slow corner where run ``stripe-16`` had 0.574 ns. In ``u_stripe1`` the 243 registers later
+than 4.35 ns are the correction logic's (163) and the line buffer's (80), in and beside the gap: the clock now runs
+from the foot of the logic column round the offset map's east end and past the strip without rows into a gap 80 um
+taller. The stripe's clock tree has no target that ties the gap's registers to the rest; that is the next change,
+and it was not made in this session.

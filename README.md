@@ -8,46 +8,45 @@ electron gives one event, across stripe edges too), and reports it as a peak pix
 holds the registers, maps and correction table. The design is built in IHP SG13G2 at 120 MHz as four identical
 hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
-![Routed top level (run top-20): west region, four stripes, and the east region with one FIFO SRAM above each band](runs/pictures/gundi_ecp_routed.png)
+![Routed stripe (run stripe-19): the two maps at the upper left with the correction logic between them, the strips without rows along the gap's floor and down the offset map's east end, and the table at the bottom](runs/pictures/ecp_stripe_routed_19.png)
 
 **Status: not signed off. RTL frozen at `f2c2b50`, with one later change (`b056041`, reason in `doc/spec.rst`).**
-The last runs are stripe-16 (flow of commit `0bc2e41`) and top-21 (flow of commit `da014a9`), each with sign-off's
-layout and timing checks; the whole sign-off runs are still those of stripe-15 and top-20 (commit `92bf090`). With
-the wire load raised to sign-off's, the stripe now meets setup (+0.318 ns) and hold at every corner, and its clock
-slew; the top meets setup (+0.489 ns), slew, capacitance, routing and antenna; the clock tree over both levels meets
-its skew (0.694 ns against 0.7 ns) and flat timing meets setup and hold in both modes. The stripe's routing fails:
-323 router markers, nearly all at the east mouth of the gap between its two maps, and the stripe's LVS, slew and capacitance misses follow from the same crowded nets, and 8 antenna nets remain. The top
-misses input hold on
-its AXI inputs at the slow corner (-0.184 ns). Figures below name their run.
+The last runs are stripe-19 (flow of commit `74f13bf`) and top-22 (flow of commit `74f13bf`, on stripe-19's views).
+The stripe's floorplan now gives the wires out of the gap between its maps a strip without cells: the stripe routes
+with no marker, and its routing, antenna, LVS, electrical and timing checks pass at sign-off (setup +0.372 ns, hold
++0.065 ns). Its whole sign-off run (out folder `ecp_stripe`) was still running at this commit, every check that had ended passing; its `drc`, `ir`, `power`, `gatesim` and `mutants` figures are not yet in. The top's ECO now runs one mode and one corner a session. The top's sign-off of every check but `drc` and `levels` (top-22) misses setup by 0.072 ns on one FIFO input and input hold by 0.021 ns on 4 AXI inputs, both at the slow corner. Over both levels
+the clock skew fails (1.012 ns against 0.7 ns), because the stripe's own tree now spreads its registers over
+0.954 ns, and flat timing misses hold on the AXI and scan inputs at the slow corner (-0.191 ns). Figures below name
+their run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | WNS 0 | stripe met (+0.318 ns); top met (+0.489 ns) | sign-off, stripe-16, top-21 |
-| Hold, every corner | 0 | stripe met (+0.018 ns); top -0.184 ns input hold on 72 AXI inputs (shift mode, slow corner), fast corner met | sign-off, stripe-16, top-21 |
-| Flat timing, both levels | WNS 0 | func setup +0.706 ns, hold +0.010 ns; shift setup +3.665 ns, hold +0.010 ns (setup at the slow corner, hold at the fast one) | `make flat-timing`, stripe-16 with top-21 |
-| Routing | no marker, no open or short | stripe 148 short markers (92 shorts) and 33 spacing markers, nearly all at the mouth of the gap between the maps; top none | sign-off `routing`, stripe-16, top-21 |
-| Antenna | no violation | stripe 8 nets (worst ratio 303); top none | sign-off `antenna`, stripe-16, top-21 |
-| Slew and capacitance | Liberty limits | stripe 3.25 ns on 4 pins and 438.7 fF on 6 pins; top met | sign-off `electrical`, stripe-16, top-21 |
-| Clock slew | 150 ps | met at both levels | sign-off `clocks`, stripe-16, top-21 |
-| DRC | no violation | stripe none (main and extra decks; density not checked); top none but 12,288 off-grid Metal1 pin markers, every one inside the kit's SRAMs within the stripes (a `tool:` row; `make check-drc-srams` stands in). Not run on stripe-16 or top-21 | sign-off `drc`, stripe-15, top-20 |
-| LVS | clean | stripe 28 shorts; top not run on top-21 | sign-off `lvs`, stripe-16 |
+| Core clock, slow corner, setup | WNS 0 | stripe met (+0.372 ns); top -0.072 ns on 1 endpoint (`u_lane_align` into `u_fifo2`) | sign-off, stripe-19, top-22 |
+| Hold, every corner | 0 | stripe met (+0.065 ns, fast corner); top -0.021 ns on 4 AXI inputs (shift mode, slow corner), the typical and fast corners met | sign-off, stripe-19, top-22 |
+| Flat timing, both levels, both corners | WNS 0 | setup met (func +0.165 ns slow, +2.936 ns fast; shift +3.591 ns); hold fails at the slow corner (func -0.183 ns on 8 scan inputs into the AXI slave, shift -0.191 ns on 24 AXI and scan inputs) and by 0.006 ns at the fast corner (`evt_ready` into `u_event_output/spare_valid`) | `make flat-timing`, stripe-19 with top-22 |
+| Routing | no marker, no open or short | stripe 0 router markers, sign-off `routing` passes; top none | sign-off, stripe-19, top-22 |
+| Antenna | no violation | stripe none; top not yet in (none in run top-20) | sign-off `antenna`, stripe-19, top-22 |
+| Slew and capacitance | Liberty limits | stripe met (3 drivers sized up in the ECO); top met | sign-off `electrical`, stripe-19, top-22 |
+| Clock slew | 150 ps | stripe met (run stripe-19, first whole run); top met | sign-off `clocks`, stripe-19, top-22 |
+| DRC | no violation | stripe not yet in (whole run running); none in run stripe-15; top not run on top-22 (in run top-20: none but 12,288 off-grid Metal1 pin markers inside the kit's SRAMs within the stripes, a `tool:` row; `make check-drc-srams` stands in) | sign-off `drc`, stripe-19, top-20 |
+| LVS | clean | stripe clean (11 of 11 items); top's own netlist matches, the check waits for the stripe's whole run | sign-off `lvs`, stripe-19, top-22 |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
-| Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
+| Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` (RTL, run in this session) |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
-| Clock insertion delay | at most 5.1 ns | 4.403 ns slow, 2.244 ns fast over 25,129 registers of both levels | `make check-clock-tree`, stripe-16 with top-21 |
-| Clock skew | at most 0.7 ns | 0.694 ns slow, 0.605 ns fast; 0.574 ns inside each stripe, stripe pins within 0.08 ns | `make check-clock-tree`, stripe-16 with top-21 |
-| Static IR drop | 1.5% per level | stripe 0.17% (2.07 mV on VSS, fed at the top's TopMetal2 crossings); top 0.28% (3.40 mV on VSS, fed by a ring at its edges, stripe power from Liberty only) | sign-off `ir`, stripe-15, top-20 |
-| Power | estimate | stripe 61.3 mW; top 28.1 mW with the stripes from Liberty only | sign-off `power`, stripe-15, top-20 |
-| Stripe starting utilization | 52% | 51.96% | `make check-utilization` |
-| Channels | at most 30 um | 20.16 um between stripes, 14.88 and 10.08 um to the regions, 30.24 um under the stripes | `make check-utilization` |
-| Scan | 8 chains, both levels | 8 chains of 719 or 720 flops a stripe, 3,137 to 3,143 through the top, flushed on the final netlists | `make check-scan`, stripe-15, top-20 |
+| Clock insertion delay | at most 5.1 ns | 4.576 ns slow, 2.392 ns fast over 25,129 registers of both levels | `make check-clock-tree`, stripe-19 with top-22 |
+| Clock skew | at most 0.7 ns | fails: 1.012 ns slow, 0.750 ns fast; 0.954 ns inside each stripe, stripe pins within 0.06 ns | `make check-clock-tree`, stripe-19 with top-22 |
+| Static IR drop | 1.5% per level | stripe 0.17% in run stripe-15 (stripe-19 not yet in); top 0.28% (3.40 mV on VSS, stripe power from Liberty only) | sign-off `ir`, stripe-19, top-20 |
+| Power | estimate | stripe 61.3 mW in run stripe-15 (stripe-19 not yet in); top 28.1 mW with the stripes from Liberty only | sign-off `power`, stripe-19, top-20 |
+| Stripe starting utilization | 52% | 51.96% | `make check-utilization`, stripe-19 |
+| Channels | at most 30 um | 20.16 um between stripes, 14.40 and 10.08 um to the regions, 30.24 um under the stripes | `make check-utilization`, top-22 |
+| Scan | 8 chains, both levels | 8 chains of 719 or 720 flops a stripe, 3,137 to 3,143 through the top, flushed on the final netlists | `make check-scan`, stripe-19, top-22 |
 | Unknown control outputs after reset | none | none in 6,006 samples (Icarus, four-state) | `make check-x` |
-| Gate-level simulation | every run from every start | both levels pass, synthesised and final netlists, random and all-ones starts | sign-off `gatesim`, stripe-15, top-20 |
+| Gate-level simulation | every run from every start | stripe passed in run stripe-15 (stripe-19 not yet in); top passed in run top-20 | sign-off `gatesim` |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 18 of 20; stripe 26 of 30 and 17 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | top 99.8% and 99.6% | sign-off `coverage` (CI) |
-| Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1370.40 um x 1368.36 um (1,875,201 um2); top 6694.56 um x 1436.40 um (9,616,066 um2) | sign-off `goals`, stripe-16, top-21 |
+| Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1370.40 um x 1368.36 um (1,875,201 um2); top 6694.56 um x 1436.40 um (9,616,066 um2) | sign-off `goals` |
 | Flat sign-off, two modes, two corners | SIGNOFF PASS | not reached at either level | `signoff/pending` |
 
 ## What is closed and what is open
@@ -56,55 +55,49 @@ Closed:
 
 * Specification (`doc/spec.rst`, with the stripe's partition budgets), interface (`doc/interface.rst`, with the
   outcome of every place where requests meet), review table (`doc/design_review.rst`), bus plan (`doc/bus_plan.rst`,
-  with the routed slacks of runs stripe-15 and top-20) and integration notes (`doc/integration.rst`).
+  with the routed slacks of runs stripe-15 with top-20 and stripe-19 with top-22) and integration notes (`doc/integration.rst`).
 * Python reference model with its self-check (`model/`), and the generated test cases (`tests/cases/`).
 * RTL of every unit of both levels, built with `PIXELS_PER_CYCLE` = 2, frozen at commit `f2c2b50`. One later change,
   the registered local response of the configuration station (`b056041`), has its reason from the sign-off setup
   report of run stripe-13. A later RTL change needs a reason from a report, a review row or a failing test.
-* Self-checking top-level testbench: all 12 runs pass, seven of them from random or all-ones register values, with
+* Self-checking top-level testbench: all runs pass, seven of them from random or all-ones register values, with
   named cases for requests that meet and for each reset in mid-traffic. The mutant checks of both levels pass and
   coverage is above 90% (coverage and the top's mutants are part of CI).
 * Constraints by mode (func, shift), the flow of both levels from synthesis to GDS with a scripted ECO stage
   (`flow/scripts/eco.tcl`), the floorplan and scan target script, `make signoff` and `make handoff`.
-* The flow's wire load now matches sign-off's extraction (`flow/scripts/layer_rc.tcl`): the stripe's setup closed
-  (+0.318 ns at sign-off, where its flow reads +0.71 ns), and the top's last slew and capacitance misses went.
-* The top routes with no marker and no antenna violation, meets setup at sign-off, and in run top-20 passed its
-  equivalence, RTL, crossings, gate-level, grid, IR-drop and placement checks. The stripe passed the same in run
-  stripe-15, with a clean DRC.
-* Clock: the top's taps are balanced again in the ECO stage on sign-off's extraction; skew over both levels is
-  0.694 ns (limit 0.7 ns), and clock slew is met at both levels. Flat timing meets setup and hold in both modes.
-* Project checks for latency, unknown values, scan chains, flat timing, clock tree, utilization, channels, the top's
-  DRC markers inside the kit's SRAMs, and the feedthroughs (`make check-feedthroughs`: one stripe master, every bus
-  pin alike) pass on the runs named in the table.
+* The stripe's routing (runs/stripe_gap.rst): the gap between the maps is 240 um tall, with no rows along its floor
+  nor down the offset map's east end, and placement aims at a density of 0.50. Global routing ends with no overflow,
+  detailed routing with no marker and no antenna violation, and sign-off's routing, antenna and LVS checks pass
+  (run stripe-19). The 148 short markers, 8 antenna nets and 28 LVS shorts of run stripe-16 are gone.
+* The stripe's electrical check: the ECO sizes up every driver that is still over its capacitance limit on sign-off's
+  extraction (3 in run stripe-19), and the ECO's repair is on for the stripe.
+* The top's ECO runs one mode and one corner a session on sign-off's extraction (runs/top_eco_passes.rst). On run
+  top-21's routed database every slack item of the top's sign-off passed with it, the AXI input hold misses included.
+* Project checks for latency, unknown values, scan chains, utilization, channels, the feedthroughs
+  (`make check-feedthroughs`) and the boxes without rows (`make check-floorplan`) pass on the runs named in the table.
 
 Open:
 
-* The stripe's routing (run stripe-16): 323 router markers, nearly all at the east mouth of the gap between the two
-  maps. 971 nets join the 3,475 cells in the gap to the rest of the stripe, against 381 Metal3 tracks across the
-  gap's height at that end, and the rest must cross the maps on what their obstructions leave free. The stripe's LVS (28 shorts), slew (3.25 ns on 4 pins) and capacitance (438.7 fF on
-  6 pins) misses are on the same nets. A placement blockage at the mouth failed at global routing in two trials; the
-  floorplan must give the gap a second exit or more tracks (runs/stripe_correlation.rst).
-* 8 stripe nets break the antenna rule (worst ratio 303), six of them long Metal3 nets across the configuration and
-  event band. The 11 nets into output buffers of run stripe-15 are gone.
-* The stripe's ECO repair: its stall is found and fixed in the script (runs/stripe_eco_stall.rst), but no whole run
-  has used it yet, so the stripe keeps `ECO_REPAIR = 0`.
-* The top's input hold on its AXI inputs at the slow corner (-0.184 ns in shift mode on 72 endpoints): the ECO's
-  balance moves the west region to the stripes' mean register arrival, which is later than the reference of the AXI
-  port budgets (runs/top_rebalance.rst).
-* The clock skew passes with only 6 ps to spare; inside each stripe the registers behind the SRAM detours between the
-  maps are the latest (runs/stripe_clock_skew.rst).
-* DRC, IR, power, gate-level, equivalence and the bench were not run on stripe-16 or top-21, so their figures are
-  those of stripe-15 and top-20.
-* The top's DRC reports 12,288 off-grid Metal1 pin markers inside the kit's SRAMs within the stripes. Sign-off keeps
-  those SRAMs whole there, where it treats the kit's SRAMs as black boxes elsewhere; the row in `signoff/pending`
-  starts with `tool:`, and `make check-drc-srams` stands in for it.
+* Clock skew over both levels: 1.012 ns at the slow corner against 0.7 ns (`make check-clock-tree`). Each stripe now
+  spreads its registers over 0.954 ns (0.574 ns in run stripe-16); the latest are the correction logic's and the line
+  buffer's in and beside the taller gap, which the tree reaches round the offset map's east end. The stripe's tree
+  needs a target for the gap's registers (runs/stripe_gap.rst).
+* Flat hold at the slow corner on the AXI slave's inputs and the scan inputs into its registers: -0.183 ns in func
+  mode and -0.191 ns in shift mode. The slave's registers are clocked through the AXI clock gate, about 0.6 ns after
+  the register from which the port budgets count; the top's own sign-off counts from the top's registers, the flat
+  run from all registers of both levels. Feeding the gate earlier in the top's tree was not tried.
+* Flat hold at the fast corner: -0.006 ns on `evt_ready` into `u_event_output/spare_valid`.
+* Top sign-off (run top-22): setup -0.072 ns at the slow corner on `u_lane_align/stripe_frontier_tag[4]` into `u_fifo2/lead_equals[2]`, where the ECO's repair could not buffer the driver (RSZ-0075), and input hold -0.021 ns on 4 AXI inputs in shift mode at the slow corner. The top's `lvs` and `levels` wait for a passing whole run of the stripe.
+* The top's DRC was not run on top-22; the row for the 12,288 off-grid Metal1 pin markers inside the kit's SRAMs
+  within the stripes (run top-20) starts with `tool:`, and `make check-drc-srams` stands in for it.
+* The bus plan (`doc/bus_plan.rst`) gives each bus's slacks from runs stripe-19 and top-22 at both corners; every
+  bus meets setup and hold, but the figures are not final while neither level is signed off.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it
   (`doc/spec.rst` gives the arithmetic).
 * Three of the top's mutants and four of the stripe's survive; the stripe's survivors cannot be reached from the top
   (listed in the mutant record of `runs/`).
-* Flat timing checks setup at the slow corner and hold at the fast corner only.
-* Release 1.0 is not made: no whole `make signoff` from a clean checkout has run on one commit since run stripe-15.
-* Every miss stands in `signoff/pending` with its figure.
+* Release 1.0 is not made: no whole `make signoff` from a clean checkout has run on one commit.
+* Every sign-off miss stands in `signoff/pending` with its figure.
 
 Known weaknesses:
 
@@ -123,10 +116,12 @@ Known weaknesses:
   edge are not defined.
 * The ties case is written by its own script (`tests/make_ties_case.py`), and the model's self-check does not derive
   it again.
-* The flow times the generated `axi_clk` with both corners loaded in one session, which mixes their latencies. Its
-  own reports therefore show hold misses of about 2.3 ns on the crossings that sign-off, one corner at a time, does
-  not show, and the hold repair after the tree and in the ECO leaves the crossings between the two clocks to
-  sign-off.
+* The flow times the generated `axi_clk` with both corners loaded in one session after the tree, which mixes their
+  latencies, so hold repair there leaves the crossings between the two clocks out. The ECO stage times one corner a
+  session and repairs them.
+* In run stripe-19 the ECO was run again in a scratch work folder, whose GDS merge read no cell views; the GDS was
+  merged again in the main build before the sign-off run that the table names. A `make signoff` from a clean
+  checkout does not take that path.
 * A stricter copy of the kit's antenna deck, which counts a gate as protected only by a diode of more than
   0.16 um2, was run once on the top's GDS of run top-18 (not a project check). It reports 171 gate areas inside the
   stripe cell and 8 in the top's own cells with cumulative ratios over 200, up to 1,328 near a stripe's east edge.
