@@ -18,16 +18,16 @@ ecp_stripe,wire_length_um,2.42015e+06
 gundi_ecp,bench_measure_from_ns,27473.9
 gundi_ecp,bench_measure_to_ns,78680.2
 gundi_ecp,bench_output_events_per_cycle,1
-gundi_ecp,cell_area_um2,261602
+gundi_ecp,cell_area_um2,266196
 gundi_ecp,core_area_um2,9.48756e+06
 gundi_ecp,die_area_um2,9.61607e+06
 gundi_ecp,excepted_endpoints,8
 gundi_ecp,exceptions,6
-gundi_ecp,hold_slack_ns,-0.064724
+gundi_ecp,hold_slack_ns,-0.021139
 gundi_ecp,max_delays_ns,4
 gundi_ecp,period_ns,8.333
-gundi_ecp,power_mw,28.0595
-gundi_ecp,setup_slack_ns,0.090626
+gundi_ecp,power_mw,27.7566
+gundi_ecp,setup_slack_ns,-0.072254
 gundi_ecp,synth_cells,9523
 gundi_ecp,timed_endpoints,11775
-gundi_ecp,wire_length_um,867342
+gundi_ecp,wire_length_um,976093

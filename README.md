@@ -14,7 +14,7 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 The last runs are stripe-19 (flow of commit `74f13bf`) and top-22 (flow of commit `74f13bf`, on stripe-19's views).
 The stripe's floorplan now gives the wires out of the gap between its maps a strip without cells: the stripe routes
 with no marker, and its routing, antenna, LVS, electrical and timing checks pass at sign-off (setup +0.372 ns, hold
-+0.065 ns). Its whole sign-off run (out folder `ecp_stripe`) was still running at this commit, every check that had ended passing; its `drc`, `ir`, `power`, `gatesim` and `mutants` figures are not yet in. The top's ECO now runs one mode and one corner a session. The top's sign-off of every check but `drc` and `levels` (top-22) misses setup by 0.072 ns on one FIFO input and input hold by 0.021 ns on 4 AXI inputs, both at the slow corner. Over both levels
++0.065 ns). Its whole sign-off run (out folder `ecp_stripe`) was still in its `drc` check at this commit, with one extra deck left and none of the ended decks reporting a violation; every other check passed, IR, power, gate-level simulation and mutants included. The top's ECO now runs one mode and one corner a session. The top's sign-off of every check but `drc` and `levels` (top-22) misses setup by 0.072 ns on one FIFO input and input hold by 0.021 ns on 4 AXI inputs, both at the slow corner. Over both levels
 the clock skew fails (1.012 ns against 0.7 ns), because the stripe's own tree now spreads its registers over
 0.954 ns, and flat timing misses hold on the AXI and scan inputs at the slow corner (-0.191 ns). Figures below name
 their run.
@@ -27,24 +27,24 @@ their run.
 | Hold, every corner | 0 | stripe met (+0.065 ns, fast corner); top -0.021 ns on 4 AXI inputs (shift mode, slow corner), the typical and fast corners met | sign-off, stripe-19, top-22 |
 | Flat timing, both levels, both corners | WNS 0 | setup met (func +0.165 ns slow, +2.936 ns fast; shift +3.591 ns); hold fails at the slow corner (func -0.183 ns on 8 scan inputs into the AXI slave, shift -0.191 ns on 24 AXI and scan inputs) and by 0.006 ns at the fast corner (`evt_ready` into `u_event_output/spare_valid`) | `make flat-timing`, stripe-19 with top-22 |
 | Routing | no marker, no open or short | stripe 0 router markers, sign-off `routing` passes; top none | sign-off, stripe-19, top-22 |
-| Antenna | no violation | stripe none; top not yet in (none in run top-20) | sign-off `antenna`, stripe-19, top-22 |
+| Antenna | no violation | stripe none; top none | sign-off `antenna`, stripe-19, top-22 |
 | Slew and capacitance | Liberty limits | stripe met (3 drivers sized up in the ECO); top met | sign-off `electrical`, stripe-19, top-22 |
-| Clock slew | 150 ps | stripe met (run stripe-19, first whole run); top met | sign-off `clocks`, stripe-19, top-22 |
-| DRC | no violation | stripe not yet in (whole run running); none in run stripe-15; top not run on top-22 (in run top-20: none but 12,288 off-grid Metal1 pin markers inside the kit's SRAMs within the stripes, a `tool:` row; `make check-drc-srams` stands in) | sign-off `drc`, stripe-19, top-20 |
+| Clock slew | 150 ps | stripe met; top met | sign-off `clocks`, stripe-19, top-22 |
+| DRC | no violation | stripe: the main, front, back, wells and five of six extra decks of run stripe-19 report none, the last extra deck was still running; none in run stripe-15; top not run on top-22 (in run top-20: none but 12,288 off-grid Metal1 pin markers inside the kit's SRAMs within the stripes, a `tool:` row; `make check-drc-srams` stands in) | sign-off `drc`, stripe-19, top-20 |
 | LVS | clean | stripe clean (11 of 11 items); top's own netlist matches, the check waits for the stripe's whole run | sign-off `lvs`, stripe-19, top-22 |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` (RTL, run in this session) |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
 | Clock insertion delay | at most 5.1 ns | 4.576 ns slow, 2.392 ns fast over 25,129 registers of both levels | `make check-clock-tree`, stripe-19 with top-22 |
 | Clock skew | at most 0.7 ns | fails: 1.012 ns slow, 0.750 ns fast; 0.954 ns inside each stripe, stripe pins within 0.06 ns | `make check-clock-tree`, stripe-19 with top-22 |
-| Static IR drop | 1.5% per level | stripe 0.17% in run stripe-15 (stripe-19 not yet in); top 0.28% (3.40 mV on VSS, stripe power from Liberty only) | sign-off `ir`, stripe-19, top-20 |
-| Power | estimate | stripe 61.3 mW in run stripe-15 (stripe-19 not yet in); top 28.1 mW with the stripes from Liberty only | sign-off `power`, stripe-19, top-20 |
+| Static IR drop | 1.5% per level | stripe 0.13% (1.57 mV on VDD, fed at the top's TopMetal2 crossings); top 0.31% (3.68 mV, stripe power from Liberty only) | sign-off `ir`, stripe-19, top-22 |
+| Power | estimate | stripe 62.8 mW; top 27.8 mW with the stripes from Liberty only | sign-off `power`, stripe-19, top-22 |
 | Stripe starting utilization | 52% | 51.96% | `make check-utilization`, stripe-19 |
 | Channels | at most 30 um | 20.16 um between stripes, 14.40 and 10.08 um to the regions, 30.24 um under the stripes | `make check-utilization`, top-22 |
 | Scan | 8 chains, both levels | 8 chains of 719 or 720 flops a stripe, 3,137 to 3,143 through the top, flushed on the final netlists | `make check-scan`, stripe-19, top-22 |
 | Unknown control outputs after reset | none | none in 6,006 samples (Icarus, four-state) | `make check-x` |
-| Gate-level simulation | every run from every start | stripe passed in run stripe-15 (stripe-19 not yet in); top passed in run top-20 | sign-off `gatesim` |
-| Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 18 of 20; stripe 26 of 30 and 17 of 20 | sign-off `mutants` |
+| Gate-level simulation | every run from every start | stripe and top pass, synthesised and final netlists, random and all-ones starts | sign-off `gatesim`, stripe-19, top-22 |
+| Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 18 of 20; stripe 26 of 30 and 17 of 20 | sign-off `mutants`, stripe-19, top-22 |
 | Coverage | 90% lines and branches | top 99.8% and 99.6% | sign-off `coverage` (CI) |
 | Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1370.40 um x 1368.36 um (1,875,201 um2); top 6694.56 um x 1436.40 um (9,616,066 um2) | sign-off `goals` |
 | Flat sign-off, two modes, two corners | SIGNOFF PASS | not reached at either level | `signoff/pending` |
@@ -127,7 +127,7 @@ Known weaknesses:
   stripe cell and 8 in the top's own cells with cumulative ratios over 200, up to 1,328 near a stripe's east edge.
   They were not analysed further; the stripe's own 84 antenna nets, which sign-off reports, are among them.
 * The top's IR drop and power count the stripes as drawing no current, since the stripe's Liberty view has no power
-  data. Scaled by the stripes' 4 x 61.3 mW, the top's own drop could exceed its 1.5% share; no run shows it.
+  data. Scaled by the stripes' 4 x 62.8 mW (run stripe-19), the top's own drop could exceed its 1.5% share; no run shows it.
 
 ## Using the repository
 
