@@ -355,7 +355,7 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
    * - ``stripe-19``: gap 240 um with strips without rows along its floor and down the offset map's east end,
        density 0.50, longest wire 400 um, ECO repair with drivers sized up on the routed parasitics
      - ecp_stripe
-     - routed, ECO, GDS, views, whole sign-off
+     - routed, ECO, GDS, views, whole sign-off: SIGNOFF PASS
      - +0.372 (sign-off)
      - 0 (sign-off)
      - +0.065 (sign-off, fast)

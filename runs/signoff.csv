@@ -2,19 +2,19 @@ name,figure,value
 ecp_stripe,bench_measure_from_ns,27473.9
 ecp_stripe,bench_measure_to_ns,78680.2
 ecp_stripe,bench_output_events_per_cycle,1
-ecp_stripe,cell_area_um2,719803
+ecp_stripe,cell_area_um2,758399
 ecp_stripe,core_area_um2,1.8285e+06
 ecp_stripe,die_area_um2,1.8752e+06
 ecp_stripe,excepted_endpoints,8
 ecp_stripe,exceptions,6
-ecp_stripe,hold_slack_ns,0.045067
+ecp_stripe,hold_slack_ns,0.065256
 ecp_stripe,max_delays_ns,2
 ecp_stripe,period_ns,8.333
-ecp_stripe,power_mw,61.324
-ecp_stripe,setup_slack_ns,-0.365927
+ecp_stripe,power_mw,62.8182
+ecp_stripe,setup_slack_ns,0.371795
 ecp_stripe,synth_cells,24181
 ecp_stripe,timed_endpoints,25325
-ecp_stripe,wire_length_um,2.42015e+06
+ecp_stripe,wire_length_um,2.62133e+06
 gundi_ecp,bench_measure_from_ns,27473.9
 gundi_ecp,bench_measure_to_ns,78680.2
 gundi_ecp,bench_output_events_per_cycle,1

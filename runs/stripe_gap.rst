@@ -87,3 +87,7 @@ than 4.35 ns are the correction logic's (163) and the line buffer's (80), in and
 from the foot of the logic column round the offset map's east end and past the strip without rows into a gap 80 um
 taller. The stripe's clock tree has no target that ties the gap's registers to the rest; that is the next change,
 and it was not made in this session.
+
+The whole sign-off run on that final database (out folder ``ecp_stripe``, 6 cores, about 98 minutes) ends in
+``SIGNOFF PASS ecp_stripe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Figures of that run:
+setup +0.372 ns, hold +0.065 ns, IR drop 0.13% (1.57 mV on VDD), power 62.8 mW, mutants 26 of 30 and 17 of 20.

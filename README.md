@@ -10,11 +10,11 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
 ![Routed stripe (run stripe-19): the two maps at the upper left with the correction logic between them, the strips without rows along the gap's floor and down the offset map's east end, and the table at the bottom](runs/pictures/ecp_stripe_routed_19.png)
 
-**Status: not signed off. RTL frozen at `f2c2b50`, with one later change (`b056041`, reason in `doc/spec.rst`).**
+**Status: ecp_stripe signed off (SIGNOFF PASS, run stripe-19); gundi_ecp not signed off. RTL frozen at `f2c2b50`, with one later change (`b056041`, reason in `doc/spec.rst`).**
 The last runs are stripe-19 (flow of commit `74f13bf`) and top-22 (flow of commit `74f13bf`, on stripe-19's views).
 The stripe's floorplan now gives the wires out of the gap between its maps a strip without cells: the stripe routes
 with no marker, and its routing, antenna, LVS, electrical and timing checks pass at sign-off (setup +0.372 ns, hold
-+0.065 ns). Its whole sign-off run (out folder `ecp_stripe`) was still in its `drc` check at this commit, with one extra deck left and none of the ended decks reporting a violation; every other check passed, IR, power, gate-level simulation and mutants included. The top's ECO now runs one mode and one corner a session. The top's sign-off of every check but `drc` and `levels` (top-22) misses setup by 0.072 ns on one FIFO input and input hold by 0.021 ns on 4 AXI inputs, both at the slow corner. Over both levels
++0.065 ns). Its whole sign-off run (out folder `ecp_stripe`) ends in SIGNOFF PASS: 29 checks passed, DRC, IR, power, gate-level simulation and mutants included. The top's ECO now runs one mode and one corner a session. The top's sign-off of every check but `drc` and `levels` (top-22) misses setup by 0.072 ns on one FIFO input and input hold by 0.021 ns on 4 AXI inputs, both at the slow corner. Over both levels
 the clock skew fails (1.012 ns against 0.7 ns), because the stripe's own tree now spreads its registers over
 0.954 ns, and flat timing misses hold on the AXI and scan inputs at the slow corner (-0.191 ns). Figures below name
 their run.
@@ -30,7 +30,7 @@ their run.
 | Antenna | no violation | stripe none; top none | sign-off `antenna`, stripe-19, top-22 |
 | Slew and capacitance | Liberty limits | stripe met (3 drivers sized up in the ECO); top met | sign-off `electrical`, stripe-19, top-22 |
 | Clock slew | 150 ps | stripe met; top met | sign-off `clocks`, stripe-19, top-22 |
-| DRC | no violation | stripe: the main, front, back, wells and five of six extra decks of run stripe-19 report none, the last extra deck was still running; none in run stripe-15; top not run on top-22 (in run top-20: none but 12,288 off-grid Metal1 pin markers inside the kit's SRAMs within the stripes, a `tool:` row; `make check-drc-srams` stands in) | sign-off `drc`, stripe-19, top-20 |
+| DRC | no violation | stripe none (main and extra decks); top not run on top-22 (in run top-20: none but 12,288 off-grid Metal1 pin markers inside the kit's SRAMs within the stripes, a `tool:` row; `make check-drc-srams` stands in) | sign-off `drc`, stripe-19, top-20 |
 | LVS | clean | stripe clean (11 of 11 items); top's own netlist matches, the check waits for the stripe's whole run | sign-off `lvs`, stripe-19, top-22 |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` (RTL, run in this session) |
@@ -47,7 +47,7 @@ their run.
 | Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 18 of 20; stripe 26 of 30 and 17 of 20 | sign-off `mutants`, stripe-19, top-22 |
 | Coverage | 90% lines and branches | top 99.8% and 99.6% | sign-off `coverage` (CI) |
 | Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1370.40 um x 1368.36 um (1,875,201 um2); top 6694.56 um x 1436.40 um (9,616,066 um2) | sign-off `goals` |
-| Flat sign-off, two modes, two corners | SIGNOFF PASS | not reached at either level | `signoff/pending` |
+| Sign-off, two modes, two corners | SIGNOFF PASS | ecp_stripe SIGNOFF PASS (stripe-19); gundi_ecp not reached (top-22: slack and lvs open, drc and levels not run) | `signoff run`, `signoff/pending` |
 
 ## What is closed and what is open
 
