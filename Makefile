@@ -16,6 +16,8 @@ STRIPE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ecp_stripe/base
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/gundi_ecp/base
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 6
+# Extra arguments of both levels' sign-off runs in make signoff, such as --record after a change that moves figures
+SIGNOFF_ARGS ?=
 STRIPE_VIEWS = $(STRIPE_RESULTS)/ecp_stripe.lef
 
 .PHONY: stripe-synth stripe-floorplan stripe-place stripe-cts stripe-grt stripe-route stripe-final stripe-views stripe-views-cts
@@ -48,12 +50,25 @@ $(STRIPE_RESULTS)/4_cts.odb:
 	$(STRIPE) cts
 
 # Routed stripe, timing ECO on the routed database, then fill, report and GDS
-# The ECO times the routed stripe from the parasitics that sign-off extracts from a first final database.
+# The ECO times the routed stripe from the parasitics that sign-off extracts from a first final database. It runs
+# in two passes, each on sign-off's extraction of the database before it. The first balances the clock leaves
+# (flow/ecp_stripe/eco_clock.tcl) and repairs; the second makes larger each leaf that its routed wires took over the
+# slew limit, and repairs setup and hold again. Run stripe-25 had the first pass alone, which ended at +0.12 ns of
+# setup and +0.10 ns of hold on the wires from before its 4,300 rerouted nets (2,695 new clock buffers among them);
+# sign-off then read +0.032 and +0.063 ns, and 4 clock pins at 157 ps against 150 ps. The second pass repairs hold
+# to 0.11 ns, to keep the stripe's hold goal of 0.094 ns through its own small reroute.
+STRIPE_ECO_SECOND = ECO_SOURCE=5_route.odb ECO_PRE_REPAIR_TCL=flow/ecp_stripe/eco_clock_2.tcl \
+  ECO_CLOCK_SLEW_LIMIT=0.2 ECO_CLOCK_OUTLIERS="0.5 0.08 0.2 sg13g2_buf_2 6" ECO_REROUTE_MARKERS=0 ECO_HOLD_MARGIN=0.11
+
 $(STRIPE_RESULTS)/6_final.odb $(STRIPE_RESULTS)/6_final.gds &:
 	$(STRIPE) route
 	$(STRIPE) do-finish
 	signoff run signoff/ecp_stripe.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe.eco
 	$(STRIPE) ECO_PARASITICS=$(SIGNOFF_OUT)/ecp_stripe.eco/parasitics RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(STRIPE) finish
+	signoff run signoff/ecp_stripe.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe.eco
+	$(STRIPE) ECO_PARASITICS=$(SIGNOFF_OUT)/ecp_stripe.eco/parasitics $(STRIPE_ECO_SECOND) \
+	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 run
 	$(STRIPE) finish
 
 # Hand-off views from the routed stripe, one corner to a session
@@ -137,10 +152,10 @@ $(TOP_RESULTS)/6_final.odb: $(STRIPE_VIEWS) $(STRIPE_RESULTS)/6_final.gds
 # own, so that the scan flush finds the final databases just written, and the target fails if any step did.
 $(SIGNOFF_OUT)/ecp_stripe.status: $(STRIPE_VIEWS)
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/ecp_stripe.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe; echo $$? > $@
+	signoff run signoff/ecp_stripe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/ecp_stripe; echo $$? > $@
 
 $(SIGNOFF_OUT)/gundi_ecp.status: $(TOP_VIEWS) $(SIGNOFF_OUT)/ecp_stripe.status
-	signoff run signoff/gundi_ecp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp; echo $$? > $@
+	signoff run signoff/gundi_ecp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gundi_ecp; echo $$? > $@
 
 signoff: $(SIGNOFF_OUT)/ecp_stripe.status $(SIGNOFF_OUT)/gundi_ecp.status
 	status=0; \

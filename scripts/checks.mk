@@ -11,9 +11,9 @@ scan_database = $(or $(call scan_found,$(1)),$(CHECK_RESULTS)/$(1)/base/6_final.
 STRIPE_SCAN_DB ?= $(call scan_database,ecp_stripe)
 TOP_SCAN_DB ?= $(call scan_database,gundi_ecp)
 
-.PHONY: checks check-latency check-x check-scan check-scan-stripe check-scan-top
+.PHONY: checks check-latency check-x check-scan check-scan-stripe check-scan-top check-cells
 
-checks: check-latency check-x check-scan
+checks: check-latency check-x check-scan check-cells
 
 check-latency:
 	python3 scripts/check_latency.py --case $(CHECK_CASE)
@@ -30,7 +30,5 @@ check-scan-top:
 	python3 scripts/check_scan.py $(TOP_SCAN_DB) gundi_ecp --block ecp_stripe=$(STRIPE_SCAN_DB)
 
 # Count hold and tie cells in the final netlists, with release 1.1's bound on the stripe's hold cells
-# Not part of make checks: release 1.0's stripe holds 3,099 hold cells.
-.PHONY: check-cells
 check-cells:
 	python3 scripts/check_cells.py

@@ -83,3 +83,25 @@ input_ns = [0.0, 4.5]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 4.5]
+
+# Release 1.1: power and area recovered from the clock tree, hold cells and tie cells
+# Release 1.0 (run stripe-22): clock 32.86 mW of 67.86 mW, cell area 770,233 um2, setup +0.527 ns, hold +0.094 ns.
+[[goal]]
+figure = "clock_power_mw"
+max = 24.6
+
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 700000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.25
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.094

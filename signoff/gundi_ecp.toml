@@ -89,3 +89,17 @@ output_ns = [0.0, 8.3]
 # they held the check's workers while the main decks waited. The stripe's own sign-off runs them on the stripe.
 [decks]
 extra_rules = false
+
+# Release 1.1: the top's clock power 20% below release 1.0's 15.21 mW (run top-25), setup kept at 0.25 ns and hold
+# no worse than release 1.0's +0.041 ns
+[[goal]]
+figure = "clock_power_mw"
+max = 12.2
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.25
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.041

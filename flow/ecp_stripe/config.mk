@@ -47,6 +47,21 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export CLOCK_TRIM_CHAINS = 1
 export CLOCK_FAR_REGISTER = 0
 
+# Clock buffers by load, leaves balanced by size
+# Left to itself the tree builder made every clock buffer a buf_16 (2,018 of them in run stripe-22, 32.86 mW of the
+# stripe's 67.86 mW), where leaf nets carry about 40 fF. With buf_2, buf_4 and buf_8 it builds the tree from buf_8,
+# clusters of up to 100 um take 300 leaves out, and its dummy loads are left out. The leaves are then sized down, or
+# given a buffer in front, until their registers arrive within 0.03 ns of the 95th percentile (flow/scripts/
+# clock_balance.tcl). On stripe-22's placement, at the tree and on placement estimates, the registers then spread
+# over 0.304 ns at the slow corner (0.143 ns between the first and last percentile), against 0.432 ns, and the
+# tree's power at the typical corner with default activity fell from 38.0 to 16.1 mW (runs/stripe_clock_1_1.rst).
+# A buffer every 150 um in place of 100 um took 0.17 ns of insertion delay out at the tree on stripe-23's placement,
+# but once routed (run stripe-24) its leaves arrived over 0.74 ns against stripe-23's 0.43 ns, so the trunk keeps a
+# buffer every 100 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -dont_use_dummy_load
+export CLOCK_BALANCE_LEAVES = 0.95 0.03 0.2 sg13g2_buf_2 10
+
 # Diodes beside the inputs and the output ports' buffers, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
@@ -64,7 +79,12 @@ export DETAILED_ROUTE_END_ITERATION = 10
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0.3
-export HOLD_SLACK_MARGIN = 0.15
+
+# Hold margin from the flow's estimate against sign-off, endpoint by endpoint (runs/hold_margins.rst)
+# On stripe-22 the tree's placement estimate was at most 0.090 ns above sign-off's slack for endpoints under 0.25 ns,
+# and 0.075 ns at the 99th percentile. The margin of 0.15 ns used before put a hold cell on most scan links, which
+# meet hold at sign-off by about 0.12 ns without one.
+export HOLD_SLACK_MARGIN = 0.10
 
 # Repair antennas after global routing with a margin, and once more after detailed routing
 # Run stripe-13 had only the flow's repair on the global routes and no round after detailed routing, and sign-off
@@ -83,6 +103,30 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # that global routing took round the offset map's east end left nets of 0.4 to 0.5 pF on unit buffers, and the
 # flow's timing at global routing read -1.56 ns.
 export ECO_REPAIR = 1
+
+# Repair setup to 0.3 ns in the ECO, on sign-off's extraction
+# At the ECO's former 0.05 ns, run stripe-23 left u_peak_detect/maximum_chain[1] at +0.09 ns: an a21oi_2 on 0.365 pF
+# of wire to its repeater took 1.85 ns.
+export ECO_SETUP_MARGIN = 0.3
+
+# Repair hold to 0.10 ns in the ECO, on sign-off's extraction
+# At the script's 0.05 ns run stripe-23 ended at +0.060 ns at sign-off's fast corner, under release 1.0's +0.094 ns.
+# With the constraints read after the parasitics the ECO's slack equals sign-off's (runs/hold_margins.rst). At
+# 0.12 ns run stripe-24 ended with 1,697 hold cells.
+export ECO_HOLD_MARGIN = 0.10
+
+# Balance the clock leaves again in the ECO, on sign-off's extraction (flow/ecp_stripe/eco_clock.tcl)
+# Both balancing steps keep each leaf's output slew under 0.2 ns at the slow corner. The typical corner's slew is 0.60
+# to 0.66 times the slow one's, and with 0.3 ns run stripe-23 had 914 clock pins over sign-off's 150 ps at the
+# typical corner (at most 187 ps).
+export ECO_PRE_REPAIR_TCL = $(LEVEL_DIR)/eco_clock.tcl
+export ECO_CLOCK_BALANCE_LEAVES = 0.97 0.02 0.2 sg13g2_buf_2 12
+
+# Make a clock leaf later only while the paths that its registers launch keep this much setup slack after the step
+# (flow/scripts/clock_balance.tcl): 0.5 ns at the tree, on placement estimates and ahead of the tree's repair, and
+# 0.4 ns in the ECO on sign-off's extraction, which is the ECO's setup margin of 0.3 ns and 0.1 ns for its reroute.
+export CLOCK_BALANCE_SETUP_GUARD = 0.5
+export ECO_CLOCK_BALANCE_SETUP_GUARD = 0.4
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ANTENNA_ROUNDS = 1

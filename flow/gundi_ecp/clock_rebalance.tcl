@@ -10,6 +10,14 @@ set ::balance_count 1000
 set ::balance_first ""
 set ::eco_extra_nets {}
 
+# Balance each region's leaves on the extracted wires first
+# In run top-26 the east region's registers, balanced on placement estimates, spread over 0.391 ns at sign-off's
+# slow corner.
+set ::clock_balance_routed 1
+source flow/scripts/clock_balance.tcl
+if {[info exists ::env(ECO_CLOCK_BALANCE_SETUP_GUARD)]} { set ::clock_balance_setup_guard $::env(ECO_CLOCK_BALANCE_SETUP_GUARD) }
+balance_clock_leaves {*}$::env(ECO_CLOCK_BALANCE_LEAVES) core_clk {clock_tap_* clock_spine_*}
+
 # Measure a chain buffer's delay in place
 set step ""
 foreach inst [$block getInsts] {

@@ -38,6 +38,19 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_spine.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
+# Region trees from buf_2 to buf_8, their leaves balanced by size as in the stripe
+# The tree builder made every region buffer a buf_16 in run top-25 (526 of them, 15.21 mW of clock power).
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_CLUSTER_DIAMETER = 100
+export CLOCK_BALANCE_LEAVES = 0.95 0.03 0.2 sg13g2_buf_2 10
+export ECO_CLOCK_BALANCE_LEAVES = 0.97 0.02 0.2 sg13g2_buf_2 12
+
+# Make a clock leaf later only while the paths that its registers launch keep this much setup slack after the step
+# (flow/scripts/clock_balance.tcl): 0.5 ns at the tree, on placement estimates and ahead of the tree's repair, and
+# 0.4 ns in the ECO on sign-off's extraction, which is the ECO's setup margin of 0.3 ns and 0.1 ns for its reroute.
+export CLOCK_BALANCE_SETUP_GUARD = 0.5
+export ECO_CLOCK_BALANCE_SETUP_GUARD = 0.4
+
 # Diodes beside the gates that the stripes drive, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
@@ -66,3 +79,6 @@ export ECO_REMOVE_LOCAL_CHAINS = 1
 # At 0.05 ns, four AXI inputs that the ECO's shift-mode pass left at +0.05 ns read -0.021 ns at sign-off after the
 # passes that followed were routed (run top-22).
 export ECO_HOLD_MARGIN = 0.1
+
+# Repair setup to 0.3 ns in the ECO's first pass, to keep release 1.1's 0.25 ns of setup slack
+export ECO_SETUP_MARGIN = 0.3

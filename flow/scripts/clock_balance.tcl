@@ -65,6 +65,30 @@ proc clock_mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Worst rising slew of a leaf, at its output and at each of its loads
+# On a routed leaf net the far loads see the wire's own slope, so the output pin alone can read under the limit
+# while a clock pin is over it (run stripe-25: 4 pins at 157 ps at the typical corner behind one sg13g2_buf_2).
+proc clock_leaf_slew {name loads} {
+  set worst [get_property [get_pins $name/X] slew_max_rise]
+  foreach pin $loads {
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}]
+  }
+  return $worst
+}
+
+# Least setup slack of the paths that a leaf's registers launch, over every output pin of its loads
+# Pins with no timed path (an unread output) are left out; a leaf with none reads a large number.
+proc clock_leaf_launch_slack {loads} {
+  set worst 1e9
+  foreach pin $loads {
+    foreach output [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] -filter "direction==output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
 # Put a buffer in front of a clock cell's input, beside the cell
 proc insert_clock_delay {inst master} {
   set block [ord::get_db_block]
@@ -123,9 +147,20 @@ proc remove_clock_delay {inst} {
 # On a routed database with extracted parasitics, set ::clock_balance_routed: the wires are then not estimated, and
 # no buffer put in front is taken back, since its net would keep no parasitics until it is routed again. A new
 # buffer stands beside its leaf, and its short net is timed without wire until then.
+# The slew limit holds at the leaf's output and at each of its loads. With ::clock_balance_setup_guard set, a leaf
+# is made later only while the paths that its registers launch keep that much setup slack after one more step of
+# delay: in run stripe-25 the balance delayed the leaf of an output port's register by 0.55 ns, which left the port
+# at +0.032 ns, and in run top-28 a leaf of u_lane_align by 0.31 ns, which left its path into u_fifo2 at +0.051 ns.
+# The slacks are read once a round, before its changes, and each step taken lowers the leaf's figure by the step.
+# For a second pass on a routed tree that was balanced before, set ::clock_balance_take_back to take back the buffer
+# in front of a late leaf all the same (its upstream net is then routed again, through ::eco_extra_nets), and
+# ::clock_balance_parents to 0 to leave the branch buffers as they are, since a branch buffer also drives leaves that
+# are on time.
 proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {clock core_clk} {skip {}}} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set routed [expr {[info exists ::clock_balance_routed] && $::clock_balance_routed}]
+  set take_back [expr {[info exists ::clock_balance_take_back] && $::clock_balance_take_back}]
+  set parents_too [expr {![info exists ::clock_balance_parents] || $::clock_balance_parents}]
   if {!$routed} { estimate_parasitics -placement }
   # One target for each group of leaves, a top's region behind its tap
   set groups [dict create]
@@ -151,7 +186,17 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
     set early 0.0
     set late 0.0
     set stuck {}
-    foreach leaf [clock_leaf_buffers $clock $skip] {
+    set leaves [clock_leaf_buffers $clock $skip]
+    set guard [expr {[info exists ::clock_balance_setup_guard] ? $::clock_balance_setup_guard : ""}]
+    set step 0.1
+    set launch [dict create]
+    if {$guard ne ""} {
+      foreach leaf $leaves {
+        dict set launch [[lindex $leaf 0] getName] [clock_leaf_launch_slack [lindex $leaf 1]]
+      }
+    }
+    set guarded 0
+    foreach leaf $leaves {
       lassign $leaf inst loads group
       if {![dict exists $targets $group]} continue
       set target [dict get $targets $group]
@@ -164,7 +209,7 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
       if {$index < 0} continue
 
       # Larger first where the slew is over the limit, whatever the arrival
-      if {[get_property [get_pins $name/X] slew_max_rise] > $max_slew && $index < [llength $sizes] - 1} {
+      if {[clock_leaf_slew $name $loads] > $max_slew && $index < [llength $sizes] - 1} {
         replace_cell $name [lindex $sizes [expr {$index + 1}]]
         incr larger
         continue
@@ -172,12 +217,18 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
 
       set way [expr {[dict exists $moved $name] ? [dict get $moved $name] : 0}]
       if {$mean < $target - $tolerance && $way >= 0} {
+        # No later where the registers' launched paths would fall under the guard
+        if {$guard ne "" && [dict get $launch $name] - $step < $guard} {
+          incr guarded
+          continue
+        }
         dict set moved $name 1
         # Smaller first, then a buffer in front
         if {$index > 0} {
           replace_cell $name [lindex $sizes [expr {$index - 1}]]
-          if {[get_property [get_pins $name/X] slew_max_rise] <= $max_slew} {
+          if {[clock_leaf_slew $name $loads] <= $max_slew} {
             incr smaller
+            if {$guard ne ""} { dict set launch $name [expr {[dict get $launch $name] - $step}] }
             continue
           }
           replace_cell $name $master
@@ -185,13 +236,16 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
         if {$mean < $target - 2 * $tolerance} {
           insert_clock_delay $inst $delay_master
           incr delayed
+          if {$guard ne ""} { dict set launch $name [expr {[dict get $launch $name] - $step}] }
         }
       } elseif {$mean > $target + $tolerance} {
         dict set moved $name -1
         # Take back a buffer put in front in an earlier round, else one size larger
         set front [clock_delay_in_front $inst]
-        if {!$routed && $front ne "" && [remove_clock_delay $inst]} {
+        set upstream [expr {$front ne "" ? [[[$front findITerm A] getNet] getName] : ""}]
+        if {(!$routed || $take_back) && $front ne "" && [remove_clock_delay $inst]} {
           incr removed
+          if {$routed} { lappend ::eco_extra_nets $upstream }
         } elseif {$index < [llength $sizes] - 2} {
           replace_cell $name [lindex $sizes [expr {$index + 1}]]
           incr larger
@@ -210,6 +264,7 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
     # Make the branch buffer in front of each late leaf that is already at its largest one size larger, once a round
     # Such leaves sit behind a slow branch, such as the detour round an SRAM's end, and only the branch can catch up.
     set parents [dict create]
+    if {!$parents_too} { set stuck {} }
     foreach cell $stuck {
       set driver ""
       foreach iterm [[[$cell findITerm A] getNet] getITerms] {
@@ -227,8 +282,36 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
       incr larger
     }
     if {!$routed} { estimate_parasitics -placement }
-    puts [format "balance_clock_leaves: round %d, leaves from %+.3f to %+.3f ns of the target, %d smaller, %d larger, %d delayed, %d delays taken back" \
-      $round $early $late $smaller $larger $delayed $removed]
+    puts [format "balance_clock_leaves: round %d, leaves from %+.3f to %+.3f ns of the target, %d smaller, %d larger, %d delayed, %d delays taken back, %d held by the setup guard" \
+      $round $early $late $smaller $larger $delayed $removed $guarded]
     if {!$smaller && !$larger && !$delayed && !$removed} break
   }
+}
+
+# Make each leaf whose slew at its output or at a load is over the limit one size larger, until none is
+# For a second ECO pass on a routed, balanced tree: the first pass's new and resized leaves are routed by then, and
+# their extracted wires can take a leaf over the limit that it met on the estimate.
+proc upsize_slow_clock_leaves {max_slew {clock core_clk} {skip {}} {rounds 4}} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set larger 0
+    set worst 0.0
+    foreach leaf [clock_leaf_buffers $clock $skip] {
+      lassign $leaf inst loads group
+      set name [$inst getName]
+      set slew [clock_leaf_slew $name $loads]
+      set worst [expr {max($worst, $slew)}]
+      set index [lsearch $sizes [[$inst getMaster] getName]]
+      if {$slew > $max_slew && $index >= 0 && $index < [llength $sizes] - 1} {
+        replace_cell $name [lindex $sizes [expr {$index + 1}]]
+        incr larger
+      }
+    }
+    puts [format "upsize_slow_clock_leaves: round %d, worst leaf slew %.3f ns (limit %.3f), %d leaves made larger" \
+      $round $worst $max_slew $larger]
+    incr total $larger
+    if {!$larger} break
+  }
+  return $total
 }

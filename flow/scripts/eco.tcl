@@ -96,6 +96,11 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
 }
+
+# Read the constraints again, so that the port budgets count from the mean clock arrival over the extracted tree
+# Read before the parasitics, the mean came from a tree without wires, and the stripe's port budgets were 0.203 ns
+# off sign-off's in run stripe-22: its ECO buffered 65 output ports that sign-off had at +0.12 to +0.25 ns.
+read_sdc $::env(LEVEL_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -256,13 +261,18 @@ global_route -start_incremental
 # level repaired with margins before routing the ECO takes a small one, to keep the changes few.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 50}]
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 20}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 if {!$hold_only} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   eco_drive_up
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 # Hold margin, 0.05 ns unless the level sets it
+# The repair first keeps the setup margin on every path it delays, then mends what that left at the cost of setup.
+# In run stripe-25, which had only the second call, two hold cells on the branch of an output port's net took
+# 1.47 ns of the port's path, which sign-off read at +0.032 ns of setup.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 if {$crossings} {
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]

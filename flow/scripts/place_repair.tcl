@@ -23,5 +23,9 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 
+# Share tie cells between nearby loads, within the cells' fanout limit
+source [file join [file dirname [info script]] share_ties.tcl]
+share_tie_cells 8 40 {sg13g2_tiehi sg13g2_tielo}
+
 # Connect and check the supplies of every new cell
 source [file join [file dirname [info script]] check_supplies.tcl]

@@ -21,6 +21,13 @@ if {[info exists ::env(CLOCK_TRIM_CHAINS)] && $::env(CLOCK_TRIM_CHAINS)} {
   trim_clock_delay_chains
 }
 
+# Balance the leaves by size and delay, where the level asks for it
+if {[info exists ::env(CLOCK_BALANCE_LEAVES)]} {
+  source flow/scripts/clock_balance.tcl
+  if {[info exists ::env(CLOCK_BALANCE_SETUP_GUARD)]} { set ::clock_balance_setup_guard $::env(CLOCK_BALANCE_SETUP_GUARD) }
+  balance_clock_leaves {*}$::env(CLOCK_BALANCE_LEAVES)
+}
+
 
 # Repair setup and hold, then legalise and connect the new cells
 repair_timing_helper
