@@ -56,9 +56,11 @@ $(STRIPE_RESULTS)/4_cts.odb:
 # slew limit, and repairs setup and hold again. Run stripe-25 had the first pass alone, which ended at +0.12 ns of
 # setup and +0.10 ns of hold on the wires from before its 4,300 rerouted nets (2,695 new clock buffers among them);
 # sign-off then read +0.032 and +0.063 ns, and 4 clock pins at 157 ps against 150 ps. The second pass repairs hold
-# to 0.11 ns, to keep the stripe's hold goal of 0.094 ns through its own small reroute.
+# to 0.10 ns, as the first: in a trial of both passes on stripe-25's databases the first pass's reroute took hold
+# from +0.10 to +0.06 ns, and the second pass, at 0.11 ns with 248 hold cells, ended at +0.11 ns at sign-off's
+# extraction, so its own reroute moved hold by less than 5 ps.
 STRIPE_ECO_SECOND = ECO_SOURCE=5_route.odb ECO_PRE_REPAIR_TCL=flow/ecp_stripe/eco_clock_2.tcl \
-  ECO_CLOCK_SLEW_LIMIT=0.2 ECO_CLOCK_OUTLIERS="0.5 0.08 0.2 sg13g2_buf_2 6" ECO_REROUTE_MARKERS=0 ECO_HOLD_MARGIN=0.11
+  ECO_CLOCK_SLEW_LIMIT=0.2 ECO_CLOCK_OUTLIERS="0.5 0.08 0.2 sg13g2_buf_2 6" ECO_REROUTE_MARKERS=0 ECO_HOLD_MARGIN=0.10
 
 $(STRIPE_RESULTS)/6_final.odb $(STRIPE_RESULTS)/6_final.gds &:
 	$(STRIPE) route

@@ -122,13 +122,13 @@ export ECO_HOLD_MARGIN = 0.10
 export ECO_PRE_REPAIR_TCL = $(LEVEL_DIR)/eco_clock.tcl
 export ECO_CLOCK_BALANCE_LEAVES = 0.97 0.02 0.2 sg13g2_buf_2 12
 
-# Make a clock leaf later only while the paths that its registers launch keep this much setup slack after the step
-# (flow/scripts/clock_balance.tcl): 0.5 ns at the tree, on placement estimates and ahead of the tree's repair, and
-# 0.3 ns in the ECO on sign-off's extraction, the ECO's own setup margin. In a trial of both ECO passes on run
-# stripe-25's databases, a guard of 0.4 ns held the leaf of u_line_buffer/g_position[33] 0.27 ns early, since its
-# registers launch the path into u_peak_detect/maximum_chain[1], and the registers spread over 0.355 ns; 0.3 ns let
-# it take one delay step, for 0.255 ns on the same extraction.
-export CLOCK_BALANCE_SETUP_GUARD = 0.5
+# Make a clock leaf later in the ECO only while the paths that its registers launch keep 0.3 ns of setup slack after
+# the step, the ECO's own setup margin (flow/scripts/clock_balance.tcl). In a trial of both ECO passes on run
+# stripe-25's databases, 0.4 ns held the leaf of u_line_buffer/g_position[33] 0.27 ns early, since its registers
+# launch the path into u_peak_detect/maximum_chain[1], and the registers spread over 0.355 ns; 0.3 ns let it take one
+# delay step, for 0.255 ns on the same extraction. The balance at the tree has no guard: there, ahead of the tree's
+# repair and on placement estimates, a guard of 0.5 ns held 14 leaves up to 0.37 ns early, and the hold repair after
+# global routing then added 370 hold cells, against 3 in run stripe-25.
 export ECO_CLOCK_BALANCE_SETUP_GUARD = 0.3
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10

@@ -45,10 +45,10 @@ export CTS_CLUSTER_DIAMETER = 100
 export CLOCK_BALANCE_LEAVES = 0.95 0.03 0.2 sg13g2_buf_2 10
 export ECO_CLOCK_BALANCE_LEAVES = 0.97 0.02 0.2 sg13g2_buf_2 12
 
-# Make a clock leaf later only while the paths that its registers launch keep this much setup slack after the step
-# (flow/scripts/clock_balance.tcl): 0.5 ns at the tree, on placement estimates and ahead of the tree's repair, and
-# 0.4 ns in the ECO on sign-off's extraction, which is the ECO's setup margin of 0.3 ns and 0.1 ns for its reroute.
-export CLOCK_BALANCE_SETUP_GUARD = 0.5
+# Make a clock leaf later in the ECO only while the paths that its registers launch keep 0.4 ns of setup slack after
+# the step (flow/scripts/clock_balance.tcl): the ECO's setup margin of 0.3 ns and 0.1 ns for its reroute. In run
+# top-28 the ECO's balance delayed a leaf of u_lane_align by 0.31 ns, and its path into u_fifo2 read +0.051 ns at
+# sign-off. The balance at the tree has no guard, as in the stripe (flow/ecp_stripe/config.mk).
 export ECO_CLOCK_BALANCE_SETUP_GUARD = 0.4
 
 # Diodes beside the gates that the stripes drive, ahead of global routing
