@@ -16,6 +16,7 @@ set ::eco_extra_nets {}
 set ::clock_balance_routed 1
 source flow/scripts/clock_balance.tcl
 if {[info exists ::env(ECO_CLOCK_BALANCE_SETUP_GUARD)]} { set ::clock_balance_setup_guard $::env(ECO_CLOCK_BALANCE_SETUP_GUARD) }
+if {[info exists ::env(ECO_CLOCK_BALANCE_CAPTURE_AWARE)]} { set ::clock_balance_capture_aware $::env(ECO_CLOCK_BALANCE_CAPTURE_AWARE) }
 balance_clock_leaves {*}$::env(ECO_CLOCK_BALANCE_LEAVES) core_clk {clock_tap_* clock_spine_*}
 
 # Measure a chain buffer's delay in place

@@ -51,6 +51,19 @@ export ECO_CLOCK_BALANCE_LEAVES = 0.97 0.02 0.2 sg13g2_buf_2 12
 # sign-off. The balance at the tree has no guard, as in the stripe (flow/ecp_stripe/config.mk).
 export ECO_CLOCK_BALANCE_SETUP_GUARD = 0.4
 
+# Let the guard weigh the paths that a leaf's registers capture as well (flow/scripts/clock_balance.tcl)
+# In run top-29 the guard held 9 of the east region's leaves up to 0.264 ns early, among them the leaf of
+# u_fifo2/frontier_lead[1], whose captured path from u_lane_align/stripe_frontier_tag[5] then missed setup at
+# sign-off by 0.599 ns with its capture clock 0.56 ns before the launch.
+export ECO_CLOCK_BALANCE_CAPTURE_AWARE = 1
+
+# Strengthen the slow stages of the paths under 0.3 ns of setup slack in the ECO's first pass, where the transition
+# passes 0.3 ns (flow/scripts/eco.tcl). Timed in a session on run top-29's final database and sign-off's extraction,
+# before any reroute, this sized 4 stages and buffered 6 on the five failing paths from
+# u_lane_align/stripe_frontier_tag[5], and took the worst slack from -0.60 to -0.37 ns while the gates still drove
+# their old wires.
+export ECO_STRENGTHEN = 0.3 0.3 50
+
 # Diodes beside the gates that the stripes drive, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 

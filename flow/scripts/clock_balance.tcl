@@ -89,6 +89,20 @@ proc clock_leaf_launch_slack {loads} {
   return $worst
 }
 
+# Least setup slack of the paths that a leaf's registers capture, over every data input of its loads
+proc clock_leaf_capture_slack {loads} {
+  set worst 1e9
+  foreach pin $loads {
+    set clock_pin [get_full_name [get_pins $pin]]
+    foreach input [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] -filter "direction==input"] {
+      if {[get_full_name $input] eq $clock_pin} continue
+      set slack [get_property $input slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
 # Put a buffer in front of a clock cell's input, beside the cell
 proc insert_clock_delay {inst master} {
   set block [ord::get_db_block]
@@ -152,6 +166,8 @@ proc remove_clock_delay {inst} {
 # delay: in run stripe-25 the balance delayed the leaf of an output port's register by 0.55 ns, which left the port
 # at +0.032 ns, and in run top-28 a leaf of u_lane_align by 0.31 ns, which left its path into u_fifo2 at +0.051 ns.
 # The slacks are read once a round, before its changes, and each step taken lowers the leaf's figure by the step.
+# With ::clock_balance_capture_aware set, the guard also reads the paths that the leaf's registers capture, which a
+# later clock helps, and holds the leaf only where its launched paths would be the worse of the two after the step.
 # For a second pass on a routed tree that was balanced before, set ::clock_balance_take_back to take back the buffer
 # in front of a late leaf all the same (its upstream net is then routed again, through ::eco_extra_nets), and
 # ::clock_balance_parents to 0 to leave the branch buffers as they are, since a branch buffer also drives leaves that
@@ -190,9 +206,12 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
     set guard [expr {[info exists ::clock_balance_setup_guard] ? $::clock_balance_setup_guard : ""}]
     set step 0.1
     set launch [dict create]
+    set capture [dict create]
+    set capture_aware [expr {[info exists ::clock_balance_capture_aware] && $::clock_balance_capture_aware}]
     if {$guard ne ""} {
       foreach leaf $leaves {
         dict set launch [[lindex $leaf 0] getName] [clock_leaf_launch_slack [lindex $leaf 1]]
+        if {$capture_aware} { dict set capture [[lindex $leaf 0] getName] [clock_leaf_capture_slack [lindex $leaf 1]] }
       }
     }
     set guarded 0
@@ -218,7 +237,8 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
       set way [expr {[dict exists $moved $name] ? [dict get $moved $name] : 0}]
       if {$mean < $target - $tolerance && $way >= 0} {
         # No later where the registers' launched paths would fall under the guard
-        if {$guard ne "" && [dict get $launch $name] - $step < $guard} {
+        if {$guard ne "" && [dict get $launch $name] - $step < $guard
+            && (!$capture_aware || [dict get $launch $name] - $step < [dict get $capture $name])} {
           incr guarded
           continue
         }
@@ -228,7 +248,7 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
           replace_cell $name [lindex $sizes [expr {$index - 1}]]
           if {[clock_leaf_slew $name $loads] <= $max_slew} {
             incr smaller
-            if {$guard ne ""} { dict set launch $name [expr {[dict get $launch $name] - $step}] }
+            if {$guard ne ""} { clock_balance_step_taken launch capture $name $step $capture_aware }
             continue
           }
           replace_cell $name $master
@@ -236,7 +256,7 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
         if {$mean < $target - 2 * $tolerance} {
           insert_clock_delay $inst $delay_master
           incr delayed
-          if {$guard ne ""} { dict set launch $name [expr {[dict get $launch $name] - $step}] }
+          if {$guard ne ""} { clock_balance_step_taken launch capture $name $step $capture_aware }
         }
       } elseif {$mean > $target + $tolerance} {
         dict set moved $name -1
@@ -286,6 +306,13 @@ proc balance_clock_leaves {quantile tolerance max_slew delay_master iterations {
       $round $early $late $smaller $larger $delayed $removed $guarded]
     if {!$smaller && !$larger && !$delayed && !$removed} break
   }
+}
+
+# Note one step of delay taken at a leaf in the guard's figures of the round
+proc clock_balance_step_taken {launch_name capture_name name step capture_aware} {
+  upvar 1 $launch_name launch $capture_name capture
+  dict set launch $name [expr {[dict get $launch $name] - $step}]
+  if {$capture_aware} { dict set capture $name [expr {[dict get $capture $name] + $step}] }
 }
 
 # Make each leaf whose slew at its output or at a load is over the limit one size larger, until none is

@@ -251,6 +251,78 @@ proc eco_drive_up {} {
   puts "eco: $sized drivers sized up for capacitance, $left pins still over their limit"
 }
 
+# Strengthen the slow stages of the worst setup paths, where the level asks for it (ECO_STRENGTHEN: a slack below
+# which a path counts, a transition above which a stage counts, and how many paths)
+# On a routed database the repair cannot rebuffer a net (RSZ-0075, makeBufferedNet failed), so a long net behind a
+# weak gate keeps its slow transition. In run top-29 the one startpoint u_lane_align/stripe_frontier_tag[5] missed
+# setup at sign-off by up to 0.599 ns into u_fifo2, through an sg13g2_xnor2_1 on 98 fF (1.02 ns), another on 53 fF
+# (0.62 ns) and an sg13g2_buf_1 on 96 fF (0.57 ns). A buffer is made two sizes larger (at most sg13g2_buf_16); a gate
+# takes its next drive of the same function where the library has one, and otherwise an sg13g2_buf_8 beside it that
+# takes over all its loads. Clock nets and nets with a port are left alone.
+proc eco_strengthen_paths {slack_limit slew_limit count} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {1 2 4 8 16}
+  set stages [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max $slack_limit] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $slew_limit} continue
+      dict set stages [get_full_name $pin] $slew
+    }
+  }
+  set sized 0
+  set buffered 0
+  dict for {name slew} $stages {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master _ stem drive]} continue
+    if {[string match sg13g2_buf_* $master]} {
+      set position [lsearch $sizes $drive]
+      if {$position < 0 || $position >= [llength $sizes] - 1} continue
+      set bigger sg13g2_buf_[lindex $sizes [expr {min($position + 2, [llength $sizes] - 1)}]]
+      $inst swapMaster [$db findMaster $bigger]
+      puts [format "eco: %s sized from %s to %s (%.3f ns at %s)" [$inst getName] $master $bigger $slew $name]
+      incr sized
+      continue
+    }
+    set bigger ""
+    foreach next {2 4 8} {
+      if {$next > $drive && [$db findMaster $stem$next] ne "NULL"} { set bigger $stem$next; break }
+    }
+    if {$bigger ne ""} {
+      $inst swapMaster [$db findMaster $bigger]
+      puts [format "eco: %s sized from %s to %s (%.3f ns at %s)" [$inst getName] $master $bigger $slew $name]
+      incr sized
+      continue
+    }
+    set buffer_name "eco_drive_[$inst getName]"
+    regsub -all {[^A-Za-z0-9_]} $buffer_name _ buffer_name
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $buffer_name]
+    set output [odb::dbNet_create $block "${buffer_name}_net"]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_extra_nets [$net getName]
+    puts [format "eco: %s put behind %s (%s, %.3f ns at %s)" $buffer_name [$inst getName] $master $slew $name]
+    incr buffered
+  }
+  puts "eco: [dict size $stages] slow stages on paths under $slack_limit ns, $sized sized, $buffered buffered"
+}
+
 # Repair slew, capacitance, setup and hold
 remove_fillers
 global_route -start_incremental
@@ -266,6 +338,10 @@ if {!$hold_only} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   eco_drive_up
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {[info exists ::env(ECO_STRENGTHEN)] && $::env(ECO_STRENGTHEN) ne ""} {
+    eco_strengthen_paths {*}$::env(ECO_STRENGTHEN)
+    report_worst_slack -max
+  }
 }
 # Hold margin, 0.05 ns unless the level sets it
 # The repair first keeps the setup margin on every path it delays, then mends what that left at the cost of setup.
