@@ -133,17 +133,25 @@ $(TOP_VIEWS): $(TOP_RESULTS)/6_final.odb
 # the tap balance with the repair at the slow corner in func mode, then hold passes for the rest.
 # With both corners in one session, axi_clk took the slow corner's latency at the fast corner, and hold repair had
 # to leave the crossings out (run top-21); func mode alone left 72 hold misses on the AXI inputs in shift mode.
-TOP_ECO_PASSES = func:slow shift:slow func:fast shift:fast
+# A last pass in func mode at the slow corner (":setup") then strengthens the worst setup paths and repairs setup on
+# the extraction of the hold passes' result, with no hold repair. In run top-30 the first pass's setup step, timed
+# just after it took the chains of rebuffer cells out of u_fifo2, strengthened 6 stages that sign-off did not
+# find slow, and left u_lane_align/stripe_frontier_tag[5] to u_fifo2/frontier_lead[1] at -0.29 ns through an
+# sg13g2_xnor2_1 on 0.10 pF (1.01 ns).
+TOP_ECO_PASSES = func:slow shift:slow func:fast shift:fast func:slow:setup
 
 $(TOP_RESULTS)/6_final.odb: $(STRIPE_VIEWS) $(STRIPE_RESULTS)/6_final.gds
 	$(TOP) route
 	$(TOP) do-finish
 	first=1; for pass in $(TOP_ECO_PASSES); do \
-	  mode=$${pass%%:*}; corner=$${pass##*:}; \
+	  mode=$${pass%%:*}; corner=$${pass#*:}; kind=hold; \
+	  case $$corner in *:setup) corner=$${corner%%:*}; kind=setup;; esac; \
 	  signoff run signoff/gundi_ecp.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp.eco || exit 1; \
-	  if [ $$first = 1 ]; then extra="ECO_SOURCE=5_3_fillcell.odb"; else extra="ECO_SOURCE=5_route.odb ECO_HOLD_ONLY=1"; fi; \
+	  if [ $$first = 1 ]; then extra="ECO_SOURCE=5_3_fillcell.odb"; \
+	  elif [ $$kind = setup ]; then extra="ECO_SOURCE=5_route.odb ECO_SETUP_ONLY=1"; \
+	  else extra="ECO_SOURCE=5_route.odb ECO_HOLD_ONLY=1"; fi; \
 	  $(TOP) CORNERS=$$corner LEVEL_SDC=flow/gundi_ecp/$$mode.sdc $$extra ECO_PARASITICS=$(SIGNOFF_OUT)/gundi_ecp.eco/parasitics \
-	    RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$$corner run || exit 1; \
+	    RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$${corner}$$([ $$kind = setup ] && echo _setup) run || exit 1; \
 	  $(TOP) finish || exit 1; \
 	  first=0; \
 	done

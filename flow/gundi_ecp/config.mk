@@ -57,11 +57,11 @@ export ECO_CLOCK_BALANCE_SETUP_GUARD = 0.4
 # sign-off by 0.599 ns with its capture clock 0.56 ns before the launch.
 export ECO_CLOCK_BALANCE_CAPTURE_AWARE = 1
 
-# Strengthen the slow stages of the paths under 0.3 ns of setup slack in the ECO's first pass, where the transition
-# passes 0.3 ns (flow/scripts/eco.tcl). Timed in a session on run top-29's final database and sign-off's extraction,
-# before any reroute, this sized 4 stages and buffered 6 on the five failing paths from
-# u_lane_align/stripe_frontier_tag[5], and took the worst slack from -0.60 to -0.37 ns while the gates still drove
-# their old wires.
+# Strengthen the slow stages of the paths under 0.3 ns of setup slack in the ECO's first and last passes, where the
+# transition passes 0.3 ns (flow/scripts/eco.tcl, TOP_ECO_PASSES in the Makefile). Timed in a session on run top-29's final
+# database and sign-off's extraction, before any reroute, this sized 4 stages and buffered 6 on the five failing
+# paths from u_lane_align/stripe_frontier_tag[5], and took the worst slack from -0.60 to -0.37 ns while the gates
+# still drove their old wires.
 export ECO_STRENGTHEN = 0.3 0.3 50
 
 # Diodes beside the gates that the stripes drive, ahead of global routing

@@ -7,7 +7,10 @@ set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_fi
 # It loads no constraints with the database, since the flow's own file is func mode's, and reading shift mode's
 # file over it crashed the timer at the first arrival in a trial on run top-21's databases. The mode's file follows.
 set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
-if {$hold_only} {
+# A setup pass (ECO_SETUP_ONLY) leaves out the same, and the hold repair; it strengthens the worst setup paths'
+# slow stages (ECO_STRENGTHEN) and repairs setup, on the extraction of the passes before it
+set setup_only [expr {[info exists ::env(ECO_SETUP_ONLY)] && $::env(ECO_SETUP_ONLY)}]
+if {$hold_only || $setup_only} {
   set ::env(ECO_PRE_REPAIR_TCL) ""
   set ::env(ECO_REROUTE_MARKERS) 0
   set channel [open $::env(RESULTS_DIR)/eco_mode.sdc w]
@@ -202,7 +205,7 @@ proc eco_net_driver {net} {
   return ""
 }
 
-if {!$hold_only && [info exists ::env(ECO_REMOVE_LOCAL_CHAINS)] && $::env(ECO_REMOVE_LOCAL_CHAINS)} {
+if {!$hold_only && !$setup_only && [info exists ::env(ECO_REMOVE_LOCAL_CHAINS)] && $::env(ECO_REMOVE_LOCAL_CHAINS)} {
   eco_remove_local_chains [expr {[info exists ::env(ECO_CHAIN_SPAN)] ? $::env(ECO_CHAIN_SPAN) : 100}]
 }
 
@@ -252,7 +255,8 @@ proc eco_drive_up {} {
 }
 
 # Strengthen the slow stages of the worst setup paths, where the level asks for it (ECO_STRENGTHEN: a slack below
-# which a path counts, a transition above which a stage counts, and how many paths)
+# which a path counts, a transition above which a stage counts, and how many paths), after the setup repair of a
+# first pass and ahead of it in a setup pass
 # On a routed database the repair cannot rebuffer a net (RSZ-0075, makeBufferedNet failed), so a long net behind a
 # weak gate keeps its slow transition. In run top-29 the one startpoint u_lane_align/stripe_frontier_tag[5] missed
 # setup at sign-off by up to 0.599 ns into u_fifo2, through an sg13g2_xnor2_1 on 98 fF (1.02 ns), another on 53 fF
@@ -334,7 +338,13 @@ global_route -start_incremental
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 50}]
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 20}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
-if {!$hold_only} {
+if {$setup_only} {
+  if {[info exists ::env(ECO_STRENGTHEN)] && $::env(ECO_STRENGTHEN) ne ""} {
+    eco_strengthen_paths {*}$::env(ECO_STRENGTHEN)
+    report_worst_slack -max
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+} elseif {!$hold_only} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   eco_drive_up
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -348,8 +358,10 @@ if {!$hold_only} {
 # In run stripe-25, which had only the second call, two hold cells on the branch of an output port's net took
 # 1.47 ns of the port's path, which sign-off read at +0.032 ns of setup.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {!$setup_only} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 if {$crossings} {
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
   unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
@@ -399,7 +411,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 puts "eco: [llength $changed] cells added or changed"
-if {$hold_only && ![llength $changed]} {
+if {($hold_only || $setup_only) && ![llength $changed]} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
