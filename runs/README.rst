@@ -491,6 +491,46 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - 0 (sign-off ``drc``)
      - 675,528 and 239,884 cells
+   * - ``stripe-26``: leaf balance bounded by load-pin slew and a setup guard, hold repair keeping the setup margin,
+       a second ECO pass; clean clone of the branch ``release-1.1``, ``make -j3 -k signoff SIGNOFF_ARGS=--record``,
+       restarted from the tree stage at ``d3c7fc4``
+     - ecp_stripe
+     - synthesis to GDS, two ECO passes, views, whole sign-off: SIGNOFF PASS (28 checks), every goal met
+     - +0.311 (sign-off)
+     - 0 (sign-off)
+     - +0.099 (sign-off)
+     - 0
+     - 0 (sign-off ``routing`` and ``drc``)
+     - 671,491 cells
+   * - ``top-29``: on ``stripe-26``'s views, same clone (``d3c7fc4``)
+     - gundi_ecp
+     - synthesis to GDS, four ECO passes, views, whole sign-off: SIGNOFF FAIL (``slack`` and the setup goal: -0.599 ns
+       on five paths from ``u_lane_align/stripe_frontier_tag[5]`` into ``u_fifo2``)
+     - -0.599 (sign-off)
+     - -1.612 (sign-off)
+     - +0.089 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 238,764 cells
+   * - ``top-30``: the top's ECO again on ``top-29``'s routed database, guard weighing captured paths and the first
+       pass's strengthening (``c596330``)
+     - gundi_ecp
+     - four ECO passes; sign-off stopped; timed on sign-off's extraction in a session
+     - -0.29
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - ``top-31``: the fifth ECO pass (``func:slow:setup``) on ``top-30``'s result (``2fa0878``), in a copy of the clone
+     - gundi_ecp
+     - setup pass, finish, GDS, views, whole sign-off (see ``release_1_1.rst``)
+     - +0.70 (session on sign-off's extraction)
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
@@ -501,8 +541,9 @@ and its two placement trials), ``stripe_eco_stall.rst`` (the ECO's stalled routi
 top's ECO one mode and one corner a session, trial on ``top-21``), ``stripe_clock.rst`` (run ``stripe-20`` and its
 trials at the tree) and ``top_axi_tap.rst`` (run ``top-23``). Release 1.1's work: ``stripe_clock_tree_10.rst``
 (release 1.0's tree taken apart), ``hold_margins.rst`` (hold correlation), ``stripe_clock_1_1.rst`` (trials at the tree,
-runs ``stripe-23`` and ``stripe-24``), ``top_antenna_strict.rst`` (the strict antenna deck on ``top-25``) and
-``release_1_1_candidate.rst`` (runs ``stripe-25`` and ``top-28``).
+runs ``stripe-23`` and ``stripe-24``), ``top_antenna_strict.rst`` (the strict antenna deck on ``top-25``),
+``release_1_1_candidate.rst`` (runs ``stripe-25`` and ``top-28``) and ``release_1_1.rst`` (the fourth attempt, runs
+``stripe-26`` and ``top-29`` to ``top-31``, and the release run).
 The release run is one ``make -j3 -k signoff`` from a clean checkout of ``d7f3567`` (runs ``stripe-22`` and
 ``top-25``); ``top_ir.rst`` records the static IR drop and the run before it (``stripe-21`` and ``top-24``, commit
 ``fa9cc2b``). A make signoff writes its sign-off figures to the out folders ``build/signoff/ecp_stripe`` and

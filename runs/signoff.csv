@@ -2,32 +2,32 @@ name,figure,value
 ecp_stripe,bench_measure_from_ns,27473.9
 ecp_stripe,bench_measure_to_ns,78680.2
 ecp_stripe,bench_output_events_per_cycle,1
-ecp_stripe,cell_area_um2,770233
+ecp_stripe,cell_area_um2,671491
 ecp_stripe,core_area_um2,1.8285e+06
 ecp_stripe,die_area_um2,1.8752e+06
 ecp_stripe,excepted_endpoints,8
 ecp_stripe,exceptions,6
-ecp_stripe,hold_slack_ns,0.09443
+ecp_stripe,hold_slack_ns,0.099481
 ecp_stripe,max_delays_ns,2
 ecp_stripe,period_ns,8.333
-ecp_stripe,power_mw,67.8621
-ecp_stripe,setup_slack_ns,0.526668
+ecp_stripe,power_mw,51.7295
+ecp_stripe,setup_slack_ns,0.310671
 ecp_stripe,synth_cells,24181
 ecp_stripe,timed_endpoints,25337
-ecp_stripe,wire_length_um,2.61205e+06
+ecp_stripe,wire_length_um,2.57831e+06
 gundi_ecp,bench_measure_from_ns,27473.9
 gundi_ecp,bench_measure_to_ns,78680.2
 gundi_ecp,bench_output_events_per_cycle,1
-gundi_ecp,cell_area_um2,268440
+gundi_ecp,cell_area_um2,238967
 gundi_ecp,core_area_um2,9.48756e+06
 gundi_ecp,die_area_um2,9.61607e+06
 gundi_ecp,excepted_endpoints,8
 gundi_ecp,exceptions,6
-gundi_ecp,hold_slack_ns,0.041301
+gundi_ecp,hold_slack_ns,0.089504
 gundi_ecp,max_delays_ns,4
 gundi_ecp,period_ns,8.333
-gundi_ecp,power_mw,299.784
-gundi_ecp,setup_slack_ns,0.315379
+gundi_ecp,power_mw,227.473
+gundi_ecp,setup_slack_ns,0.699206
 gundi_ecp,synth_cells,9523
 gundi_ecp,timed_endpoints,11775
-gundi_ecp,wire_length_um,969078
+gundi_ecp,wire_length_um,950457
