@@ -5,12 +5,13 @@ gundi-ecp is delivered as one hard macro, ``gundi_ecp``, 6694.56 um wide and 143
 partitions inside. This document tells you what the chip around it must provide and what you receive. The ports,
 registers and the behaviour at the ports are specified in ``interface.rst``.
 
-Both levels are signed off: sign-off gives SIGNOFF PASS at ``ecp_stripe`` and at ``gundi_ecp``, and every project
-check passes, in the run of release 1.0.
+Both levels are signed off: sign-off gives SIGNOFF PASS at ``ecp_stripe`` and at ``gundi_ecp`` in the run of
+release 1.1, and every project check passes except three of release 1.1's own clock-tree targets, which the
+requirements' limits do not set (Known limits).
 
-Every figure here comes from that run, one ``make -j3 -k signoff`` from a clean checkout of commit ``d7f3567``,
-which built runs ``stripe-22`` (the stripe) and ``top-25`` (the top, on the views of ``stripe-22``), ran sign-off on
-both levels and then the project's checks. The limits that stand are under Known limits.
+Every figure here comes from that run, one ``make -j3 -k signoff`` from a clean checkout of commit ``aaec222``,
+which built runs ``stripe-26b`` (the stripe) and ``top-31b`` (the top, on the views of ``stripe-26b``), ran sign-off
+on both levels and then the project's checks. The limits that stand are under Known limits.
 
 Views
 -----
@@ -80,21 +81,21 @@ Results
      - Hold
      - Other figures
    * - ``ecp_stripe`` sign-off
-     - ``stripe-22``
-     - +0.527 ns (func, slow)
-     - +0.094 ns (fast)
-     - clock latency 2.342 ns and skew 0.550 ns at the slow corner, port registers within 0.392 ns of the mean
-       arrival, die 1370.40 x 1368.36 um, 63.6% of the core used
+     - ``stripe-26b``
+     - +0.311 ns (func, slow)
+     - +0.099 ns (fast)
+     - clock latency 2.750 ns and skew 0.276 ns at the slow corner, port registers within 0.052 ns of the mean
+       arrival, die 1370.40 x 1368.36 um, 58.2% of the core used
    * - ``gundi_ecp`` sign-off, stripes timed through their Liberty view
-     - ``top-25``
-     - +0.260 ns (func, slow)
-     - +0.041 ns (fast)
+     - ``top-31b``
+     - +0.699 ns (func, slow)
+     - +0.090 ns (fast)
      - die 6694.56 x 1436.40 um
    * - flat timing of both levels (``make flat-timing``)
-     - ``stripe-22`` with ``top-25``
-     - +0.691 ns (func, slow)
-     - +0.112 ns (func, slow), +0.100 ns (shift, slow), +0.045 ns (fast, both modes)
-     - setup met in shift mode by 3.650 ns
+     - ``stripe-26b`` with ``top-31b``
+     - +0.778 ns (func, slow)
+     - +0.212 ns (func, slow), +0.211 ns (shift, slow), +0.069 ns (fast, both modes)
+     - setup met in shift mode by 3.652 ns
 
 Use the flat figures for timing across the macro. The top's own sign-off times each stripe through its abstract
 (``ecp_stripe_*.lib``), as do the top's Liberty views.
@@ -104,8 +105,8 @@ Estimates
 
 These figures rest on the typical corner alone, so treat them as estimates:
 
-* Power, 67.86 mW for each stripe (run ``stripe-22``) and 299.8 mW for the whole macro with each stripe counted at
-  that figure (run ``top-25``), from the workload run at the typical corner with the kit's typical SRAM models. The
+* Power, 51.73 mW for each stripe (run ``stripe-26b``) and 227.5 mW for the whole macro with each stripe counted at
+  that figure (run ``top-31b``), from the workload run at the typical corner with the kit's typical SRAM models. The
   activity comes from a simulation without cell delays, so glitch power is left out.
 * Static IR drop, from that typical-corner power (see Power).
 
@@ -117,7 +118,7 @@ along the bottom channel and balances the registers of both levels. It was timed
 driven as by ``sg13g2_buf_4`` and every output loaded with 10 fF.
 
 Your clock must allow for this insertion delay from the ``clk`` pin, measured flat over every register of both levels
-(``make check-clock-tree``, runs ``stripe-22`` and ``top-25``):
+(``make check-clock-tree``, runs ``stripe-26b`` and ``top-31b``):
 
 .. list-table::
    :header-rows: 1
@@ -129,18 +130,18 @@ Your clock must allow for this insertion delay from the ``clk`` pin, measured fl
      - Skew
    * - slow (1.08 V, 125 C)
      - 25,129
-     - 3.778 ns
-     - 4.439 ns
-     - 0.661 ns
+     - 3.880 ns
+     - 4.475 ns
+     - 0.595 ns
    * - fast (1.32 V, -40 C)
      - 25,129
-     - 1.707 ns
-     - 2.241 ns
-     - 0.534 ns
+     - 1.776 ns
+     - 2.157 ns
+     - 0.381 ns
 
 The port budgets count from the register nearest the mean clock arrival of the port registers. In the top's sign-off
-run (``top-25``) that mean lies 4.073 ns after ``clk`` at the slow corner, 2.649 ns at the typical and 1.860 ns at
-the fast corner, and the AXI clock's 4.049, 2.513 and 1.690 ns. For the budgets to hold as stated, the chip's
+run (``top-31b``) that mean lies 4.266 ns after ``clk`` at the slow corner, 2.760 ns at the typical and 1.914 ns at
+the fast corner, and the AXI clock's 4.214, 2.611 and 1.757 ns. For the budgets to hold as stated, the chip's
 registers that launch into the macro and capture from it must be clocked that much later than the macro's ``clk``
 pin, or their own budgets must absorb the difference.
 
@@ -267,15 +268,15 @@ drops add. Sign-off analyses the drop at the typical corner (1.2 V) from the wor
      - VDD
      - VSS
    * - stripe, fed at the crossings of the top's TopMetal2 straps
-     - ``stripe-22``
-     - 67.86 mW
-     - 1.95 mV (0.163%)
-     - 1.34 mV (0.112%)
+     - ``stripe-26b``
+     - 51.73 mW
+     - 1.27 mV (0.106%)
+     - 1.06 mV (0.088%)
    * - top
-     - ``top-25``
-     - 299.8 mW, each stripe at 67.86 mW
-     - 9.20 mV (0.767%)
-     - 9.57 mV (0.797%)
+     - ``top-31b``
+     - 227.5 mW, each stripe at 51.73 mW
+     - 7.00 mV (0.583%)
+     - 7.28 mV (0.607%)
 
 The top's analysis counts each stripe's current at one node in the middle of the instance and does not spread it
 over the stripe's TopMetal1 pins, so its figure is an upper bound. The worst drop lies at that node of
@@ -285,7 +286,7 @@ budget.
 Pins by edge
 ------------
 
-The signal pins of run ``top-25``:
+The signal pins of run ``top-31b`` (the floorplan and pin plan of release 1.0, unchanged):
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +331,7 @@ pitch is 0.84 um on the side edges and 1.92 um on the top edge.
 ``make check-feedthroughs`` confirms on the top's database that the four stripes share one master and orientation,
 that their bus, scan, clock and reset pins sit at the same place and on the same layer in each instance, and that
 every pin on a stripe's west edge meets its west neighbour's pin at the same height and layer. ``make handoff`` runs
-it first. It is not part of ``make signoff``; run after it on ``top-25``, it found no difference over the four
+it first. It is not part of ``make signoff``; run after it on ``top-31b``, it found no difference over the four
 instances.
 
 Scan
@@ -353,44 +354,52 @@ through the east region to ``scan_out[i]`` on the right edge.
    * - whole chain
      - 3,137 to 3,143
 
-``make check-scan`` flushed every chain on the final netlists of both levels (runs ``stripe-22`` and ``top-25``).
+``make check-scan`` flushed every chain on the final netlists of both levels (runs ``stripe-26b`` and ``top-31b``).
 
 Known limits
 ------------
 
-These limits stand for the release runs ``stripe-22`` and ``top-25``:
+These limits stand for the release runs ``stripe-26b`` and ``top-31b``:
 
 * Sign-off's DRC checks no density at either level and leaves out the kit's extra rules at the top. DRC and LVS
   treat the kit's SRAMs as black boxes, and the top's runs also treat the stripe as a black box, which passes its own
   run. Fill and density are left to your chip's checks.
 * The top's antenna check does not reach the stripe's inputs, because the stripe's abstract carries no
   ``ANTENNAGATEAREA``. ``make check-antenna-strict`` runs a stricter copy of the kit's antenna deck, which counts a
-  diode only on the layers that join it, on the top's GDS with the stripe inside. On the GDS of run ``top-25`` it
-  finds 12 gates over a cumulative ratio of 200 (runs/top_antenna_strict.rst):
+  diode only on the layers that join it, on the top's GDS with the stripe inside (runs/top_antenna_strict.rst,
+  runs/release_1_1.rst). A cumulative ratio up to 220 is accepted for this copy, against the rule's 200:
 
   .. list-table::
      :header-rows: 1
 
      * - Cause
-       - Gates
-       - Over 220
+       - Gates, release 1.0 (``top-25``)
        - Worst ratio
-     * - lane bit 33 where it enters stripes 1 to 3, its input diode and driver joined only through Metal4
-       - 6
-       - 6
+       - Gates, release 1.1 (``top-31``)
+       - Worst ratio
+     * - across the stripe's edge: lane bit 33 into stripes 1 to 3, driven in release 1.0 by a hold cell 131 um
+         inside the sender and joined to a diode only through Metal4
+       - 6 (6 over 220)
        - 234.6
-     * - inside the stripe (``u_line_buffer/chain_value[465]``)
-       - 2
        - 0
+       - \-
+     * - inside the stripe
+       - 2
        - 200.7
+       - 3, the gate shapes of one repeater's input (``wire14442/A``, ``sg13g2_buf_4``, on a 378 um net between two
+         repeaters)
+       - 200.6
      * - the top's own cells and FIFO SRAM clock pins
        - 4
-       - 0
        - 202.7
+       - 0
+       - \-
 
-  The deck's ratio up to 220 is accepted for this copy. The lane bit's six gates are not fixed.
-* The clock skew over both levels passes with 0.039 ns to spare at the slow corner, and flat hold with 0.045 ns at
-  the fast corner.
+  In release 1.1 no link output of the stripe is driven by a hold cell (23 were in release 1.0), so the lane bits
+  leave the stripe from its output buffers beside the pins. No gate of release 1.1 is over 220, and none is fixed.
+* Release 1.1's targets for the clock tree are missed by 0.028 to 0.045 ns: skew inside each stripe 0.278 ns
+  (target 0.25), skew over both levels at the slow corner 0.595 ns (0.55) and insertion delay 4.475 ns (4.44). The
+  requirements' limits, 0.7 ns and 5.1 ns, are met. Flat hold has 0.069 ns to spare at the fast corner.
 * Power and IR drop are typical-corner estimates, and the top's IR figure counts each stripe at one node (see Power).
 * At P = 2 a frame takes 2,048 cycles, so the macro runs 58,600 frames per second, half the planned rate.
 * ``THRESHOLD`` must be equal in all four stripes, and the pixel controls of the four stripes must be identical in
@@ -398,7 +407,7 @@ These limits stand for the release runs ``stripe-22`` and ``top-25``:
 * With one stripe idle and the others saturated, the merger loses about one output cycle in 600 while a FIFO's next
   word is still on its way to its head stage. The workload run still measures 1.0 event per cycle.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no test reaches it. Its two lines
-  in ``cfg_station`` are the only ones that line coverage misses at either level (runs ``stripe-22`` and
-  ``top-25``).
+  in ``cfg_station`` are the only ones that line coverage misses at either level (runs ``stripe-26b`` and
+  ``top-31b``).
 * 4 of 30 mutants of the stripe and 3 of 30 of the top survive the testbench, and both levels pass sign-off's mutant
   check. The sign-off reports list the survivors.

@@ -524,13 +524,23 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - \-
    * - ``top-31``: the fifth ECO pass (``func:slow:setup``) on ``top-30``'s result (``2fa0878``), in a copy of the clone
      - gundi_ecp
-     - setup pass, finish, GDS, views, whole sign-off (see ``release_1_1.rst``)
-     - +0.70 (session on sign-off's extraction)
+     - setup pass, finish, GDS, views, whole sign-off: SIGNOFF PASS (29 checks), ``--record``
+     - +0.699 (sign-off)
      - 0
      - \-
      - 0
      - \-
      - \-
+   * - ``stripe-26b`` and ``top-31b``: ``make -j3 -k signoff`` from a clean clone of ``aaec222`` (release 1.1)
+     - both
+     - synthesis to GDS, ECOs, views, whole sign-off: SIGNOFF PASS at both (29 and 30 checks, ``record`` passing);
+       every project check passes except ``check-clock-tree`` (three release 1.1 targets, pending)
+     - +0.311 and +0.699 (sign-off)
+     - 0 (sign-off)
+     - +0.099 and +0.090 (sign-off)
+     - 0
+     - 0 (sign-off ``routing`` and ``drc``)
+     - 671,491 and 238,967 cells
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and

@@ -98,5 +98,186 @@ changed settings). ``top-30`` and ``top-31`` were built in the same clone and in
   out of ``u_fifo2``, chose six stages that sign-off's extraction did not find slow. Timed on sign-off's
   extraction in a session: -0.29 ns on the same path. Its sign-off run was stopped.
 * ``top-31`` (``2fa0878``): the fifth pass, ``func:slow:setup``, on ``top-30``'s result. It buffered the two
-  ``sg13g2_xnor2_1`` and made five buffers larger (7 cells, 14 nets routed again). Sign-off's run of this result
-  follows below.
+  ``sg13g2_xnor2_1`` and made five buffers larger (7 cells, 14 nets routed again). ``signoff run --record`` on it:
+  SIGNOFF PASS, 29 checks, setup +0.699 ns, hold +0.090 ns. Its GDS was first left unmerged by a finish without the
+  GDS step, which the first sign-off start caught in ``lvs`` (179 shapes and 97 cells differing from the database);
+  the GDS was written and sign-off run again from the start.
+
+``runs/signoff.csv`` holds the figures of ``stripe-26`` and ``top-31`` (commit ``aaec222``), and the release run
+below is the clean rebuild of that commit.
+
+Figures
+-------
+
+Sign-off figures of ``stripe-26`` and ``top-31``; skew and insertion delay from ``make check-clock-tree`` and flat
+slack from ``make flat-timing`` on them (flow's extraction, both levels flat); cells from ``make check-cells``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (``stripe-22``, ``top-25``)
+     - Candidate (``stripe-25``, ``top-28``)
+     - 1.1 (``stripe-26``, ``top-31``)
+     - Target
+   * - Stripe power (mW)
+     - 67.86
+     - 53.53
+     - 51.73
+     - 60
+   * - Stripe clock / sequential / combinational power (mW)
+     - 32.86 / 27.70 / 7.18
+     - 19.66 / 27.55 / 6.19
+     - 17.88 / 27.55 / 6.17
+     - clock 24.6
+   * - Top clock power (mW)
+     - 15.21
+     - 7.60
+     - 7.58
+     - 12.2
+   * - Top power, each stripe at its own run's figure (mW)
+     - 299.8
+     - not counted
+     - 227.5
+     - \-
+   * - Stripe / top cell area (um2)
+     - 770,233 / 268,440
+     - 675,528 / 239,884
+     - 671,491 / 238,967
+     - stripe 700,000
+   * - Cells as placed, stripe / top / all levels
+     - 39,685 / 15,030 / 173,770
+     - 36,169 / 13,234 / 157,910
+     - 35,807 / 13,221 / 156,449
+     - plan 79,000
+   * - Hold cells, stripe / top
+     - 3,099 / 552
+     - 1,291 / 627
+     - 1,310 / 517
+     - stripe 1,550
+   * - Tie cells, stripe / top
+     - 5,487 / 2,600
+     - 1,029 / 736
+     - 1,029 / 745
+     - \-
+   * - Setup, stripe / top (ns, sign-off, slow)
+     - +0.527 / +0.260
+     - +0.032 / +0.051
+     - +0.311 / +0.699
+     - +0.25
+   * - Hold, stripe / top (ns, sign-off, fast)
+     - +0.094 / +0.041
+     - +0.063 / +0.061
+     - +0.099 / +0.090
+     - no worse than 1.0
+   * - Flat setup / hold (ns)
+     - +0.691 / +0.045
+     - +0.422 / +0.051
+     - +0.778 / +0.069
+     - +0.25 / +0.045
+   * - Clock slew, stripe / top (ps, typical)
+     - 40.5 / 103.3
+     - 157.0 / 122.3
+     - 125.7 / 130.6
+     - 150
+   * - Skew inside each stripe, slow / fast (ns, flat)
+     - 0.513 / 0.329
+     - 0.360 / 0.225
+     - 0.278 / 0.174
+     - 0.25 (slow)
+   * - Skew over both levels, slow / fast (ns)
+     - 0.661 / 0.534
+     - 0.517 / 0.487
+     - 0.595 / 0.381
+     - 0.55 / 0.45
+   * - Insertion delay, slow (ns)
+     - 4.439
+     - 4.861
+     - 4.475
+     - 4.44
+   * - East region's skew, slow (ns, flat)
+     - \-
+     - \-
+     - 0.341 (3.880 to 4.221)
+     - \-
+
+The cell counts over all levels stand against the plan's 79,000 and the estimate of about 103,000 corrected after
+the first synthesis (``synthesis_sizing.rst``); synthesis gives 98,007 over all levels, since the RTL is unchanged.
+
+Targets missed
+--------------
+
+Attempts at the clock-tree targets: ``stripe-23`` (leaves balanced on placement estimates only), ``stripe-24`` (a
+trunk buffer every 150 um, stopped after its ECO), ``stripe-25`` (leaves balanced again in the ECO) and
+``stripe-26`` with ``top-29`` to ``top-31`` (the ECO's balance bounded by slew at every pin and by a setup guard,
+and a second pass). Three targets are still missed, and stand in ``signoff/pending``:
+
+* Skew inside each stripe, 0.278 ns against 0.25 ns. Between the 1st and 99th percentile the stripe's registers lie
+  within 0.116 ns (sign-off's extraction, slow corner). The earliest, at 2.687 ns, are four registers of
+  ``u_cfg_station`` (``map_req_valid``, ``table_req_valid``) and ``u_peak_detect`` (``maximum_chain[26]``,
+  ``[27]``) on one leaf that both ECO passes held by the guard: they launch the configuration station's read path
+  into ``local_q_rdata``, the stripe's worst setup path at +0.311 ns, so each step of delay there costs setup one
+  for one. The latest, at 2.977 ns, are the four registers behind the gap's gate copy
+  ``u_line_buffer/g_position[17]``, behind the detour buffer at the offset map's end and four of the tree builder's
+  delay buffers.
+* Skew over both levels at the slow corner, 0.595 ns against 0.55 ns. The earliest registers, at 3.880 ns, are the
+  eight of one leaf of the east region: ``u_fifo1``'s ``sram_count[1]`` to ``[4]`` and ``read_word[8]`` and
+  ``[13]``, ``u_event_merger/frame_count[0]`` and ``u_lane_align/stripe_frontier_tag[4]``. The last launches the
+  frontier compare into ``u_fifo2``, the top's worst path family, so the guard of the first ECO pass held the leaf
+  early (the pass's balance reported three leaves held, the earliest 0.264 ns before its target); the setup pass
+  that later took that path to +0.699 ns comes after the balance. The next register of the top is at 4.026 ns
+  (``u_fifo1``'s SRAM clock pins) and the latest of all in ``u_stripe0`` at 4.475 ns: without that leaf the skew
+  would be 0.449 ns.
+* Insertion delay, 4.475 ns against release 1.0's 4.439 ns, 0.035 ns over. The stripes' clock pins see the clock at
+  1.86 to 1.94 ns and their latest registers 2.53 to 2.54 ns after that, behind a tree of smaller buffers with more
+  stages than release 1.0's.
+
+Each miss is held by a path whose setup the guard protects. Meeting the targets needs those paths faster, so that
+their leaves can take the delay: the configuration station's read path in the stripe, and at the top the frontier
+compare, for which the top's setup pass would have to run ahead of the leaf balance, or the balance again after it.
+
+Strict antenna deck
+-------------------
+
+``make check-antenna-strict`` on ``top-31``'s GDS, with ``stripe-26`` inside (17.0 minutes):
+
+.. code-block:: text
+
+   rule                 hits      worst
+   Ant.b_Metal3            3      200.6
+   Ant.b_Metal4            3      200.6
+   Ant.b_Metal5            3      200.6
+   Ant.b_TopMetal1         3      200.6
+   Ant.b_TopMetal2         3      200.6
+
+   gates with a hit: 3
+     in cell ecp_stripe: 3
+   gates over a ratio of 220: 0
+   worst ratio: 200.6 (Ant.b_Metal3 at 980.93, 496.48 in cell ecp_stripe)
+   PASS antenna_strict
+
+The three gate shapes lie inside the stripe on the input of one repeater, ``wire14442/A`` (``sg13g2_buf_4``), on
+``net14438``, a 378 um net between two repeaters of the stripe's own repair (``wire14443`` at 599.5, 491.4 um to
+``wire14442`` at 977.8, 495.2 um). It is neither a clock nor a tie net. The stripe's cell is counted once, so each
+of the four instances carries the same gate. It stays under the 220 that the check accepts, and is not fixed. The
+same deck on ``top-29``'s GDS gave the same three shapes.
+
+Release 1.0's 12 gates (``top_antenna_strict.rst``) are gone. The six over 220 were on lane bit 33, driven in
+release 1.0 by ``hold18532``, a hold cell 131 um inside the sending stripe, which joined the net only through
+Metal4. In release 1.1 ``lane_e_word[33]`` is driven by its output buffer (``output6039``) beside the pin, and no link
+output of the stripe is driven by a hold cell (23 of them were in release 1.0: 7 lane words, 5 lane frontier rows,
+11 halo values), since the ECO reads its port budgets after sign-off's parasitics. The other gates of release 1.0
+(``chain_value[465]`` in the stripe, the FIFO clock pins and ``u_fifo0/read_word[15]`` at the top) have no hit.
+
+Release run
+-----------
+
+``make -j3 -k signoff`` from a clean clone of ``aaec222`` with ``build/`` linked to an empty cache folder (runs
+``stripe-26b`` and ``top-31b``, 105 minutes on 15 cores, beside a CI run of the same commit for its first 26
+minutes): SIGNOFF PASS at ``ecp_stripe`` (29 checks) and at ``gundi_ecp`` (30 checks), ``record`` passing at both,
+so every recorded figure lies within 2% of ``stripe-26``'s and ``top-31``'s; the figures read equal them. The top's
+setup pass made the same changes as in ``top-31``. ``make flat-timing``, ``check-x``, ``check-scan``,
+``check-cells``, ``check-latency`` and ``check-utilization`` pass; ``make check-clock-tree`` fails on the three
+targets above (4.475 ns, 0.595 ns, 0.278 ns), so the make ends with an error. ``make check-feedthroughs`` and
+``make handoff`` then passed in the same checkout (22 views). ``signoff run --release`` was not run. CI
+(``.ci/run``, empty home folder) passed on ``aaec222`` in 26 minutes.
