@@ -16,6 +16,8 @@ STRIPE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ecp_stripe/base
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/gundi_ecp/base
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 6
+# Extra arguments of both levels' sign-off runs in make signoff, such as --record after a change that moves figures
+SIGNOFF_ARGS ?=
 STRIPE_VIEWS = $(STRIPE_RESULTS)/ecp_stripe.lef
 
 .PHONY: stripe-synth stripe-floorplan stripe-place stripe-cts stripe-grt stripe-route stripe-final stripe-views stripe-views-cts
@@ -48,12 +50,27 @@ $(STRIPE_RESULTS)/4_cts.odb:
 	$(STRIPE) cts
 
 # Routed stripe, timing ECO on the routed database, then fill, report and GDS
-# The ECO times the routed stripe from the parasitics that sign-off extracts from a first final database.
+# The ECO times the routed stripe from the parasitics that sign-off extracts from a first final database. It runs
+# in two passes, each on sign-off's extraction of the database before it. The first balances the clock leaves
+# (flow/ecp_stripe/eco_clock.tcl) and repairs; the second makes larger each leaf that its routed wires took over the
+# slew limit, and repairs setup and hold again. Run stripe-25 had the first pass alone, which ended at +0.12 ns of
+# setup and +0.10 ns of hold on the wires from before its 4,300 rerouted nets (2,695 new clock buffers among them);
+# sign-off then read +0.032 and +0.063 ns, and 4 clock pins at 157 ps against 150 ps. The second pass repairs hold
+# to 0.10 ns, as the first: in a trial of both passes on stripe-25's databases the first pass's reroute took hold
+# from +0.10 to +0.06 ns, and the second pass, at 0.11 ns with 248 hold cells, ended at +0.11 ns at sign-off's
+# extraction, so its own reroute moved hold by less than 5 ps.
+STRIPE_ECO_SECOND = ECO_SOURCE=5_route.odb ECO_PRE_REPAIR_TCL=flow/ecp_stripe/eco_clock_2.tcl \
+  ECO_CLOCK_SLEW_LIMIT=0.2 ECO_CLOCK_OUTLIERS="0.5 0.08 0.2 sg13g2_buf_2 6" ECO_REROUTE_MARKERS=0 ECO_HOLD_MARGIN=0.10
+
 $(STRIPE_RESULTS)/6_final.odb $(STRIPE_RESULTS)/6_final.gds &:
 	$(STRIPE) route
 	$(STRIPE) do-finish
 	signoff run signoff/ecp_stripe.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe.eco
 	$(STRIPE) ECO_PARASITICS=$(SIGNOFF_OUT)/ecp_stripe.eco/parasitics RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(STRIPE) finish
+	signoff run signoff/ecp_stripe.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe.eco
+	$(STRIPE) ECO_PARASITICS=$(SIGNOFF_OUT)/ecp_stripe.eco/parasitics $(STRIPE_ECO_SECOND) \
+	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 run
 	$(STRIPE) finish
 
 # Hand-off views from the routed stripe, one corner to a session
@@ -116,17 +133,25 @@ $(TOP_VIEWS): $(TOP_RESULTS)/6_final.odb
 # the tap balance with the repair at the slow corner in func mode, then hold passes for the rest.
 # With both corners in one session, axi_clk took the slow corner's latency at the fast corner, and hold repair had
 # to leave the crossings out (run top-21); func mode alone left 72 hold misses on the AXI inputs in shift mode.
-TOP_ECO_PASSES = func:slow shift:slow func:fast shift:fast
+# A last pass in func mode at the slow corner (":setup") then strengthens the worst setup paths and repairs setup on
+# the extraction of the hold passes' result, with no hold repair. In run top-30 the first pass's setup step, timed
+# just after it took the chains of rebuffer cells out of u_fifo2, strengthened 6 stages that sign-off did not
+# find slow, and left u_lane_align/stripe_frontier_tag[5] to u_fifo2/frontier_lead[1] at -0.29 ns through an
+# sg13g2_xnor2_1 on 0.10 pF (1.01 ns).
+TOP_ECO_PASSES = func:slow shift:slow func:fast shift:fast func:slow:setup
 
 $(TOP_RESULTS)/6_final.odb: $(STRIPE_VIEWS) $(STRIPE_RESULTS)/6_final.gds
 	$(TOP) route
 	$(TOP) do-finish
 	first=1; for pass in $(TOP_ECO_PASSES); do \
-	  mode=$${pass%%:*}; corner=$${pass##*:}; \
+	  mode=$${pass%%:*}; corner=$${pass#*:}; kind=hold; \
+	  case $$corner in *:setup) corner=$${corner%%:*}; kind=setup;; esac; \
 	  signoff run signoff/gundi_ecp.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp.eco || exit 1; \
-	  if [ $$first = 1 ]; then extra="ECO_SOURCE=5_3_fillcell.odb"; else extra="ECO_SOURCE=5_route.odb ECO_HOLD_ONLY=1"; fi; \
+	  if [ $$first = 1 ]; then extra="ECO_SOURCE=5_3_fillcell.odb"; \
+	  elif [ $$kind = setup ]; then extra="ECO_SOURCE=5_route.odb ECO_SETUP_ONLY=1"; \
+	  else extra="ECO_SOURCE=5_route.odb ECO_HOLD_ONLY=1"; fi; \
 	  $(TOP) CORNERS=$$corner LEVEL_SDC=flow/gundi_ecp/$$mode.sdc $$extra ECO_PARASITICS=$(SIGNOFF_OUT)/gundi_ecp.eco/parasitics \
-	    RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$$corner run || exit 1; \
+	    RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$${corner}$$([ $$kind = setup ] && echo _setup) run || exit 1; \
 	  $(TOP) finish || exit 1; \
 	  first=0; \
 	done
@@ -137,10 +162,10 @@ $(TOP_RESULTS)/6_final.odb: $(STRIPE_VIEWS) $(STRIPE_RESULTS)/6_final.gds
 # own, so that the scan flush finds the final databases just written, and the target fails if any step did.
 $(SIGNOFF_OUT)/ecp_stripe.status: $(STRIPE_VIEWS)
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/ecp_stripe.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe; echo $$? > $@
+	signoff run signoff/ecp_stripe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/ecp_stripe; echo $$? > $@
 
 $(SIGNOFF_OUT)/gundi_ecp.status: $(TOP_VIEWS) $(SIGNOFF_OUT)/ecp_stripe.status
-	signoff run signoff/gundi_ecp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp; echo $$? > $@
+	signoff run signoff/gundi_ecp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gundi_ecp; echo $$? > $@
 
 signoff: $(SIGNOFF_OUT)/ecp_stripe.status $(SIGNOFF_OUT)/gundi_ecp.status
 	status=0; \

@@ -38,6 +38,32 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_spine.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
+# Region trees from buf_2 to buf_8, their leaves balanced by size as in the stripe
+# The tree builder made every region buffer a buf_16 in run top-25 (526 of them, 15.21 mW of clock power).
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_CLUSTER_DIAMETER = 100
+export CLOCK_BALANCE_LEAVES = 0.95 0.03 0.2 sg13g2_buf_2 10
+export ECO_CLOCK_BALANCE_LEAVES = 0.97 0.02 0.2 sg13g2_buf_2 12
+
+# Make a clock leaf later in the ECO only while the paths that its registers launch keep 0.4 ns of setup slack after
+# the step (flow/scripts/clock_balance.tcl): the ECO's setup margin of 0.3 ns and 0.1 ns for its reroute. In run
+# top-28 the ECO's balance delayed a leaf of u_lane_align by 0.31 ns, and its path into u_fifo2 read +0.051 ns at
+# sign-off. The balance at the tree has no guard, as in the stripe (flow/ecp_stripe/config.mk).
+export ECO_CLOCK_BALANCE_SETUP_GUARD = 0.4
+
+# Let the guard weigh the paths that a leaf's registers capture as well (flow/scripts/clock_balance.tcl)
+# In run top-29 the guard held 9 of the east region's leaves up to 0.264 ns early, among them the leaf of
+# u_fifo2/frontier_lead[1], whose captured path from u_lane_align/stripe_frontier_tag[5] then missed setup at
+# sign-off by 0.599 ns with its capture clock 0.56 ns before the launch.
+export ECO_CLOCK_BALANCE_CAPTURE_AWARE = 1
+
+# Strengthen the slow stages of the paths under 0.3 ns of setup slack in the ECO's first and last passes, where the
+# transition passes 0.3 ns (flow/scripts/eco.tcl, TOP_ECO_PASSES in the Makefile). Timed in a session on run top-29's final
+# database and sign-off's extraction, before any reroute, this sized 4 stages and buffered 6 on the five failing
+# paths from u_lane_align/stripe_frontier_tag[5], and took the worst slack from -0.60 to -0.37 ns while the gates
+# still drove their old wires.
+export ECO_STRENGTHEN = 0.3 0.3 50
+
 # Diodes beside the gates that the stripes drive, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
@@ -66,3 +92,6 @@ export ECO_REMOVE_LOCAL_CHAINS = 1
 # At 0.05 ns, four AXI inputs that the ECO's shift-mode pass left at +0.05 ns read -0.021 ns at sign-off after the
 # passes that followed were routed (run top-22).
 export ECO_HOLD_MARGIN = 0.1
+
+# Repair setup to 0.3 ns in the ECO's first pass, to keep release 1.1's 0.25 ns of setup slack
+export ECO_SETUP_MARGIN = 0.3

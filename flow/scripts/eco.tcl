@@ -7,7 +7,10 @@ set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_fi
 # It loads no constraints with the database, since the flow's own file is func mode's, and reading shift mode's
 # file over it crashed the timer at the first arrival in a trial on run top-21's databases. The mode's file follows.
 set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
-if {$hold_only} {
+# A setup pass (ECO_SETUP_ONLY) leaves out the same, and the hold repair; it strengthens the worst setup paths'
+# slow stages (ECO_STRENGTHEN) and repairs setup, on the extraction of the passes before it
+set setup_only [expr {[info exists ::env(ECO_SETUP_ONLY)] && $::env(ECO_SETUP_ONLY)}]
+if {$hold_only || $setup_only} {
   set ::env(ECO_PRE_REPAIR_TCL) ""
   set ::env(ECO_REROUTE_MARKERS) 0
   set channel [open $::env(RESULTS_DIR)/eco_mode.sdc w]
@@ -96,6 +99,11 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
 }
+
+# Read the constraints again, so that the port budgets count from the mean clock arrival over the extracted tree
+# Read before the parasitics, the mean came from a tree without wires, and the stripe's port budgets were 0.203 ns
+# off sign-off's in run stripe-22: its ECO buffered 65 output ports that sign-off had at +0.12 to +0.25 ns.
+read_sdc $::env(LEVEL_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -197,7 +205,7 @@ proc eco_net_driver {net} {
   return ""
 }
 
-if {!$hold_only && [info exists ::env(ECO_REMOVE_LOCAL_CHAINS)] && $::env(ECO_REMOVE_LOCAL_CHAINS)} {
+if {!$hold_only && !$setup_only && [info exists ::env(ECO_REMOVE_LOCAL_CHAINS)] && $::env(ECO_REMOVE_LOCAL_CHAINS)} {
   eco_remove_local_chains [expr {[info exists ::env(ECO_CHAIN_SPAN)] ? $::env(ECO_CHAIN_SPAN) : 100}]
 }
 
@@ -246,6 +254,79 @@ proc eco_drive_up {} {
   puts "eco: $sized drivers sized up for capacitance, $left pins still over their limit"
 }
 
+# Strengthen the slow stages of the worst setup paths, where the level asks for it (ECO_STRENGTHEN: a slack below
+# which a path counts, a transition above which a stage counts, and how many paths), after the setup repair of a
+# first pass and ahead of it in a setup pass
+# On a routed database the repair cannot rebuffer a net (RSZ-0075, makeBufferedNet failed), so a long net behind a
+# weak gate keeps its slow transition. In run top-29 the one startpoint u_lane_align/stripe_frontier_tag[5] missed
+# setup at sign-off by up to 0.599 ns into u_fifo2, through an sg13g2_xnor2_1 on 98 fF (1.02 ns), another on 53 fF
+# (0.62 ns) and an sg13g2_buf_1 on 96 fF (0.57 ns). A buffer is made two sizes larger (at most sg13g2_buf_16); a gate
+# takes its next drive of the same function where the library has one, and otherwise an sg13g2_buf_8 beside it that
+# takes over all its loads. Clock nets and nets with a port are left alone.
+proc eco_strengthen_paths {slack_limit slew_limit count} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {1 2 4 8 16}
+  set stages [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max $slack_limit] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $slew_limit} continue
+      dict set stages [get_full_name $pin] $slew
+    }
+  }
+  set sized 0
+  set buffered 0
+  dict for {name slew} $stages {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master _ stem drive]} continue
+    if {[string match sg13g2_buf_* $master]} {
+      set position [lsearch $sizes $drive]
+      if {$position < 0 || $position >= [llength $sizes] - 1} continue
+      set bigger sg13g2_buf_[lindex $sizes [expr {min($position + 2, [llength $sizes] - 1)}]]
+      $inst swapMaster [$db findMaster $bigger]
+      puts [format "eco: %s sized from %s to %s (%.3f ns at %s)" [$inst getName] $master $bigger $slew $name]
+      incr sized
+      continue
+    }
+    set bigger ""
+    foreach next {2 4 8} {
+      if {$next > $drive && [$db findMaster $stem$next] ne "NULL"} { set bigger $stem$next; break }
+    }
+    if {$bigger ne ""} {
+      $inst swapMaster [$db findMaster $bigger]
+      puts [format "eco: %s sized from %s to %s (%.3f ns at %s)" [$inst getName] $master $bigger $slew $name]
+      incr sized
+      continue
+    }
+    set buffer_name "eco_drive_[$inst getName]"
+    regsub -all {[^A-Za-z0-9_]} $buffer_name _ buffer_name
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $buffer_name]
+    set output [odb::dbNet_create $block "${buffer_name}_net"]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_extra_nets [$net getName]
+    puts [format "eco: %s put behind %s (%s, %.3f ns at %s)" $buffer_name [$inst getName] $master $slew $name]
+    incr buffered
+  }
+  puts "eco: [dict size $stages] slow stages on paths under $slack_limit ns, $sized sized, $buffered buffered"
+}
+
 # Repair slew, capacitance, setup and hold
 remove_fillers
 global_route -start_incremental
@@ -256,14 +337,31 @@ global_route -start_incremental
 # level repaired with margins before routing the ECO takes a small one, to keep the changes few.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 50}]
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 20}]
-if {!$hold_only} {
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+if {$setup_only} {
+  if {[info exists ::env(ECO_STRENGTHEN)] && $::env(ECO_STRENGTHEN) ne ""} {
+    eco_strengthen_paths {*}$::env(ECO_STRENGTHEN)
+    report_worst_slack -max
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+} elseif {!$hold_only} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   eco_drive_up
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {[info exists ::env(ECO_STRENGTHEN)] && $::env(ECO_STRENGTHEN) ne ""} {
+    eco_strengthen_paths {*}$::env(ECO_STRENGTHEN)
+    report_worst_slack -max
+  }
 }
 # Hold margin, 0.05 ns unless the level sets it
+# The repair first keeps the setup margin on every path it delays, then mends what that left at the cost of setup.
+# In run stripe-25, which had only the second call, two hold cells on the branch of an output port's net took
+# 1.47 ns of the port's path, which sign-off read at +0.032 ns of setup.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
-repair_timing -hold -hold_margin $hold_margin
+if {!$setup_only} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 if {$crossings} {
   unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
   unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
@@ -313,7 +411,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 puts "eco: [llength $changed] cells added or changed"
-if {$hold_only && ![llength $changed]} {
+if {($hold_only || $setup_only) && ![llength $changed]} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
