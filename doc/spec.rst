@@ -138,6 +138,78 @@ tag to a full frame number by counting frontier tag changes. A FIFO drops any wo
 frame being output, so tags cannot alias during a long stall. The merger holds each event until the next is known, so
 ``evt_last`` costs no bandwidth.
 
+While ``evt_ready`` is high, the output takes a beat at every clock edge at which a beat is due, except at the edges
+that the rule below allows. Number the beats of the expected output 0, 1, 2 and so on, in output order. At edge t let
+beat k be the next beat due and p = t - 2. The output may stand idle at t only when one of these holds:
+
+1. Beat k is the first beat of its frame, and the merger cannot have taken it before p. It takes the first event
+   of a frame at the earliest at the edge at which the previous frame ends, and only once it has reached the merger
+   and rules 2b and 2c allow it for that event.
+2. Beat k is an event but not the last beat of its frame, and the merger cannot take beat k+1 at p, because
+
+   a. beat k+1 has not reached the merger by p, or
+   b. another stripe holds no word at p, because its next event in output order reaches the merger after p, and
+      that stripe is not yet past the row of beat k+1. A stripe numbered below the stripe of beat k+1 must be past
+      that row, and a stripe numbered above it must be past the row before, which for row 0 is row 127 of the
+      previous frame. Or
+   c. the next event of another stripe reaches the merger at p+1.
+
+3. Beat k is the last beat of its frame, and the frame cannot end at p, because p is not later than the edge at
+   which some event of the frame reaches the merger, or some stripe is not yet past row 127 of the frame, or the
+   next event of some stripe reaches the merger at p+1.
+
+Every other edge at which ``evt_ready`` is high and a beat is due is a lost output cycle. The rule uses three fixed
+latencies, counted in edges of the core clock. A pixel beat is sampled at the edge after the one at which it is
+driven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Edges
+     - From
+     - To
+   * - event
+     - 94
+     - the edge that samples the beat that carries the event's pixel
+     - the edge at which the event reaches the merger, the first at which the merger can take it
+   * - row
+     - 99
+     - the edge that samples the first beat of row r
+     - the first edge at which the merger counts a stripe that holds no word as past row r, and past the frame
+       for row 127
+   * - output
+     - 2
+     - the edge at which the merger releases a beat
+     - the edge at which the receiver takes it
+
+The event latency is the 77 edges of the stripe up to ``peak_resolve``, the 11 of the centroid and the 4 of the
+lanes, and one edge each for the FIFO's input register and its head stage. The row latency is 7 edges after
+``peak_resolve`` passes the decisions of the row's last column group, 15 edges after its first. The merger releases
+an event at the edge at which it takes the next event of the frame, and the last beat of a frame at the edge at
+which the frame ends, and the beat register and the output register follow. The latencies hold while the rows of a
+frame follow each other without idle cycles and no table access stalls a centroid. The three figures were measured
+on release 1.1's RTL in the idle stripe case of the testbench's workload run. The testbench fails a beat that leaves before the rule allows
+it, so they are exact and not bounds.
+
+Each allowed case is needed for these reasons:
+
+* Rules 2a and 3 keep an event from leaving before the merger has it, and the merger sends a held event only when
+  the next one is taken or the frame ends, so that ``evt_last`` is known as the beat leaves. In a saturated stream
+  the next event is always stored, so this costs nothing.
+* Rule 2b keeps the order of frame, row and column. The merger knows a stripe that holds no word only by its
+  frontier, so it releases a key only when every such stripe is past it.
+* Rules 2c and 3 cover a word in a FIFO's input register. It has not reached the head stage, where the merger
+  reads keys, and the frontier that came with it already counts it, so the merger cannot place that stripe in that
+  cycle.
+* Rule 3 waits for every stripe to leave the frame, because until then a stripe can still send an event of it and
+  the last beat cannot yet be marked.
+* Rule 1 keeps the first event of a frame until the previous frame ends, because the event held for ``evt_last``
+  must belong to the frame being output.
+
+A word that goes through the SRAM, rather than the bypass into the head stage, must still reach the head stage in
+time for these figures. The rule allows no cycles for it.
+
 Configuration bus
 ~~~~~~~~~~~~~~~~~
 
