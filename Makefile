@@ -201,4 +201,4 @@ clean-top:
 
 # Project checks and continuous integration
 include scripts/checks.mk scripts/timing.mk ci.mk
-include scripts/handoff.mk scripts/antenna.mk
+include scripts/handoff.mk scripts/antenna.mk eco/eco.mk

@@ -249,7 +249,12 @@ while ``evt_valid`` is high and ``evt_ready`` is low.
 that the stripes have processed ends with exactly one beat that has ``evt_last`` set, including a frame whose events
 were all dropped.
 
-The output takes one event per cycle. Each stripe can deliver up to one event per cycle in bursts into its own FIFO
+The output sends one beat in every cycle in which ``evt_ready`` is high and a beat is due, with one stripe idle
+or none. It stands idle only in the cycles that the output guarantee in ``spec.rst`` (Merger) allows: while the
+next event has not reached the merger, while a stripe with no stored word has not passed that event's row, while a
+stripe's next word is in its FIFO's input register, and at a frame's start and end. In release 1.1 a stripe that
+met a full head queue sent its later words through the SRAM while a read was in flight, so with one stripe idle the
+output lost about one cycle in 600. Release 1.2 removes that loss (runs/top_idle_stripe.rst). Each stripe can deliver up to one event per cycle in bursts into its own FIFO
 of 256 words plus a head stage. A word that finds its FIFO full is dropped and counted in ``FULL_DROPk``. A word more
 than one frame ahead of the frame being output is dropped and counted in ``AHEAD_DROPk``, so that a long stall of
 ``evt_ready`` cannot confuse frames. A candidate that finds a stripe's candidate queue full is dropped and counted in

@@ -45,6 +45,7 @@ def main():
                         help="cycles allowed from event output register to merger input register (default %(default)s)")
     parser.add_argument("--halo-limit", type=int, default=3,
                         help="cycles allowed from a halo load to the neighbour's input register (default %(default)s)")
+    parser.add_argument("--design", default="designs/gundi_ecp.json", help="design file that names the RTL (default %(default)s)")
     parser.add_argument("--out", default="build/simcheck/latency", help="scratch folder (default %(default)s)")
     args = parser.parse_args()
 
@@ -54,7 +55,7 @@ def main():
         finish(["case %s is missing" % args.case])
 
     # Build the probe bench with Verilator
-    with open("designs/gundi_ecp.json") as design:
+    with open(args.design) as design:
         rtl = json.load(design)["files"]
     macros = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
     sources = rtl + ["tb/latency_tb.sv"] + ["%s/%s.v" % (SRAM_MODELS, name) for name in macros]
@@ -63,7 +64,7 @@ def main():
     command = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-DFUNCTIONAL", "--top-module", "latency_tb", "--Mdir", objects, "-o", "latency_tb"] + sources
     command += ["-v", CELL_MODELS + "/sg13g2_stdcell.v", "-v", CELL_MODELS + "/sg13g2_udp.v"]
-    say("building tb/latency_tb.sv with the RTL of designs/gundi_ecp.json and the kit's SRAM and cell models")
+    say("building tb/latency_tb.sv with the RTL of %s and the kit's SRAM and cell models" % args.design)
     with open(os.path.join(args.out, "build.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:

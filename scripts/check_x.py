@@ -33,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run gundi_ecp in Icarus and look for unknown control outputs.")
     parser.add_argument("--case", default="edges", help="test case in tests/cases whose first frame is sent")
     parser.add_argument("--no-core-reset", action="store_true", help="never assert rst_n, to see the check fail")
+    parser.add_argument("--design", default="designs/gundi_ecp.json", help="design file that names the RTL (default %(default)s)")
     parser.add_argument("--out", default="build/simcheck/xcheck", help="scratch folder (default %(default)s)")
     args = parser.parse_args()
 
@@ -45,7 +46,7 @@ def main():
     say(version)
     if " 13." not in version:
         finish(["this check is written for Icarus Verilog 13"])
-    with open("designs/gundi_ecp.json") as design:
+    with open(args.design) as design:
         rtl = json.load(design)["files"]
     image = os.path.join(args.out, "xcheck_tb.vvp")
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", image, "-s", "xcheck_tb"] + rtl + ["tb/xcheck_tb.sv"]
