@@ -167,10 +167,15 @@ $(SIGNOFF_OUT)/ecp_stripe.status: $(STRIPE_VIEWS)
 $(SIGNOFF_OUT)/gundi_ecp.status: $(TOP_VIEWS) $(SIGNOFF_OUT)/ecp_stripe.status
 	signoff run signoff/gundi_ecp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gundi_ecp; echo $$? > $@
 
-signoff: $(SIGNOFF_OUT)/ecp_stripe.status $(SIGNOFF_OUT)/gundi_ecp.status
+# Release 1.2's ECO then runs on the rebuilt top, and its own sign-off and checks follow.
+$(SIGNOFF_OUT)/gundi_ecp_eco.status: $(TOP_VIEWS) $(SIGNOFF_OUT)/gundi_ecp.status
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/gundi_ecp_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gundi_ecp_eco; echo $$? > $@
+
+signoff: $(SIGNOFF_OUT)/ecp_stripe.status $(SIGNOFF_OUT)/gundi_ecp.status $(SIGNOFF_OUT)/gundi_ecp_eco.status
 	status=0; \
 	for file in $^; do echo "$$file: exit $$(cat $$file)"; test "$$(cat $$file)" = 0 || status=1; done; \
-	$(MAKE) --no-print-directory -k checks flat-timing check-clock-tree check-utilization || status=1; \
+	$(MAKE) --no-print-directory -k checks flat-timing check-clock-tree check-utilization eco-checks || status=1; \
 	exit $$status
 
 # CI: the stripe through placement, then its constraints by mode, macros and supplies
@@ -201,4 +206,4 @@ clean-top:
 
 # Project checks and continuous integration
 include scripts/checks.mk scripts/timing.mk ci.mk
-include scripts/handoff.mk scripts/antenna.mk eco/eco.mk
+include eco/eco.mk scripts/handoff.mk scripts/antenna.mk

@@ -16,8 +16,12 @@ on both levels and then the project's checks. The limits that stand are under Kn
 Views
 -----
 
-``make handoff`` collects the views of both levels into ``build/handoff``. The top's views are the ones you
-integrate. The stripe's views come with them because the top's netlist holds four instances of ``ecp_stripe``, so a
+``make handoff`` collects the views of both levels into ``build/handoff``. From release 1.2 the top's views are
+those of the functional ECO on release 1.1's routed top (``make eco``, database
+``build/eco/flow/results/ihp-sg13g2/gundi_ecp/base/6_final.odb``, sign-off configuration
+``signoff/gundi_ecp_eco.toml``). Its ports, pins, outline, placement of every released cell and clock tree are
+release 1.1's, so a floorplan made for release 1.1 takes it unchanged. The stripe's views are release 1.1's. The
+top's views are the ones you integrate. The stripe's views come with them because the top's netlist holds four instances of ``ecp_stripe``, so a
 flat timing run or an LVS run of the macro needs the stripe's netlist and parasitics too.
 
 .. list-table::

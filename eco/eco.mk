@@ -30,7 +30,7 @@ ECO_FLOW = $(ORFS) DESIGN_CONFIG=eco/config.mk WORK_HOME=$(ECO_DIR)/flow NUM_COR
 ECO_MACRO_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(STRIPE_RESULTS)/ecp_stripe_slow.lib
 
-.PHONY: eco eco-synth
+.PHONY: eco eco-synth eco-route-again
 
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory $(ECO_SYNTH_RESULTS)/1_2_yosys.v
@@ -60,14 +60,14 @@ $(ECO_RESULTS)/eco_cones.tcl: $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_
 	python3 eco/eco_cones.py --old $(TOP_RESULTS)/1_2_yosys.v --new $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
 	  --database-netlist $(TOP_RESULTS)/6_final.v $(ECO_MACRO_LIBS:%=--lib %) --work $(ECO_DIR)/cones --out $@
 
-$(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_RESULTS)/eco_0_start.odb $(ECO_RESULTS)/eco_cones.tcl eco/eco_netlist.tcl
-	$(ECO_FLOW) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl RUN_SCRIPT=eco/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_1_netlist run
+$(ECO_RESULTS)/eco_1_netlist.odb $(ECO_RESULTS)/eco_2_place.odb $(ECO_RESULTS)/eco_4_routed.odb &: \
+  $(ECO_RESULTS)/eco_0_start.odb $(ECO_RESULTS)/eco_cones.tcl eco/eco_apply.tcl eco/eco_netlist.tcl eco/eco_place.tcl \
+  eco/eco_route.tcl eco/eco_detail.tcl
+	$(ECO_FLOW) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl RUN_SCRIPT=eco/eco_apply.tcl RUN_LOG_NAME_STEM=eco_1_apply run
 
-$(ECO_RESULTS)/eco_2_place.odb: $(ECO_RESULTS)/eco_1_netlist.odb eco/eco_place.tcl
-	$(ECO_FLOW) RUN_SCRIPT=eco/eco_place.tcl RUN_LOG_NAME_STEM=eco_2_place run
-
-$(ECO_RESULTS)/eco_4_routed.odb: $(ECO_RESULTS)/eco_2_place.odb eco/eco_route.tcl
-	$(ECO_FLOW) RUN_SCRIPT=eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_3_route run
+# Route the ECO's touched nets again alone, from their saved global routes
+eco-route-again:
+	$(ECO_FLOW) RUN_SCRIPT=eco/eco_detail.tcl RUN_LOG_NAME_STEM=eco_4_detail run
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_4_routed.odb eco/eco_fill.tcl
 	$(ECO_FLOW) RUN_SCRIPT=eco/eco_fill.tcl RUN_LOG_NAME_STEM=eco_4_fill run
@@ -108,3 +108,12 @@ eco-check-utilization:
 
 eco-check-feedthroughs:
 	openroad -python -no_splash -exit scripts/check_feedthroughs.py $(ECO_RESULTS)/6_final.odb
+
+# Hand-off views of the ECO top, one corner to a session, as for the released top
+ECO_VIEWS = $(ECO_RESULTS)/gundi_ecp.lef
+
+$(ECO_VIEWS): $(ECO_RESULTS)/6_final.odb
+	for corner in slow typ fast; do \
+	  $(ECO_FLOW) CORNERS=$$corner RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  test $(ECO_RESULTS)/gundi_ecp_$$corner.lib -nt $(ECO_RESULTS)/6_final.odb || exit 1; \
+	done

@@ -1,7 +1,9 @@
 # Functional ECO: netlist change on the released top
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_0_start.odb eco_0_start.sdc
+if {![info exists ::eco_session]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design eco_0_start.odb eco_0_start.sdc
+}
 source $::env(ECO_CONES)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,6 +55,28 @@ proc eco_source_net {label} {
     $iterm connect $net
   }
   return $net
+}
+
+# Take out the filler cells, noting each one's name, cell and place for the routing step
+set channel [open $::env(RESULTS_DIR)/eco_fillers.txt w]
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  lassign [$inst getLocation] x y
+  puts $channel "[$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
+  odb::dbInst_destroy $inst
+  incr fillers
+}
+close $channel
+puts "eco: $fillers filler cells taken out (eco_fillers.txt)"
+
+# Let the incremental global route follow the database from here on, where the steps share a session
+# It then counts the released wires as used and routes every net that the ECO changes.
+if {[info exists ::eco_session]} {
+  source $::env(FASTROUTE_TCL)
+  source flow/scripts/global_route_layers.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+  global_route -start_incremental
 }
 
 # Create the cone's nets and cells

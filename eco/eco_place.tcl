@@ -1,22 +1,11 @@
 # Functional ECO: placement of the new cells
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_1_netlist.odb eco_0_start.sdc
+if {![info exists ::eco_session]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design eco_1_netlist.odb eco_0_start.sdc
+}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-
-# Take out the filler cells, noting each one's name, cell and place for the routing step
-set channel [open $::env(RESULTS_DIR)/eco_fillers.txt w]
-set fillers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  lassign [$inst getLocation] x y
-  puts $channel "[$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
-  odb::dbInst_destroy $inst
-  incr fillers
-}
-close $channel
-puts "eco: $fillers filler cells taken out (eco_fillers.txt)"
 
 # Start each new cell at the mean place of the placed pins it connects to
 # Nets of more than 30 pins are left out of the mean, a cell that reaches no placed pin yet takes the mean of its

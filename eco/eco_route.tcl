@@ -1,7 +1,9 @@
 # Functional ECO: repair and routing of the new cells
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_2_place.odb eco_0_start.sdc
+if {![info exists ::eco_session]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design eco_2_place.odb eco_0_start.sdc
+}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -109,12 +111,17 @@ foreach inst $new {
   }
 }
 
-# Route the whole top globally again, with the flow's layers and adjustments, for the guides of the touched nets
-# Only the touched nets lose their wires below, so the other nets keep their detailed routes.
-source $::env(FASTROUTE_TCL)
-source flow/scripts/global_route_layers.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -allow_congestion -verbose
+# End the incremental global route of the session, or route the whole top globally again when this step runs alone
+# A route of the whole top does not count the released wires, so its guides crossed the FIFOs' Metal4 power pads and
+# detailed routing stalled at 1,150 markers (a trial on the databases of this step).
+if {[info exists ::eco_session]} {
+  global_route -end_incremental
+} else {
+  source $::env(FASTROUTE_TCL)
+  source flow/scripts/global_route_layers.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -allow_congestion
+}
 
 # Strip the touched nets' wires and give a net without guides the guides of its own cells
 dict for {name net} $touched {
@@ -151,16 +158,3 @@ dict for {name net} $touched {
 puts "eco: $guided touched nets given the guides of their own cells"
 orfs_write_db $::env(RESULTS_DIR)/eco_3_global.odb
 
-# Route the touched nets, with the rest of the routing held
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 3
-set round 0
-while {$round < $rounds && [repair_antennas]} {
-  global_connect
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-orfs_write_db $::env(RESULTS_DIR)/eco_4_routed.odb
