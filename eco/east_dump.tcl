@@ -28,11 +28,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] eq "CORE_SPACER"} continue
-  if {![regexp {^(eco(12)?_)?u_(fifo[0-3]|event_merger|event_output|status_block|lane_align|east_reset_release)} $name] &&
-      ![dict exists $removed $name] && ![regexp {^eco(12)?_} $name]} continue
+  if {![regexp {^(eco12_)?u_(fifo[0-3]|event_merger|event_output|status_block|lane_align|east_reset_release)} $name] &&
+      ![dict exists $removed $name] && ![string match eco12_* $name]} continue
   if {[dict exists $removed $name]} {
     dict lappend groups "taken out" $rect
-  } elseif {[regexp {^eco(12)?_} $name]} {
+  } elseif {[string match eco12_* $name]} {
     dict lappend groups eco $rect
   } else {
     dict lappend groups released $rect

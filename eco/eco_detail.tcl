@@ -3,11 +3,12 @@
 if {![info exists ::eco_session]} {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design eco_3_global.odb eco_0_start.sdc
-} else {
-  # Let the antenna repair put diodes on released nets too
-  unset_dont_touch [get_cells *]
-  unset_dont_touch [get_nets *]
 }
+
+# Clear the repair's hold on the released cells and nets, which the database keeps
+# The antenna repair may then put diodes on released nets too, and no later tool finds a cell or net held.
+foreach inst [[ord::get_db_block] getInsts] { $inst setDoNotTouch 0 }
+foreach net [[ord::get_db_block] getNets] { $net setDoNotTouch 0 }
 
 # Route the touched nets, with the rest of the routing held
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
