@@ -45,8 +45,7 @@ $(ECO_SYNTH_RESULTS)/1_2_yosys.v: $(wildcard $(ECO_SRC)/rtl/*.sv) $(STRIPE_VIEWS
 # rest of the routing held.
 eco: eco-synth
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
-	python3 eco/frozen_except.py --removed $(ECO_RESULTS)/eco_removed.txt --fillers $(ECO_RESULTS)/eco_fillers_left_out.txt \
-	  --out $(ECO_DIR)/gundi_ecp_eco.frozen.toml
+	python3 eco/frozen_except.py --removed $(ECO_RESULTS)/eco_removed.txt --out $(ECO_DIR)/gundi_ecp_eco.frozen.toml
 	cmp $(ECO_DIR)/gundi_ecp_eco.frozen.toml signoff/gundi_ecp_eco.frozen.toml || \
 	  { echo "eco: the ECO took out other cells than signoff/gundi_ecp_eco.frozen.toml lists"; exit 1; }
 
