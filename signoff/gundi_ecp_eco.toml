@@ -96,6 +96,25 @@ extra_rules = false
 figure = "bench_idle_stripe_lost_cycles"
 max = 0
 
+# Size of the ECO, bounded from eco/eco_cones.py's count before the first ECO run: 3,019 cone cells to add and a
+# quarter more for the repair's buffers and diodes, at most the 3,836 cells of the released cones taken out, and no
+# released cell moved or resized
+[[goal]]
+figure = "cells_added"
+max = 3800
+
+[[goal]]
+figure = "cells_removed"
+max = 3836
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # Setup and hold in every mode at every corner no more than 0.05 ns worse than release 1.1's (run top-31b)
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
