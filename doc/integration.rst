@@ -5,8 +5,11 @@ gundi-ecp is delivered as one hard macro, ``gundi_ecp``, 6694.56 um wide and 143
 partitions inside. This document tells you what the chip around it must provide and what you receive. The ports,
 registers and the behaviour at the ports are specified in ``interface.rst``.
 
-Both levels are signed off: sign-off gives SIGNOFF PASS at ``ecp_stripe`` and at ``gundi_ecp`` in the run of
-release 1.1, and every project check passes except three of release 1.1's own clock-tree targets, which the
+Release 1.1 is the signed-off release. Release 1.2, the functional ECO on its routed top that removes the merger's
+lost output cycles with one stripe idle, is not signed off yet: it misses setup in its new head-queue logic (run
+``eco-3``, ``runs/top_eco_12.rst``), so until it closes you integrate release 1.1's top views (``make handoff`` at
+commit ``aaec222``). Both levels of release 1.1 are signed off: sign-off gives SIGNOFF PASS at ``ecp_stripe`` and at
+``gundi_ecp`` in the run of release 1.1, and every project check passes except three of release 1.1's own clock-tree targets, which the
 requirements' limits do not set (Known limits).
 
 Every figure here comes from that run, one ``make -j3 -k signoff`` from a clean checkout of commit ``aaec222``,
@@ -408,8 +411,9 @@ These limits stand for the release runs ``stripe-26b`` and ``top-31b``:
 * At P = 2 a frame takes 2,048 cycles, so the macro runs 58,600 frames per second, half the planned rate.
 * ``THRESHOLD`` must be equal in all four stripes, and the pixel controls of the four stripes must be identical in
   every cycle.
-* With one stripe idle and the others saturated, the merger loses about one output cycle in 600 while a FIFO's next
-  word is still on its way to its head stage. The workload run still measures 1.0 event per cycle.
+* In release 1.1, with one stripe idle and the others saturated, the merger loses about one output cycle in 600
+  while a FIFO's next word is still on its way to its head stage (16 cycles in the idle-stripe case). Release 1.2's
+  ECO removes the loss in simulation of its RTL and its final netlist, but is not signed off yet.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no test reaches it. Its two lines
   in ``cfg_station`` are the only ones that line coverage misses at either level (runs ``stripe-26b`` and
   ``top-31b``).

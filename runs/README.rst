@@ -541,6 +541,34 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - 0 (sign-off ``routing`` and ``drc``)
      - 671,491 and 238,967 cells
+   * - ``eco-1``: functional ECO of release 1.2, incremental global route started after the netlist change
+     - gundi_ecp
+     - detailed routing, stopped after pass 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,484 markers
+     - \-
+   * - ``eco-2``: the same, the whole top routed globally again
+     - gundi_ecp
+     - detailed routing, stopped after pass 8
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,150 markers
+     - \-
+   * - ``eco-3``: the same, netlist change, placement and incremental global route in one session
+     - gundi_ecp
+     - routed, filled, GDS, whole sign-off: SIGNOFF FAIL on ``slack``, ``electrical``, ``clocks`` (pending);
+       ``frozen``, ``equiv``, ``rtl``, ``drc``, ``lvs``, ``bench`` and ``gatesim`` pass
+     - -11.542 (sign-off)
+     - -3233 (sign-off)
+     - hold passes (sign-off)
+     - \-
+     - 0 (detailed routing)
+     - 3,507 cells added, 3,079 taken out
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
@@ -553,7 +581,9 @@ trials at the tree) and ``top_axi_tap.rst`` (run ``top-23``). Release 1.1's work
 (release 1.0's tree taken apart), ``hold_margins.rst`` (hold correlation), ``stripe_clock_1_1.rst`` (trials at the tree,
 runs ``stripe-23`` and ``stripe-24``), ``top_antenna_strict.rst`` (the strict antenna deck on ``top-25``),
 ``release_1_1_candidate.rst`` (runs ``stripe-25`` and ``top-28``) and ``release_1_1.rst`` (the fourth attempt, runs
-``stripe-26`` and ``top-29`` to ``top-31``, and the release run).
+``stripe-26`` and ``top-29`` to ``top-31``, and the release run). Release 1.2: ``top_idle_stripe.rst`` (the lost
+output cycles with one stripe idle, their cause and the trial fixes) and ``top_eco_12.rst`` (runs ``eco-1`` to
+``eco-3``).
 The release run is one ``make -j3 -k signoff`` from a clean checkout of ``d7f3567`` (runs ``stripe-22`` and
 ``top-25``); ``top_ir.rst`` records the static IR drop and the run before it (``stripe-21`` and ``top-24``, commit
 ``fa9cc2b``). A make signoff writes its sign-off figures to the out folders ``build/signoff/ecp_stripe`` and

@@ -1,0 +1,134 @@
+Top: functional ECO of release 1.2 (runs eco-1 to eco-3)
+=========================================================
+
+Release 1.2 carries ``eco/rtl.patch`` (the head queue's bypass, ``runs/top_idle_stripe.rst``) into release 1.1's
+final top database as a functional ECO. The stripes and release 1.1's own databases are left as they are. The ECO
+starts from ``build/flow/results/ihp-sg13g2/gundi_ecp/base/6_final.odb`` as ``make`` rebuilds it (here the copy of
+run ``top-31b``), and writes its own folder ``build/eco``.
+
+Netlist change
+--------------
+
+``eco/eco_cones.py`` flattens the released and the patched synthesised netlists, cuts both at every register,
+macro and port, and checks every cut point for equality by SAT in ABC (``&cec -n``), one output at a time::
+
+    eco_cones: 8866 cut points compared, 8230 proven equal, 636 changed
+    eco_cones: 3746 patched nets simulate as a released one, 3299 proven equal, 0 undecided
+    eco_cones: 636 changed cut points, 3019 cells to add, 220 released pins read; the released cones hold 3836 cells
+
+The 636 changed register inputs are every bit of the four head queues (``queue_word``, 512) and ``queue_valid`` (16),
+the word count, ``write_valid`` and ``sram_empty`` of each FIFO, and the 64 bits of ``full_drop_count`` in
+``status_block``. The last ones change because ``full_drop`` no longer reads ``sram_empty``, which differs only in
+states that the FIFO never reaches, and the sign-off's ``equiv`` compares registers from any matching start state.
+A patched net that is proved equal to a released net whose driver is still in the database ends the cone there, so
+220 released pins are read and only the changed logic is copied.
+
+The run's own lines (``eco_1_apply.log``)::
+
+    eco: 292142 filler cells taken out (eco_fillers.txt)
+    eco: 3019 cone cells and 0 tie cells added, 4101 nets read or made
+    eco: 636 register pins moved to their new cones
+    eco: 3079 cells left without loads taken out (eco_removed.txt, their rows in eco_freed.txt)
+    eco: new cells legalised at most 90.2 um and on average 7.5 um from their start places
+    eco: 9 released nets give their new loads a buffer of their own
+    eco: repair_design added 433 cells
+    eco: 0 touched nets given the guides of their own cells
+
+Every released cell was held in place while the new ones were legalised. The 433 cells of ``repair_design`` are
+buffers on the new nets for fanout and slew. The repair could not buffer a released net, because its released loads
+are held, so the nine released nets with eight or more new loads (the merger's ``pop`` among them) got a buffer of
+their own in front of those loads first.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route of the touched nets
+     - Detailed routing
+   * - ``eco-1``
+     - incremental, started in the routing step after the netlist had been changed in an earlier session; 2,770 of
+       4,300 nets came out without guides and took guides of their own cells
+     - 38,927, 15,358 and 13,484 markers after passes 0 to 2, stopped
+   * - ``eco-2``
+     - the whole top routed globally again; the global router does not count the released wires (5.6% usage)
+     - 11,456 markers after pass 0, then 1,150 after pass 8, stopped. In a trial of three passes, 1,201 of the
+       1,533 markers lay on Metal4, 1,059 of them against ``VDD`` and ``VSS``, on nets such as
+       ``u_fifo0/read_word[26]`` beside the FIFOs' SRAMs
+   * - ``eco-3``
+     - incremental, started in the same session before the netlist change, so that it counts the released wires and
+       sees every changed net
+     - 8,398, 3,553, 3,240, 105 and 0 markers after passes 0 to 4; the antenna repair's diodes were routed clean
+       again, with no antenna violation left
+
+``make eco`` therefore runs the netlist change, the placement and the global route in one session
+(``eco/eco_apply.tcl``). Each step still writes its database (``eco_1_netlist.odb``, ``eco_2_place.odb``,
+``eco_3_global.odb``), and ``make eco-route-again`` routes the touched nets again from ``eco_3_global.odb``. The fill
+step puts back the 285,108 released filler cells that no new cell covers, leaves out 7,034, and fills the rest of the
+room that the taken-out cells held with 6,916 new ones. Every cell that the ECO added carries the prefix ``eco12_``.
+
+East region before and after
+----------------------------
+
+.. image:: pictures/gundi_ecp_east_eco_before.png
+   :width: 45%
+
+.. image:: pictures/gundi_ecp_east_eco_after.png
+   :width: 45%
+
+Left: release 1.1's east region, with the 3,079 cells that the ECO takes out. Right: after the ECO, with its 3,507
+cells (filler cells are not drawn). The grey boxes are the FIFOs' SRAMs.
+
+Sign-off of run eco-3
+---------------------
+
+``signoff run signoff/gundi_ecp_eco.toml --record`` on the routed ECO (build/signoff/gundi_ecp_eco). The lines of
+its own log::
+
+    PASS  frozen       7 of 7 items passed, 159 s
+            note: placement: frozen.except allows 3079 changes
+    PASS  equiv        6 of 6 items passed, 858 s
+    PASS  rtl          6 of 6 items passed, 363 s
+    PASS  routing      6 of 6 items passed, 392 s
+    PASS  drc          3 of 3 items passed, 926 s
+    PASS  lvs          11 of 11 items passed, 527 s
+    PASS  bench        15 of 15 items passed, 1120 s
+    FAIL  slack        34 of 36 items passed, 382 s
+            fail setup/func/slow_1p08V_125C: -11.542 ns (at least 0), u_fifo0/read_issue$_DFF_PN0_/Q to
+            u_fifo0/queue_word[0][23]$_DFFE_PP_/D; 640 of 5453 endpoints miss, by 3233 ns in all
+            fail setup/func/typ_1p20V_25C: -3.1844 ns (at least 0), ... 269 of 5453 endpoints miss
+    FAIL  electrical   11 of 19 items passed, 382 s
+            fail slew/func/slow_1p08V_125C: 32 pins over; worst eco12_u_fifo0__2105_/A2 3.437 ns (at most 2.507)
+            fail fanout/func/slow_1p08V_125C: 3 pins over; worst u_event_merger/_1038_/Y 9 (at most 8)
+    FAIL  clocks       11 of 13 items passed, 824 s
+            fail slew/func/typ_1p20V_25C: 152.59 ps (at most 150), u_fifo2/write_word[13]$_DFF_P_/CLK; 4 of 2101 pins over
+
+The frozen check finds no released cell moved or removed but the 3,079 that the table lists, and keeps ports, pins,
+pin order, outline and clock tree. The ECO netlist is proved equal to the resynthesised patched netlist (``equiv``)
+and to the patched RTL (``rtl``), and the layout is clean.
+
+Timing is not met. The worst path runs from ``u_fifo0/read_issue`` through three released gates of the old count of
+claimed slots and 21 new cells (the slot count, its subtraction of ``pop``, the slot decode and the head queue's
+data select) to ``queue_word[0][23]``. In the flat timing report (func mode, slow corner) it takes 16.4 ns from the
+clock pin of ``read_issue``. Its cells are the synthesis sizes, many
+at unit drive on 0.1 to 0.16 pF of the wires to cells legalised up to 90 um from their start, and the ECO has no
+timing repair yet. Three released merger gates drive 9 loads against the fanout limit of 8, because the new loads on
+their nets were fewer than the eight at which the ECO gives them a buffer of their own. Four clock pins of
+``u_fifo2`` reach 152.6 ps at the typical corner, where release 1.1 had 130.6 ps as its worst, with the new wires
+beside their leaf net.
+
+Project checks on the ECO database (``make eco-checks``, each in ``build/eco/checks``): ``eco-check-latency`` (4
+cycles in every stripe, halo at most 2), ``eco-check-x`` (6,006 samples, 0 unknown), ``eco-check-scan`` (8 chains
+flushed), ``eco-check-utilization`` and ``eco-check-feedthroughs`` pass. ``eco-flat-timing`` fails at -9.916 ns of
+setup (func mode, slow corner, its own extraction) on the same paths. ``eco-check-clock-tree`` gives 4.475 ns of
+insertion delay, 0.531 ns of skew over both levels at the slow corner and 0.381 ns at the fast, and 0.278 ns inside
+each stripe, so release 1.1's insertion and stripe-skew rows stand as before and the skew over both levels now meets
+its 0.55 ns.
+
+What the next attempt needs, from these paths: a timing repair step on the routed ECO that sizes and buffers only
+the ECO's cells and nets and gives every released net with new loads a buffer of its own; and, since the slot count
+and decode alone is deeper than the period at the slow corner, an RTL form of the bypass slot that keeps ``pop``
+to the last select (both slots computed ahead of it) and counts the slots as a thermometer code rather than by
+addition. The ECO's size goals (3,800 added, 3,836 removed, none moved or resized) were set before this run.
