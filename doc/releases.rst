@@ -228,7 +228,7 @@ the new head-queue logic, which the ECO does not repair yet (``runs/top_eco_12.r
      - 4.475 ns
    * - Cells added and taken out by the ECO
      - \-
-     - 3,507 and 3,079
+     - 3,461 and 3,079 (sign-off's ``frozen``)
    * - Sign-off of the top
      - SIGNOFF PASS (30 checks)
      - SIGNOFF FAIL on ``slack``, ``electrical`` and ``clocks``, listed in ``signoff/pending``

@@ -568,7 +568,7 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - hold passes (sign-off)
      - \-
      - 0 (detailed routing)
-     - 3,507 cells added, 3,079 taken out
+     - 3,461 cells added, 3,079 taken out (``frozen``)
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and

@@ -31,3 +31,20 @@ gundi_ecp,setup_slack_ns,0.699206
 gundi_ecp,synth_cells,9523
 gundi_ecp,timed_endpoints,11775
 gundi_ecp,wire_length_um,950457
+gundi_ecp_eco,bench_idle_stripe_lost_cycles,0
+gundi_ecp_eco,bench_measure_from_ns,27473.9
+gundi_ecp_eco,bench_measure_to_ns,78680.2
+gundi_ecp_eco,bench_output_events_per_cycle,1
+gundi_ecp_eco,cell_area_um2,242524
+gundi_ecp_eco,core_area_um2,9.48756e+06
+gundi_ecp_eco,die_area_um2,9.61607e+06
+gundi_ecp_eco,excepted_endpoints,8
+gundi_ecp_eco,exceptions,6
+gundi_ecp_eco,hold_slack_ns,0.089515
+gundi_ecp_eco,max_delays_ns,4
+gundi_ecp_eco,period_ns,8.333
+gundi_ecp_eco,power_mw,226.842
+gundi_ecp_eco,setup_slack_ns,-11.5417
+gundi_ecp_eco,synth_cells,9879
+gundi_ecp_eco,timed_endpoints,11775
+gundi_ecp_eco,wire_length_um,1.27516e+06

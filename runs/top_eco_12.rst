@@ -105,7 +105,14 @@ its own log::
     FAIL  clocks       11 of 13 items passed, 824 s
             fail slew/func/typ_1p20V_25C: 152.59 ps (at most 150), u_fifo2/write_word[13]$_DFF_P_/CLK; 4 of 2101 pins over
 
-The frozen check finds no released cell moved or removed but the 3,079 that the table lists, and keeps ports, pins,
+Further lines: ``PASS gatesim 24 of 24``, ``PASS mutants 2 of 2``, ``PASS faults 1 of 1`` (release 1.1's bypass rule
+planted back into ``eco/rtl.patch`` fails the workload run), ``PASS power`` (226.8 mW, clock 7.72 mW) and ``PASS ir``.
+``FAIL goals 16 of 19``: the size goals pass and so do the hold goals (hold +0.0895 ns at the fast corner, as in
+release 1.1), and three setup goals fail (slow -11.542, typical -3.184, fast 1.449 ns). The verdict is
+``SIGNOFF FAIL gundi_ecp_eco: 28 passed; failed: slack, clocks, electrical, goals``.
+
+The frozen check's figures: 3,461 cells added, 3,079 removed, 0 moved, 0 resized and 8,434 nets rerouted. It finds
+no released cell moved or removed but the 3,079 that the table lists, and keeps ports, pins,
 pin order, outline and clock tree. The ECO netlist is proved equal to the resynthesised patched netlist (``equiv``)
 and to the patched RTL (``rtl``), and the layout is clean.
 
