@@ -1,6 +1,6 @@
 --- a/rtl/event_fifo.sv
 +++ b/rtl/event_fifo.sv
-@@ -69,13 +69,15 @@
+@@ -69,13 +69,18 @@
  
    logic [HEAD_DEPTH-1:0]     queue_valid;
    logic [EVENT_BITS-1:0]     queue_word [HEAD_DEPTH];
@@ -9,10 +9,13 @@
 -  logic [EVENT_BITS-1:0]     above_word [HEAD_DEPTH];
 +  logic [HEAD_DEPTH-1:0]     kept_valid;
 +  logic [EVENT_BITS-1:0]     kept_word [HEAD_DEPTH];
++  logic [HEAD_DEPTH-1:0]     read_slot_hold;
++  logic [HEAD_DEPTH-1:0]     read_slot_pop;
++  logic [HEAD_DEPTH-1:0]     shifted_valid;
 +  logic [HEAD_DEPTH-1:0]     read_slot;
 +  logic [HEAD_DEPTH-1:0]     bypass_slot;
-+  logic [2:0]                bypass_index;
-+  logic [2:0]                in_flight;
++  logic [7:0]                claimed_at_least;
++  logic [HEAD_DEPTH:0]       claimed_equals;
    logic [2:0]                claimed;
    logic                      unread;
 -  logic                      incoming_valid;
@@ -21,7 +24,7 @@
  
    // Register the lane
  
-@@ -155,8 +157,11 @@
+@@ -155,8 +160,11 @@
  
    // Route the word
  
@@ -30,35 +33,23 @@
    assign path_clear = sram_empty && !read_issue && !read_done && !read_word_valid;
 -  assign bypass = accept && path_clear && !queue_valid[HEAD_DEPTH-1];
 +  assign waiting = sram_count != (SRAM_ADDR_BITS+1)'(read_issue);
-+  assign bypass = accept && !waiting && ((claimed < 3'(HEAD_DEPTH)) || pop);
++  assign bypass = accept && !waiting && (!claimed_at_least[HEAD_DEPTH] || pop);
    assign to_sram = accept && !bypass;
    assign sram_full = sram_count == (SRAM_ADDR_BITS+1)'(SRAM_DEPTH);
    assign write_accept = to_sram && !sram_full;
-@@ -198,8 +203,10 @@
- 
-   // Issue a read only while the head queue has room for every word on its way, counting this
-   // cycle's pop. Four slots then cover the three-cycle read path at one word per cycle.
-+  assign in_flight = 3'(read_issue) + 3'(read_done) + 3'(read_word_valid);
-+
-   always_comb begin
--    claimed = 3'(read_issue) + 3'(read_done) + 3'(read_word_valid);
-+    claimed = in_flight;
-     for (int i = 0; i < HEAD_DEPTH; i++) begin
-       claimed = claimed + 3'(queue_valid[i]);
-     end
-@@ -240,44 +247,50 @@
+@@ -240,44 +248,85 @@
      read_word <= read_data;
    end
  
 -  // Fill the head queue
--
++  // Shift the head queue on pop
+ 
 -  assign incoming_valid = read_word_valid || bypass;
 -  assign incoming_word = read_word_valid ? read_word : input_word;
 -
 -  assign above_valid = {1'b0, queue_valid[HEAD_DEPTH-1:1]};
 -  assign below_valid = {queue_valid[HEAD_DEPTH-2:0], 1'b1};
-+  // Shift the head queue on pop
- 
+-
 -  for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_above
 +  for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_kept
      if (i == HEAD_DEPTH - 1) begin : g_top
@@ -69,25 +60,60 @@
 -      assign above_word[i] = queue_word[i+1];
 +      assign kept_valid[i] = pop ? queue_valid[i+1] : queue_valid[i];
 +      assign kept_word[i] = pop ? queue_word[i+1] : queue_word[i];
-     end
-   end
- 
++    end
++  end
++
++  // Count the claimed slots as a thermometer code for the bypass slot
++
++  // Bit k of a code is set when at least k of its inputs are. Merging pairs of codes keeps the count of the seven
++  // claims (four queue slots, three reads in flight) to a few gate levels, where an adder chain took most of the
++  // cycle. claimed_at_least equals (claimed >= k) bit by bit.
++  function automatic logic [7:0] merge_counts(input logic [7:0] a, input logic [7:0] b);
++    merge_counts = '0;
++    for (int k = 0; k < 8; k++) begin
++      for (int i = 0; i <= k; i++) begin
++        merge_counts[k] = merge_counts[k] | (a[i] & b[k-i]);
++      end
++    end
++  endfunction
++
++  function automatic logic [7:0] one_count(input logic bit_value);
++    one_count = {6'b0, bit_value, 1'b1};
++  endfunction
++
++  assign claimed_at_least = merge_counts(
++    merge_counts(merge_counts(one_count(queue_valid[0]), one_count(queue_valid[1])),
++                 merge_counts(one_count(queue_valid[2]), one_count(queue_valid[3]))),
++    merge_counts(merge_counts(one_count(read_issue), one_count(read_done)), one_count(read_word_valid)));
++
++  for (genvar k = 0; k <= HEAD_DEPTH; k++) begin : g_equals
++    assign claimed_equals[k] = claimed_at_least[k] && !claimed_at_least[k+1];
++  end
++
 +  // Place the read word and the bypass word
 +
 +  // A read word takes the lowest free slot, which is the one kept for it. A bypass word takes the slot above
-+  // every kept word and every read in flight.
++  // every kept word and every read in flight, which is slot claimed - pop. Both are found for either value of pop,
++  // which selects between them last.
++  assign shifted_valid = {1'b0, queue_valid[HEAD_DEPTH-1:1]};
++
 +  always_comb begin
-+    read_slot = '0;
++    read_slot_hold = '0;
++    read_slot_pop = '0;
 +    for (int i = HEAD_DEPTH - 1; i >= 0; i--) begin
-+      if (!kept_valid[i]) begin
-+        read_slot = HEAD_DEPTH'(1) << i;
++      if (!queue_valid[i]) begin
++        read_slot_hold = HEAD_DEPTH'(1) << i;
++      end
++      if (!shifted_valid[i]) begin
++        read_slot_pop = HEAD_DEPTH'(1) << i;
 +      end
 +    end
-+    read_slot = read_slot & {HEAD_DEPTH{read_word_valid}};
-+    bypass_index = claimed - 3'(pop);
-+    bypass_slot = (HEAD_DEPTH'(1) << bypass_index) & {HEAD_DEPTH{bypass}};
-+  end
-+
++    read_slot = (pop ? read_slot_pop : read_slot_hold) & {HEAD_DEPTH{read_word_valid}};
++    for (int i = 0; i < HEAD_DEPTH; i++) begin
++      bypass_slot[i] = bypass && (pop ? claimed_equals[i+1] : claimed_equals[i]);
+     end
+   end
+ 
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        queue_valid <= '0;
