@@ -61,20 +61,31 @@ $(ECO_RESULTS)/eco_cones.tcl: $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_
 
 $(ECO_RESULTS)/eco_1_netlist.odb $(ECO_RESULTS)/eco_2_place.odb $(ECO_RESULTS)/eco_4_routed.odb &: \
   $(ECO_RESULTS)/eco_0_start.odb $(ECO_RESULTS)/eco_cones.tcl eco/eco_apply.tcl eco/eco_netlist.tcl eco/eco_place.tcl \
-  eco/eco_route.tcl eco/eco_detail.tcl
+  eco/eco_route.tcl eco/eco_guides.tcl eco/eco_detail.tcl eco/config.mk
 	$(ECO_FLOW) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl RUN_SCRIPT=eco/eco_apply.tcl RUN_LOG_NAME_STEM=eco_1_apply run
 
 # Route the ECO's touched nets again alone, from their saved global routes
 eco-route-again:
 	$(ECO_FLOW) RUN_SCRIPT=eco/eco_detail.tcl RUN_LOG_NAME_STEM=eco_4_detail run
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_4_routed.odb eco/eco_fill.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_4_routed.odb eco/eco_fill.tcl eco/eco_gaps.tcl
 	$(ECO_FLOW) RUN_SCRIPT=eco/eco_fill.tcl RUN_LOG_NAME_STEM=eco_4_fill run
 	cp $(ECO_RESULTS)/eco_0_start.sdc $(ECO_RESULTS)/5_route.sdc
 
-# Fill, final reports and the GDS, without the flow's earlier stages, which this folder does not hold
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+# Final reports, then the timing repair of the ECO's own logic on sign-off's extraction of that database
+# (eco/eco_timing.tcl), final reports again and the GDS, without the flow's earlier stages, which this folder does
+# not hold. The placement estimates that eco/eco_route.tcl repairs on leave the new cells' routed wires unseen.
+ECO_TIMING_ROUNDS ?= 1
+ECO_PARASITICS = $(SIGNOFF_OUT)/gundi_ecp_eco.eco
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb eco/eco_timing.tcl eco/eco_gaps.tcl eco/eco_guides.tcl
 	$(ECO_FLOW) do-finish
+	for round in $$(seq $(ECO_TIMING_ROUNDS)); do \
+	  signoff run signoff/gundi_ecp_eco.toml --only parasitics -j $(SIGNOFF_CORES) --out $(ECO_PARASITICS) || exit 1; \
+	  $(ECO_FLOW) ECO12_PARASITICS=$(ECO_PARASITICS)/parasitics RUN_SCRIPT=eco/eco_timing.tcl \
+	    RUN_LOG_NAME_STEM=eco_5_timing_$$round run || exit 1; \
+	  $(ECO_FLOW) do-finish || exit 1; \
+	done
 	$(ECO_FLOW) do-gds
 
 # Project checks on the ECO's RTL and database, each with its own output folder

@@ -20,25 +20,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $renamed cells renamed with the prefix eco12_"
 
-proc eco_fill_gap {x end y orient masters} {
-  set block [ord::get_db_block]
-  while {$x < $end} {
-    set placed 0
-    foreach master $masters {
-      if {$x + [$master getWidth] <= $end} {
-        set filler [odb::dbInst_create $block $master "eco12_filler_[incr ::eco_fillers_added]"]
-        $filler setOrient $orient
-        $filler setLocation $x $y
-        $filler setPlacementStatus PLACED
-        set x [expr {$x + [$master getWidth]}]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} { error "eco: a gap of [expr {$end - $x}] at $x $y fits no filler cell" }
-  }
-  return $x
-}
+source eco/eco_gaps.tcl
 
 # Put back every released filler cell that nothing overlaps now, and fill the gaps that are left
 set rows [dict create]
@@ -82,53 +64,12 @@ foreach name $left_out_names { puts $channel $name }
 close $channel
 
 # Fill what is left of the room that the taken-out cells and the left-out fillers held
-# Only that room is filled, since the rows also run under the macros, where no filler belongs.
-set freed [dict create]
+set freed $left_out
 set channel [open $::env(RESULTS_DIR)/eco_freed.txt r]
-while {[gets $channel line] >= 0} {
-  lassign $line x1 x2 y
-  dict lappend freed $y [list $x1 $x2]
-}
+while {[gets $channel line] >= 0} { lappend freed $line }
 close $channel
-foreach span $left_out {
-  lassign $span x1 x2 y
-  dict lappend freed $y [list $x1 $x2]
-}
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[dict exists $freed [$box yMin]]} { dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]] }
-}
-set orients [dict create]
-foreach row [$block getRows] { dict set orients [[$row getBBox] yMin] [$row getOrient] }
-set fill_masters [lsort -command {apply {{a b} { expr {[$b getWidth] - [$a getWidth]} }}} \
-  [lmap name $::env(FILL_CELLS) { $db findMaster $name }]]
 set ::eco_fillers_added 0
-dict for {y spans} $freed {
-  set taken [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
-  set orient [dict get $orients $y]
-  set merged {}
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span x1 x2
-    if {[llength $merged] && $x1 <= [lindex $merged end 1]} {
-      lset merged end 1 [expr {max($x2, [lindex $merged end 1])}]
-    } else {
-      lappend merged [list $x1 $x2]
-    }
-  }
-  foreach span $merged {
-    lassign $span x end
-    foreach block_span $taken {
-      lassign $block_span start stop
-      if {$stop <= $x} continue
-      if {$start >= $end} break
-      set x [eco_fill_gap $x [expr {min($start, $end)}] $y $orient $fill_masters]
-      set x [expr {max($x, $stop)}]
-    }
-    if {$x < $end} { set x [eco_fill_gap $x $end $y $orient $fill_masters] }
-  }
-}
-puts "eco: $::eco_fillers_added filler cells added in the gaps"
+puts "eco: [eco_fill_spans $freed] filler cells added in the gaps"
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -37,19 +37,45 @@ foreach inst $new {
 }
 puts "eco: [llength $new] new cells, [dict size $touched] nets to route again"
 
-# Put the new loads of a released net behind a buffer of their own where they are many
-# The repair cannot buffer a released net, whose released loads it must leave alone, so a net such as the
-# merger's pop, which feeds about a hundred new head-queue gates, would keep that load on its released driver.
+# Put the new loads of a released net behind a buffer of their own where the released driver would not serve them
+# The repair cannot buffer a released net, whose released loads it must leave alone, nor size its driver. In run
+# eco-3 the nets with eight or more new loads (the merger's pop among them) had a buffer; three released merger
+# gates with fewer new loads then drove 9 pins against the fanout limit of 8, and new gates far from a released
+# driver took its slow transition. A net now gets the buffer when it has 8 new loads, when its pins would pass the
+# fanout limit, or when a new load lies farther from the driver than ECO12_LOAD_BUFFER_REACH (um).
+set reach [expr {round($::env(ECO12_LOAD_BUFFER_REACH) * $units)}]
 set isolated 0
+set reasons [dict create many 0 fanout 0 far 0]
 set buffer_cell [[ord::get_db] findMaster sg13g2_buf_4]
-foreach name [dict keys $touched] {
+foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
   if {![dict exists $released_nets $name]} continue
   set loads {}
+  set sinks [llength [$net getBTerms]]
+  set driver ""
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && ![dict exists $released [[$iterm getInst] getName]]} { lappend loads $iterm }
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    incr sinks
+    if {![dict exists $released [[$iterm getInst] getName]]} { lappend loads $iterm }
   }
-  if {[llength $loads] < 8} continue
+  if {![llength $loads]} continue
+  set farthest 0
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  if {[llength $loads] >= 8} {
+    dict incr reasons many
+  } elseif {$sinks > 8} {
+    dict incr reasons fanout
+  } elseif {$farthest > $reach} {
+    dict incr reasons far
+  } else {
+    continue
+  }
   set stem [string map {/ _ \\ "" [ _ ] _} $name]
   set buffer [odb::dbInst_create $block $buffer_cell "eco12_load_buffer_$stem"]
   set output [odb::dbNet_create $block "eco12_load_net_$stem"]
@@ -64,13 +90,22 @@ foreach name [dict keys $touched] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  # Start the buffer between the driver and its new loads' mean place
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  if {$driver ne "" && $farthest > $reach} {
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend new $buffer
   dict set touched [$output getName] $output
   incr isolated
 }
-puts "eco: $isolated released nets give their new loads a buffer of their own"
+puts "eco: $isolated released nets give their new loads a buffer of their own\
+  ([dict get $reasons many] with 8 new loads or more, [dict get $reasons fanout] over the fanout limit,\
+  [dict get $reasons far] with a new load farther than [expr {$reach / double($units)}] um)"
 
 # Hold every released cell and net out of the repair
 # A released net that the ECO touched is routed again, but its released loads must stay as they are.
@@ -87,35 +122,83 @@ foreach name [dict keys $touched] {
 # Repair slew, capacitance and fanout on the new nets from placement estimates
 estimate_parasitics -placement
 repair_design
-set before [llength $new]
+set count [llength $new]
 set new {}
 foreach inst [$block getInsts] {
   if {![dict exists $released [$inst getName]]} { lappend new $inst }
 }
-puts "eco: repair_design added [expr {[llength $new] - $before}] cells"
+puts "eco: repair_design added [expr {[llength $new] - $count}] cells"
 
-# Legalise the repair's cells with every other cell held
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# Legalise the repair's cells with every other cell held, and note their nets as touched
+proc eco_legalise {} {
+  upvar #0 released released touched touched new new
+  set block [ord::get_db_block]
+  set new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]]} { lappend new $inst }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  foreach inst $new {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
   }
 }
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-foreach inst $new {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
-  }
-}
+eco_legalise
 
 # End the incremental global route of the session, or route the whole top globally again when this step runs alone
 # A route of the whole top does not count the released wires, so its guides crossed the FIFOs' Metal4 power pads and
 # detailed routing stalled at 1,150 markers (a trial on the databases of this step).
 if {[info exists ::eco_session]} {
   global_route -end_incremental
+  estimate_parasitics -global_routing
+  # Repair setup and hold on the new logic, on its global routes, in an incremental global route of its own
+  # Repaired in the window of the netlist change, on placement estimates, the session stopped in
+  # global_route -end_incremental (signal 11 in GlobalRouter::updateDirtyRoutes, in a trial of this step).
+  # The released cells and nets stay held, so only the ECO's own cells are sized or buffered. Sign-off asks for no
+  # less setup slack than release 1.1's 0.649 ns at the slow corner, less 0.05 ns; run eco-3, with no repair, missed
+  # by 11.5 ns. The margin also covers the step from global routes to sign-off's extraction. With both corners
+  # loaded, a generated clock takes the slow corner's latency at the fast corner too (flow/scripts/eco.tcl), so the
+  # crossings between core_clk and axi_clk are left out of hold repair, as in the flow's own ECO.
+  set setup_margin $::env(ECO12_SETUP_MARGIN)
+  set hold_margin $::env(ECO12_HOLD_MARGIN)
+  set crossings [expr {[llength [get_clocks -quiet axi_clk]] > 0 && [llength $::env(CORNERS)] > 1}]
+  if {$crossings} {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+    set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  # Only sizing and buffering of the new nets: buffer removal, gate cloning and pin swaps connect a new cell's pins
+  # to other nets, and on a held released net that stops the session (ODB-0373, on u_fifo3/above_word[79] and on
+  # u_fifo3/read_word[10] in trials of this step).
+  set moves [list -sequence sizeup,sizedown,buffer,split -skip_pin_swap -skip_buffer_removal -skip_gate_cloning]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$moves
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$moves
+  if {$crossings} {
+    unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+    unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+  }
+  set count [llength $new]
+  eco_legalise
+  puts "eco: repair_timing added [expr {[llength $new] - $count}] cells"
+  global_route -end_incremental
+  # Timing on the global routes, to judge the run before detailed routing
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 } else {
   source $::env(FASTROUTE_TCL)
   source flow/scripts/global_route_layers.tcl
@@ -128,33 +211,7 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_connect
-set grid [$block getGCellGrid]
-set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
-set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
-set tech [[ord::get_db] getTech]
-set guided 0
-dict for {name net} $touched {
-  if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[llength [$net getBTerms]]} { error "eco: net $name reaches a port and has no guide" }
-  set x1 ""
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    if {$x1 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-    } else {
-      set x1 [expr {min($x1, [$box xMin])}]
-      set y1 [expr {min($y1, [$box yMin])}]
-      set x2 [expr {max($x2, [$box xMax])}]
-      set y2 [expr {max($y2, [$box yMax])}]
-    }
-  }
-  set area [odb::new_Rect [expr {($x1 / $step_x) * $step_x}] [expr {($y1 / $step_y) * $step_y}] \
-    [expr {(($x2 + $step_x - 1) / $step_x) * $step_x}] [expr {(($y2 + $step_y - 1) / $step_y) * $step_y}]]
-  foreach {layer via} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal3} {
-    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $area 0
-  }
-  incr guided
-}
-puts "eco: $guided touched nets given the guides of their own cells"
+source eco/eco_guides.tcl
+puts "eco: [eco_guide_unguided $touched] touched nets given the guides of their own cells"
 orfs_write_db $::env(RESULTS_DIR)/eco_3_global.odb
 
