@@ -194,7 +194,9 @@ while one stripe is idle, by letting each FIFO's head queue take a word past the
 for its read (``eco/rtl.patch``). The stripes and release 1.1's databases are unchanged, and ``make eco`` builds the
 ECO in ``build/eco`` from release 1.1's final top database. It is not signed off yet: run ``eco-3`` is routed with no
 DRC marker and passes ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``drc``, ``bench`` and ``gatesim``, but misses setup in
-the new head-queue logic, which the ECO does not repair yet (``runs/top_eco_12.rst``).
+the new head-queue logic, which the ECO did not repair then (``runs/top_eco_12.rst``). Run ``eco-4`` repairs the
+new cells at global route and reaches -2.49 ns there (slow corner, flow timing), but was stopped in detailed routing
+and has no sign-off figures; the table keeps ``eco-3``'s.
 
 .. list-table::
    :header-rows: 1

@@ -569,6 +569,25 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - \-
      - 0 (detailed routing)
      - 3,461 cells added, 3,079 taken out (``frozen``)
+   * - ``eco-4``: the same, slot count as a thermometer code with ``pop`` selecting last, load buffers on released
+       nets, timing repair of the new cells on their global routes
+     - gundi_ecp
+     - detailed routing after the antenna repair, stopped at 5 markers; not signed off
+     - -2.49 (global route)
+     - -508.8 (global route)
+     - \-
+     - \-
+     - 0 before the antenna repair, 5 after it
+     - 3,093 cone cells, 120 load buffers, 504 repair cells and 45 diodes added, 3,022 taken out
+   * - ``eco-4`` placement trial: new cells settled by 30 rounds of mean places before legalising
+     - gundi_ecp
+     - global route
+     - -3.41
+     - -989.8
+     - \-
+     - \-
+     - \-
+     - 3,093 cone cells, 112 load buffers, 537 repair cells added
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
@@ -583,7 +602,7 @@ runs ``stripe-23`` and ``stripe-24``), ``top_antenna_strict.rst`` (the strict an
 ``release_1_1_candidate.rst`` (runs ``stripe-25`` and ``top-28``) and ``release_1_1.rst`` (the fourth attempt, runs
 ``stripe-26`` and ``top-29`` to ``top-31``, and the release run). Release 1.2: ``top_idle_stripe.rst`` (the lost
 output cycles with one stripe idle, their cause and the trial fixes) and ``top_eco_12.rst`` (runs ``eco-1`` to
-``eco-3``).
+``eco-4`` and the trials of ``eco-4``).
 The release run is one ``make -j3 -k signoff`` from a clean checkout of ``d7f3567`` (runs ``stripe-22`` and
 ``top-25``); ``top_ir.rst`` records the static IR drop and the run before it (``stripe-21`` and ``top-24``, commit
 ``fa9cc2b``). A make signoff writes its sign-off figures to the out folders ``build/signoff/ecp_stripe`` and

@@ -139,3 +139,96 @@ the ECO's cells and nets and gives every released net with new loads a buffer of
 and decode alone is deeper than the period at the slow corner, an RTL form of the bypass slot that keeps ``pop``
 to the last select (both slots computed ahead of it) and counts the slots as a thermometer code rather than by
 addition. The ECO's size goals (3,800 added, 3,836 removed, none moved or resized) were set before this run.
+
+Run eco-4: the slot count as a thermometer code, and timing repair at global route
+-----------------------------------------------------------------------------------
+
+Changes from ``eco-3``, each from its paths above:
+
+- ``eco/rtl.patch`` counts the claimed slots of the bypass as a thermometer code (``claimed_at_least``, merged by
+  pairs) and finds the bypass slot for either value of ``pop``, which selects last; the read slot likewise. A
+  ``yosys`` equivalence run outside the build (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``) proved
+  all 606 register inputs of the FIFO equal to those of ``eco-3``'s patch. ``signoff run --only
+  lock,design,bench`` on the ECO configuration passed 15 of 15 bench items with ``bench_idle_stripe_lost_cycles``
+  at 0; ``--only gatesim,faults,mutants`` passed ``mutants`` and ``faults`` and 12 of the 13 ``gatesim`` items (the
+  thirteenth needs the ECO database, which did not exist then).
+- ``eco/eco_route.tcl`` gives a released net's new loads a buffer of their own where the net would pass its fanout
+  limit, where it has 8 new loads, or where a new load lies more than 300 um from the driver
+  (``ECO12_LOAD_BUFFER_REACH``). Of the 1,081 released nets that feed new cells, 688 had a new load beyond 40 um,
+  315 beyond 150 um and 108 beyond 300 um; at 40 um the buffers alone would have passed the goal of 3,800 added
+  cells.
+- The new cells' setup and hold are repaired (``repair_timing``, margins ``ECO12_SETUP_MARGIN`` 0.8 ns and
+  ``ECO12_HOLD_MARGIN`` 0.07 ns) with every released cell and net held, on the global routes, in an incremental
+  global route of its own after the one of the netlist change. Two trials of this step found the limits of the
+  repair on held nets: with buffer removal, gate cloning and pin swaps it stopped on ``ODB-0373`` (a pin connected
+  to a held released net, ``u_fifo3/above_word[79]`` and ``u_fifo3/read_word[10]``), so it sizes and buffers only
+  (``-sequence sizeup,sizedown,buffer,split``); repaired inside the window of the netlist change on placement
+  estimates, the session stopped with signal 11 in ``global_route -end_incremental``.
+- ``eco/eco_timing.tcl`` repairs the new cells again on sign-off's extraction of the routed ECO, with the same held
+  cells and nets, and routes their nets again (``ECO_TIMING_ROUNDS`` in ``eco/eco.mk``). It was not run: run
+  ``eco-4`` was stopped before it (below).
+
+The run's own lines (``eco_1_apply.log``)::
+
+    eco: 3093 cone cells and 0 tie cells added, 4174 nets read or made
+    eco: 636 register pins moved to their new cones
+    eco: 3022 cells left without loads taken out (eco_removed.txt, their rows in eco_freed.txt)
+    eco: new cells legalised at most 92.1 um and on average 7.5 um from their start places
+    eco: 120 released nets give their new loads a buffer of their own (7 with 8 new loads or more, 8 over the
+         fanout limit, 105 with a new load farther than 300.0 um)
+    eco: repair_design added 442 cells
+    worst slack max -7.09
+    eco: repair_timing added 62 cells
+    worst slack max -2.49
+    tns max -508.77
+
+The slack figures are the flow's, at the slow corner on global-route parasitics, before and after the repair. The
+repair sized 443 cells and added 62 buffers, and stopped with 635 endpoints still missing. The worst path left runs
+from ``u_fifo3/read_issue`` through the released FIFO status and merger logic to the merger's ``pop``
+(``u_event_merger/_1383_``, 6.62 ns after the clock edge at the slow corner), then through the new select logic and
+its fanout buffers to a first-level data select ``eco12_u_fifo1__2232_`` (``sg13g2_a22oi_1``), which drives
+0.316 pF of wire to the next select (2.99 ns), into ``u_fifo1/queue_word[0][27]``. The next family runs from
+``pop`` through the write decision (``to_sram``, ``write_accept``) into the 9-bit ripple of ``sram_count``. Release
+1.1's ``pop`` reached only the queue's shift selects; the patch also makes the SRAM write and the word count depend
+on it.
+
+Detailed routing of ``eco-4``: 8,966, 3,609, 3,341, 349, 171, 48 and 0 markers after passes 0 to 6; the antenna
+repair then put in 45 diodes, and the routing after it went from 1,309 markers to 5 in seven passes over 35 minutes.
+
+Trials judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Worst setup (ns)
+     - TNS (ns)
+     - Cells added by repair
+     - Outcome
+   * - ``eco-4`` as run
+     - -2.49
+     - -508.8
+     - 442 + 62
+     - the best of the two
+   * - new cells settled by 30 rounds of mean places (a quadratic placement) before legalising
+     - -3.41
+     - -989.8
+     - 426 + 111
+     - rejected: the new cells drew together between their released pins, and the select and data paths into
+       ``u_fifo2`` lengthened (``build/eco/trial``)
+   * - the SRAM write and word count taken ahead of ``pop`` (``eco/trials/rtl_write_select.patch``)
+     - \-
+     - \-
+     - \-
+     - not placed: proved equal to ``eco/rtl.patch`` in the same way, but its synthesis with the top's settings
+       merges the four 32-bit words of each head queue into two 64-bit ones (``queue_word[0][0]`` to
+       ``queue_word[1][63]``), so the register names differ from release 1.1's and ``eco/eco_cones.py`` stops on
+       "registers or ports differ". Either change alone did the same.
+
+What limits the ECO now, from these paths: the released ``pop`` arrives late and the patch puts the SRAM write, the
+word count and every head-queue select behind it; the new select cells are spread between registers that stand
+hundreds of micrometres apart, and the repair can neither buffer the released nets nor move the released cells.
+The next attempt needs the write decision and the count ahead of ``pop`` (the trial patch) with the synthesis
+keeping the head queue's four words apart, so that the register names match release 1.1's; placement of each
+first-level select beside the register it feeds; and the repair round on sign-off's extraction
+(``eco/eco_timing.tcl``).

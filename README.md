@@ -12,9 +12,10 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
 **Status: release 1.1 is the signed-off release (SIGNOFF PASS at `ecp_stripe` and at `gundi_ecp`).** The figures
 below come from one `make -j3 -k signoff` in a clean checkout of commit `aaec222` (runs stripe-26b and top-31b).
-Release 1.2, a functional ECO on release 1.1's routed top, is routed with no DRC marker, LVS, equivalence and frozen
-checks passing, but misses setup by 11.5 ns in its new head-queue logic (run eco-3, `runs/top_eco_12.rst`), so it is
-not signed off.
+Release 1.2, a functional ECO on release 1.1's routed top, is not signed off. Its last signed-off run (eco-3) is routed
+with no DRC marker, LVS, equivalence and frozen checks passing, but misses setup by 11.5 ns in its new head-queue
+logic; run eco-4, with the ECO's own timing repair, reaches -2.49 ns at global route and was stopped in detailed
+routing (`runs/top_eco_12.rst`).
 
 ## Targets and results
 
@@ -71,8 +72,13 @@ Open:
   held, and routing with no DRC marker; sign-off's `frozen`, `equiv`, `rtl`, `lvs`, `drc` and `routing` pass. Open:
   setup at the slow corner is -11.542 ns (typical -3.184 ns) on the new head-queue logic, which the ECO does not yet
   repair; 32 pins over the slew limit, three released merger gates at fanout 9 (8), and four clock pins at the
-  typical corner at 152.6 ps (150). These stand in `signoff/pending`. `make signoff` from a clean clone and
-  `signoff run --release` were not run on release 1.2.
+  typical corner at 152.6 ps (150). These stand in `signoff/pending`. Run eco-4 (thermometer slot count with `pop`
+  selecting last, load buffers on released nets, repair of the new cells at global route) reaches -2.49 ns at
+  global route, limited by the late released `pop` ahead of the SRAM write, the word count and the head-queue
+  selects; it was stopped in detailed routing and not signed off. The repair round on sign-off's extraction
+  (`eco/eco_timing.tcl`) and the trial patch that takes the write decision ahead of `pop`
+  (`eco/trials/rtl_write_select.patch`, whose synthesis renames the head-queue registers) were not run through
+  layout. `make signoff` from a clean clone and `signoff run --release` were not run on release 1.2.
 * Three of release 1.1's clock-tree targets stand in `signoff/pending`, held by leaves that the balance's setup guard
   keeps early: insertion delay 4.475 ns (4.44), skew over both levels at the slow corner 0.595 ns (0.55) and inside
   each stripe 0.278 ns (0.25). `make check-clock-tree` fails on them, so `make signoff` ends with an error.
