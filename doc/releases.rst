@@ -195,8 +195,8 @@ for its read (``eco/rtl.patch``). The stripes and release 1.1's databases are un
 ECO in ``build/eco`` from release 1.1's final top database. It is not signed off yet: run ``eco-3`` is routed with no
 DRC marker and passes ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``drc``, ``bench`` and ``gatesim``, but misses setup in
 the new head-queue logic, which the ECO did not repair then (``runs/top_eco_12.rst``). Run ``eco-4`` repairs the
-new cells at global route and reaches -2.49 ns there (slow corner, flow timing), but was stopped in detailed routing
-and has no sign-off figures; the table keeps ``eco-3``'s.
+new cells at global route and reaches -2.49 ns there and -3.776 ns at sign-off (slow corner; only ``frozen``,
+``slack``, ``electrical`` and ``clocks`` were run on it); the table keeps ``eco-3``'s whole sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -572,12 +572,12 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
    * - ``eco-4``: the same, slot count as a thermometer code with ``pop`` selecting last, load buffers on released
        nets, timing repair of the new cells on their global routes
      - gundi_ecp
-     - detailed routing after the antenna repair, stopped at 5 markers; not signed off
-     - -2.49 (global route)
-     - -508.8 (global route)
+     - routed and finished (no GDS); sign-off in part: ``slack`` and ``electrical`` open, ``frozen`` passes
+     - -2.49 (global route), -3.776 (sign-off)
+     - -508.8 (global route), -687.7 (sign-off)
+     - +0.0895 (sign-off)
      - \-
-     - \-
-     - 0 before the antenna repair, 5 after it
+     - 0
      - 3,093 cone cells, 120 load buffers, 504 repair cells and 45 diodes added, 3,022 taken out
    * - ``eco-4`` placement trial: new cells settled by 30 rounds of mean places before legalising
      - gundi_ecp

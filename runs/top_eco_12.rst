@@ -165,8 +165,8 @@ Changes from ``eco-3``, each from its paths above:
   (``-sequence sizeup,sizedown,buffer,split``); repaired inside the window of the netlist change on placement
   estimates, the session stopped with signal 11 in ``global_route -end_incremental``.
 - ``eco/eco_timing.tcl`` repairs the new cells again on sign-off's extraction of the routed ECO, with the same held
-  cells and nets, and routes their nets again (``ECO_TIMING_ROUNDS`` in ``eco/eco.mk``). It was not run: run
-  ``eco-4`` was stopped before it (below).
+  cells and nets, and routes their nets again (``ECO_TIMING_ROUNDS`` in ``eco/eco.mk``). It was not run: ``make eco``
+  was stopped as it began, and the database before it was finished again by hand (``do-finish``) for sign-off.
 
 The run's own lines (``eco_1_apply.log``)::
 
@@ -193,7 +193,68 @@ its fanout buffers to a first-level data select ``eco12_u_fifo1__2232_`` (``sg13
 on it.
 
 Detailed routing of ``eco-4``: 8,966, 3,609, 3,341, 349, 171, 48 and 0 markers after passes 0 to 6; the antenna
-repair then put in 45 diodes, and the routing after it went from 1,309 markers to 5 in seven passes over 35 minutes.
+repair then put in 45 diodes, and the routing after it went from 1,309 markers to 5 in seven passes and to 0 after
+about 45 minutes, with no antenna violation left. The fill step put back 283,977 released filler cells, left out
+8,165 under new cells and added 6,665.
+
+Sign-off of ``eco-4``, in part (``signoff run signoff/gundi_ecp_eco.toml --only
+frozen,parasitics,slack,electrical,clocks``, out folder ``build/signoff/gundi_ecp_eco_4``; ``drc``, ``lvs``,
+``equiv``, ``rtl``, the bench items, ``goals`` and the project checks were not run on it)::
+
+    PASS  parasitics   3 of 3 items passed, 54 s
+    OPEN  electrical   7 of 19 items passed, 54 s
+            fail slew/func/slow_1p08V_125C: 12 pins over; worst eco12_u_fifo1__2265_/B2 4.315 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst eco12_u_fifo1__2264_/Y 336.9 fF (at most 300)
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_fifo2/queue_valid[0]$_DFF_PN0_/Q 9 (at most 8)
+    OPEN  slack        35 of 36 items passed, 54 s
+            fail setup/func/slow_1p08V_125C: -3.776 ns (at least 0), u_fifo0/read_issue$_DFF_PN0_/Q to
+            u_fifo1/queue_word[0][19]$_DFFE_PP_/D; 590 of 5453 endpoints miss, by 687.7 ns in all
+    PASS  frozen       7 of 7 items passed, 88 s
+            note: placement: frozen.except allows 3022 changes
+    FAIL  clocks       13 of 14 items passed, 101 s
+            fail pending/*: nothing fails under the pending row gundi_ecp_eco:clocks: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``eco-3``
+     - ``eco-4``
+     - Goal
+   * - Setup, func, slow / typical / fast
+     - -11.542 / -3.184 / 1.449 ns
+     - -3.776 / 1.170 / 2.841 ns
+     - 0.649 / 2.233 / 2.870 ns
+   * - Endpoints missing setup (slow)
+     - 640, 3,233 ns in all
+     - 590, 687.7 ns in all
+     - 0
+   * - Hold, worst (fast)
+     - +0.0895 ns
+     - +0.0895 ns
+     - release 1.1 less 0.05 ns
+   * - Slew pins over the limit (slow)
+     - 32, worst 3.437 ns
+     - 12, worst 4.315 ns
+     - 0
+   * - Clock pins over 150 ps
+     - 4 (152.59 ps, typical)
+     - 0
+     - 0
+   * - Cells added / taken out / moved / resized
+     - 3,461 / 3,079 / 0 / 0
+     - 3,717 / 3,022 / 0 / 0
+     - at most 3,800 / 3,836 / 0 / 0
+   * - Nets rerouted
+     - 8,434
+     - 8,716
+     - \-
+
+The clock slew now passes, so its pending row is taken out. ``eco/clock_wires.py`` compares the clock nets' wires
+with the start's: on ``eco_4_routed.odb`` it finds 108 of the 925 clock nets rerouted by the ECO's detailed routing
+(``clknet_leaf_9_clock_tap_east_net`` from 137.4 to 162.5 um, for one); the start against itself gives 0 and the
+stripe's database against the top's start fails, as it should. ``frozen`` keeps the clock tree's cells and
+connections, and does not compare its wires.
 
 Trials judged at global route:
 
@@ -209,7 +270,7 @@ Trials judged at global route:
      - -2.49
      - -508.8
      - 442 + 62
-     - the best of the two
+     - the best of the two; -3.776 ns at sign-off after routing
    * - new cells settled by 30 rounds of mean places (a quadratic placement) before legalising
      - -3.41
      - -989.8

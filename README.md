@@ -14,8 +14,7 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 below come from one `make -j3 -k signoff` in a clean checkout of commit `aaec222` (runs stripe-26b and top-31b).
 Release 1.2, a functional ECO on release 1.1's routed top, is not signed off. Its last signed-off run (eco-3) is routed
 with no DRC marker, LVS, equivalence and frozen checks passing, but misses setup by 11.5 ns in its new head-queue
-logic; run eco-4, with the ECO's own timing repair, reaches -2.49 ns at global route and was stopped in detailed
-routing (`runs/top_eco_12.rst`).
+logic; run eco-4, with the ECO's own timing repair, misses by 3.776 ns at sign-off (`runs/top_eco_12.rst`).
 
 ## Targets and results
 
@@ -74,8 +73,9 @@ Open:
   repair; 32 pins over the slew limit, three released merger gates at fanout 9 (8), and four clock pins at the
   typical corner at 152.6 ps (150). These stand in `signoff/pending`. Run eco-4 (thermometer slot count with `pop`
   selecting last, load buffers on released nets, repair of the new cells at global route) reaches -2.49 ns at
-  global route, limited by the late released `pop` ahead of the SRAM write, the word count and the head-queue
-  selects; it was stopped in detailed routing and not signed off. The repair round on sign-off's extraction
+  global route and -3.776 ns at sign-off (typical 1.170, fast 2.841 ns), limited by the late released `pop` ahead
+  of the SRAM write, the word count and the head-queue selects; 12 slew pins, 2 capacitance pins and one fanout of
+  9 remain, and its clock slew passes. Only `frozen`, `parasitics`, `slack`, `electrical` and `clocks` were run on it. The repair round on sign-off's extraction
   (`eco/eco_timing.tcl`) and the trial patch that takes the write decision ahead of `pop`
   (`eco/trials/rtl_write_select.patch`, whose synthesis renames the head-queue registers) were not run through
   layout. `make signoff` from a clean clone and `signoff run --release` were not run on release 1.2.
