@@ -12,7 +12,7 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
 **Status: release 1.1 is the signed-off release (SIGNOFF PASS at `ecp_stripe` and at `gundi_ecp`).** The figures
 below come from one `make -j3 -k signoff` in a clean checkout of commit `aaec222` (runs stripe-26b and top-31b).
-Release 1.2, a functional ECO on release 1.1's routed top, is not signed off. Its last signed-off run (eco-3) is routed
+Release 1.2, a functional ECO on release 1.1's routed top, is not signed off. The last run with the whole sign-off (eco-3) is routed
 with no DRC marker, LVS, equivalence and frozen checks passing, but misses setup by 11.5 ns in its new head-queue
 logic; run eco-4 (ECO scripts and patches as in commit `d34c606`), with the ECO's own timing repair, misses by
 3.776 ns at sign-off (`runs/top_eco_12.rst`).
