@@ -81,7 +81,8 @@ Ports
      - out
      - 1
      - core
-     - High in every ``clk`` cycle that ends with a rising edge of the AXI clock.
+     - High in every ``clk`` cycle that ends with a rising edge of the AXI clock. It has no meaning while both
+       resets are asserted and up to edge 2 after the first of them is released, counting edges as in Resets.
    * - ``scan_en``
      - in
      - 1
@@ -249,23 +250,25 @@ while ``evt_valid`` is high and ``evt_ready`` is low.
 that the stripes have processed ends with exactly one beat that has ``evt_last`` set, including a frame whose events
 were all dropped.
 
-The output sends one beat in every cycle in which ``evt_ready`` is high and a beat is due, with one stripe idle
-or none. It stands idle only in the cycles that the output guarantee in ``spec.rst`` (Merger) allows: while the
-next event has not reached the merger, while a stripe with no stored word has not passed that event's row, while a
-stripe's next word is in its FIFO's input register, and at a frame's start and end. In release 1.1 a stripe that
-met a full head queue sent its later words through the SRAM while a read was in flight, so with one stripe idle the
-output lost about one cycle in 600. Release 1.2 removes that loss (runs/top_idle_stripe.rst). Each stripe can deliver up to one event per cycle in bursts into its own FIFO
-of 256 words plus a head stage. A word that finds its FIFO full is dropped and counted in ``FULL_DROPk``. A word more
-than one frame ahead of the frame being output is dropped and counted in ``AHEAD_DROPk``, so that a long stall of
-``evt_ready`` cannot confuse frames. A candidate that finds a stripe's candidate queue full is dropped and counted in
-that stripe's ``QUEUE_DROP``.
+While ``evt_ready`` is high, the output sends a beat in every cycle in which a beat is due, except in the cycles
+that the output guarantee in the specification (Merger) allows: while the next event has not reached the merger,
+while a stripe with no stored word has not passed that event's row, while a stripe's next word is in its FIFO's
+input register, and at a frame's start and end.
+
+Each stripe can deliver up to one event per cycle in bursts into its own FIFO of 256 words plus a head stage. A word
+that finds its FIFO full is dropped and counted in ``FULL_DROPk``. A word more than one frame ahead of the frame being
+output is dropped and counted in ``AHEAD_DROPk``, so that a long stall of ``evt_ready`` cannot confuse frames. A word
+more than one frame ahead counts in ``AHEAD_DROPk`` even when its FIFO is full. A candidate that finds a stripe's
+candidate queue full is dropped and counted in that stripe's ``QUEUE_DROP``.
 
 Register map
 ------------
 
 The AXI address is 17 bits. Bits 16:14 select a window: 0 to 3 are stripes 0 to 3, 4 is the top, and 5 to 7 answer
-SLVERR. Only 32-bit accesses exist, and address bits 1:0 are ignored. An offset that is not listed answers SLVERR
-and has no effect. AXI4-Lite allows one access at a time, so two accesses never overlap.
+SLVERR. Only 32-bit accesses exist, and address bits 1:0 are ignored. Byte strobes select the bytes written in
+CTRL, THRESHOLD, STATUS and SCRATCH. A write to a counter clears it whatever its strobes. A write to ID or
+FRAME_COUNT answers OKAY and has no effect. Bits outside the listed fields read 0. An offset that is not listed
+answers SLVERR and has no effect. AXI4-Lite allows one access at a time, so two accesses never overlap.
 
 .. list-table:: Stripe window (base 0x4000 k)
    :header-rows: 1
@@ -323,12 +326,13 @@ and has no effect. AXI4-Lite allows one access at a time, so two accesses never 
      - ID
      - RO
      - 0x45430001
-     -
+     - [31:0] identifier
    * - 0x0004
      - FRAME_COUNT
      - RO
      - 0
-     - frames whose ``evt_last`` beat has left the merger (up to three of them can still be in the output stage)
+     - [31:0] frames whose ``evt_last`` beat has left the merger (up to three of them can still be in the output
+       stage)
    * - 0x0008 + 4k
      - FULL_DROPk
      - RO, write clears
@@ -351,7 +355,7 @@ The maps and the table are SRAMs and are undefined after power-up. Load them bef
 Map and table words
 -------------------
 
-A map or table word is 64 bits. A write to the low half is kept, with its byte strobes, in the stripe's staging
+A map or table word is 64 bits. A write to the low half updates the strobed bytes of the stripe's staging
 register. A write to the high half writes the high half (with its strobes) and the whole staging register to the
 SRAM as one word. The staging register is shared by the three memories of a stripe, so write the low half of a word
 just before its high half. A core reset clears the staging register, so a high half written after a reset without
@@ -397,8 +401,8 @@ When requests meet
    * - Setting a sticky STATUS bit and a write of 1 that clears it, in one cycle
      - The bit stays set.
    * - An access and a core reset
-     - See Resets. An access in progress answers SLVERR. A map or table write that answers SLVERR can have written
-       its word, so the word holds the whole old value or the whole new one.
+     - See Resets. A map or table write that answers SLVERR can have written its word, so the word holds the whole
+       old value or the whole new one.
    * - An access and an AXI reset
      - See Resets. A write whose address and data were both taken before ``axi_rst_n`` fell is carried out, and its
        response is discarded. A write with only one half taken has no effect.
@@ -424,9 +428,10 @@ rising edge at which it is sampled high after the reset.
        every edge from a+4 on.
      - Events of frames that start after the reset.
    * - AXI
-     - The READY outputs are low at every AXI clock edge from a+4 on. An access in progress completes with SLVERR and
-       read data 0. A write that has only its address or only its data takes the other half, at the latest at the
-       first AXI clock edge at or after edge 6, and then completes with SLVERR.
+     - The READY outputs are low at every AXI clock edge from a+4 on. An access whose response appears at an AXI
+       clock edge up to a+5 was carried out before the reset and answers as usual. Every other access in progress
+       completes with SLVERR and read data 0. A write that has only its address or only its data takes the other
+       half, at the latest at the first AXI clock edge at or after edge 6, and then completes with SLVERR.
      - The first AXI clock edge at or after edge 6.
 
 A core reset clears the stripes, the configuration bus and registers, the staging registers, the FIFOs and the

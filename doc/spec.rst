@@ -324,13 +324,12 @@ configuration bus cross the stripe on Metal3 in a band that no SRAM covers, with
 edges. The pixel pins sit on the top edge over the logic that registers them, and ``clk``, ``rst_n`` and ``scan_en``
 on the bottom edge.
 
-The first estimate of the stripe's standard cells was 300,000 um2 with scan, which gave 1.15 mm by 1.15 mm. The
-outline is now derived from the synthesised netlist at P = 2 by ``flow/scripts/stripe_floorplan.py``. The cells take
-431,500 um2, and scan flip-flops and tie cells add 83,100 um2 and 39,500 um2, so the standard cells need 554,000 um2.
-With the SRAMs this is 947,400 um2, and at the starting utilization of 52% the core is 1,822,000 um2. The stripe is
-therefore 1365.6 um wide and 1368.4 um high, with a core of 1346.4 by 1353.2 um. Most of the growth over the first
-estimate is flip-flops, because the line buffer holds about five rows and the kit has no D flip-flop without a
-reset pin.
+The outline is derived from the synthesised netlist at P = 2 by ``flow/scripts/stripe_floorplan.py``. In the first
+synthesis the cells took 431,500 um2, and scan flip-flops and tie cells added 83,100 um2 and 39,500 um2, so the
+standard cells needed 554,000 um2. With the SRAMs this was 947,400 um2, and at the starting utilization of 52% the
+core had to be 1,822,000 um2. The script makes the core about square in whole rows and sites, and adds 9.60 um on
+each side and 7.56 um at the top and bottom. Sized from the netlist of the built stripe, the core is 1351.20 by
+1353.24 um (1,828,498 um2) and the stripe 1370.40 um wide and 1368.36 um high (1,875,201 um2).
 
 Top
 ~~~
@@ -340,10 +339,9 @@ R0 with their pins on the bottom edge. Each FIFO stands above a band of its own,
 write side, read side and SRAM ties in a placement region, so that every net to its pins leaves the band through
 the band's west mouth. A routing strip of 250 um on the column's west side takes the lanes from stripe 3 and holds
 the head stages, the merger and the output stage. The event pins are centred on the band between the second and
-third FIFO. The region is 973 um wide and the west region 120 um. With four stripes of 1365.6 um and channels of
-20.16 um the die is 6675.4 um by 1436.4 um (9.59 mm2), 4.6 to 1. A strip of rows 21 um high above the stripes
-holds the buffers of the pixel inputs, so that they stay above their stripe, and the bottom channel is 30.24 um
-high.
+third FIFO. The region is 973 um wide and the west region 120 um. With the four stripes and channels of 20.16 um
+the die is 6694.56 um by 1436.40 um (9.62 mm2), 4.7 to 1. A strip of rows 21 um high above the stripes holds the
+buffers of the pixel inputs, so that they stay above their stripe, and the bottom channel is 30.24 um high.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -491,15 +489,14 @@ Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 The chip asks for a starting utilization of 52% in each partition and channels of at most 30 um, and the first
-floorplan estimate was a stripe about 1.15 mm square (1.33 mm2) in a die about 5.7 mm by 1.2 mm. From the first
-synthesis at P = 2, the stripe's standard cells need 554,000 um2 and its SRAMs 393,400 um2, so its core must be
-1,822,000 um2 at 52%. In run ``stripe-22`` the core is 1351.20 by 1353.24 um (1,828,498 um2) inside an outline of
-1370.40 by 1368.36 um (1,875,201 um2), and ``make check-utilization`` measures 51.96% at the floorplan. After
-placement, the clock tree, repair and the ECO stage the cells take 770,233 um2 and the SRAMs 393,385 um2, which is
-63.6% of the core at sign-off. In run ``top-25`` four stripes with three channels of 20.16 um take 5,542.08 um of the
-die's 6,694.56 um, and the die is 1,436.40 um high. The 52% starting utilization binds. Because the cells need
-554,000 um2 against the first estimate of 300,000 um2, the stripe came out 19% wider and higher than that estimate,
-and the die is 4.7 to 1 instead of about 4.8 to 1.
+floorplan estimate was a stripe about 1.15 mm square (1.33 mm2), with 300,000 um2 of standard cells including
+scan, in a die about 5.7 mm by 1.2 mm, 4.8 to 1. At the floorplan of run ``stripe-22``, ``make check-utilization``
+measures 51.96% of the core that Floorplan gives. After placement, the clock tree, repair and the ECO stage the cells
+take 770,233 um2 and the SRAMs 393,385 um2, which is 63.6% of the core at sign-off. In run ``top-25`` the four
+stripes and their three channels take 5,542.08 um of the die's width. The 52% starting utilization binds. Because
+the cells needed 554,000 um2 against the first estimate, the stripe came out 19% wider and higher than that estimate,
+and the die is less elongated. Most of that growth is flip-flops, because the line buffer holds about five rows and
+the kit has no D flip-flop without a reset pin.
 
 From run ``stripe-19`` on, the stripe's floorplan leaves two strips of the core without rows, for the wires that
 leave the gap between the two maps: 80 um along the gap's floor (834.48 um long) and 40 um down the offset map's
