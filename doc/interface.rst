@@ -121,8 +121,27 @@ other without gaps, which is 58,600 frames per second.
 The four stripes must receive the same ``valid``, ``row_start`` and ``frame_start`` in every cycle, because the
 halo exchange between neighbouring stripes assumes one schedule. A stripe that sees the controls of either
 neighbour differ from its own sets ``STATUS.misaligned``, so a stray control on one stripe sets the bit in that
-stripe and in each of its neighbours, and in no other stripe. Events near a stripe edge are then unreliable until
-the streams are aligned again.
+stripe and in each of its neighbours, and in no other stripe.
+
+Each stripe keeps its row and frame position from its own controls, in a way that brings it back in step with the
+other stripes after a stray or missing control:
+
+* A ``frame_start`` opens row 0 only outside a frame or inside row 127, and only with ``row_start`` or outside a
+  row. Anywhere else it is ignored, and the beat is taken by its ``row_start``.
+* Within rows 0 to 126, a ``row_start`` opens the next row even while a row is still open, because a beat of that
+  row was lost. A ``row_start`` inside row 127 continues the row.
+* Inside a frame, a beat outside a row opens the next row without ``row_start``, because its ``row_start`` was lost.
+* A frame ends after the last beat of row 127, and beats outside a frame are dropped.
+
+So a stray ``frame_start`` or ``row_start``, a ``valid`` low for one beat inside rows 0 to 126, or a ``row_start``
+missing on a row's first beat, on one stripe, affects only the frame that holds it. Events of that frame in the
+stripe that differs and within two columns of its edges are unreliable, the frame ends on its schedule with one
+``evt_last`` beat, and the frames that follow are exact. These faults are not recovered in this way:
+
+* A beat missing from row 127 leaves that stripe's frame open, so the frame ends only when the next one starts.
+* A whole row missing from one stripe leaves its count one row behind. The stripe then takes the next frame's
+  first row as row 127, drops the rest of that frame, and counts frames one behind until a core reset.
+* A ``frame_start`` missing on one stripe makes it drop that frame and count frames one behind until a core reset.
 
 The frame tag is the number of frame starts since the core reset, minus one, modulo 4. The frame number at the
 output counts frames from 0 after the core reset.

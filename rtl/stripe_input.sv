@@ -65,11 +65,16 @@ module stripe_input
   end
 
   // Classify the registered beat
-  // A frame start always opens row 0. A row start opens the next row only inside an open frame, and beats
-  // outside a row are dropped, so a broken sequence cannot push misaligned rows into the line buffer.
-  assign start_frame = pin_valid & pin_frame_start;
-  assign start_row = pin_valid & pin_row_start & ~pin_frame_start & frame_open & ~row_open & (beat_row != LAST_ROW);
-  assign continue_row = pin_valid & ~pin_row_start & ~pin_frame_start & row_open;
+  // A frame start opens row 0 only outside a frame or inside its last row, and only with a row start or outside a
+  // row. Elsewhere it is stray, the frame tag does not move, and the beat is classified by its row start. Up to
+  // the frame's last row, a row start opens the next row even while the row is still open (a beat of it was lost),
+  // and a beat outside a row opens the next row without one (its row start was lost), so that the row count
+  // follows the stream again from the next row. A row start inside the last row continues it. Beats outside a
+  // frame are dropped.
+  assign start_frame = pin_valid & pin_frame_start & (pin_row_start | ~row_open)
+                     & (~frame_open | (beat_row == LAST_ROW));
+  assign start_row = pin_valid & ~start_frame & frame_open & (beat_row != LAST_ROW) & (pin_row_start | ~row_open);
+  assign continue_row = pin_valid & ~start_frame & ~start_row & row_open;
   assign accept = start_frame | start_row | continue_row;
 
   // Work out the position of the beat

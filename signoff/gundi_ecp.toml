@@ -103,3 +103,41 @@ min = 0.25
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.041
+
+# No output cycle lost with one stripe idle (tests/cases/idle_stripe)
+[[goal]]
+figure = "bench_idle_stripe_lost_cycles"
+max = 0
+
+# Release 1.1's bypass rule planted back into the event FIFO must fail the idle stripe case of the workload run
+[[fault]]
+name = "release_1_1_bypass"
+patch = "tests/faults/release_1_1_bypass.patch"
+fails = "bench:run/test=workload"
+
+# The stripe input's old handling of each stray control, planted back one at a time, must fail the run that
+# holds its test
+[[fault]]
+name = "stray_frame_start"
+patch = "tests/faults/stray_frame_start.patch"
+fails = "bench:run/test=empty,verilator+rand+reset+1"
+
+[[fault]]
+name = "stray_row_start"
+patch = "tests/faults/stray_row_start.patch"
+fails = "bench:run/test=basic,verilator+rand+reset+2,verilator+seed+18"
+
+[[fault]]
+name = "lost_beat"
+patch = "tests/faults/lost_beat.patch"
+fails = "bench:run/test=edges,verilator+rand+reset+2,verilator+seed+35"
+
+[[fault]]
+name = "lost_row_start"
+patch = "tests/faults/lost_row_start.patch"
+fails = "bench:run/test=axi_reset,verilator+rand+reset+2,verilator+seed+6"
+
+[[fault]]
+name = "stray_frame_start_first_beat"
+patch = "tests/faults/stray_frame_start_first_beat.patch"
+fails = "bench:run/test=registers,verilator+rand+reset+2,verilator+seed+24"

@@ -44,6 +44,13 @@ module event_checker
   logic [32:0] custom [$];
   logic [32:0] custom_alternate [$];
 
+  // Chip columns of a frame whose events are not compared (-1 for none), the expected events there, and the
+  // beats that arrived there
+  int plan_skip_first [$];
+  int plan_skip_last [$];
+  int plan_left_out [$];
+  int plan_skipped [$];
+
   // every accepted beat with the edge that took it and its output frame
   int taken_edge [$];
   int taken_frame [$];
@@ -126,6 +133,10 @@ module event_checker
     plan_count.delete();
     custom.delete();
     custom_alternate.delete();
+    plan_skip_first.delete();
+    plan_skip_last.delete();
+    plan_left_out.delete();
+    plan_skipped.delete();
   endtask
 
   // add an output frame to the plan; a negative case frame ends with a marker beat only
@@ -133,6 +144,36 @@ module event_checker
     plan_frame.push_back(case_frame);
     plan_first.push_back(case_frame < 0 ? 0 : frame_first[case_frame]);
     plan_count.push_back(case_frame < 0 ? 1 : int'(frame_beats[case_frame]));
+    compare_all();
+  endtask
+
+  task automatic compare_all();
+    plan_skip_first.push_back(-1);
+    plan_skip_last.push_back(-1);
+    plan_left_out.push_back(0);
+    plan_skipped.push_back(0);
+  endtask
+
+  // Add a case frame whose events in chip columns first_column to last_column are not compared. Any beat may
+  // arrive there, every other event must arrive as expected and in order, and the frame ends with one evt_last.
+  task automatic expect_frame_except(input int case_frame, input int first_column, input int last_column);
+    int left_out = 0;
+    plan_frame.push_back(-2);
+    plan_first.push_back(custom.size());
+    for (int i = 0; i < frame_beats[case_frame]; i++) begin
+      logic [32:0] beat = case_beat(case_frame, i);
+      if (beat[7:0] != 0 && beat[24:18] >= first_column && beat[24:18] <= last_column) begin
+        left_out++;
+      end else if (beat[7:0] != 0) begin
+        custom.push_back(beat);
+        custom_alternate.push_back(beat);
+      end
+    end
+    plan_count.push_back(custom.size() - plan_first[plan_first.size() - 1]);
+    plan_skip_first.push_back(first_column);
+    plan_skip_last.push_back(last_column);
+    plan_left_out.push_back(left_out);
+    plan_skipped.push_back(0);
   endtask
 
   task automatic expect_case();
@@ -150,6 +191,7 @@ module event_checker
     plan_frame.push_back(-2);
     plan_first.push_back(custom.size());
     plan_count.push_back(beats.size());
+    compare_all();
     foreach (beats[i]) begin
       custom.push_back(beats[i]);
       custom_alternate.push_back(alternates[i]);
@@ -235,6 +277,34 @@ module event_checker
       close_frame();
   endtask
 
+  // Compare one accepted beat of a frame with columns left out. Only evt_last ends the frame, because beats in
+  // those columns may follow the last compared event.
+  task automatic take_partial(input logic [31:0] word, input logic last);
+    int column = word[24:18];
+    bit seen_before = position != 0 || plan_skipped[out_frame] != 0;
+    if (word[7:0] != 0 && column >= plan_skip_first[out_frame] && column <= plan_skip_last[out_frame]) begin
+      plan_skipped[out_frame]++;
+    end else if (word[7:0] == 0) begin
+      if (!last || word[31:8] != out_frame[23:0] || seen_before || frame_length(out_frame) != 0)
+        fail($sformatf("frame %0d: unexpected %s", out_frame, describe(word, last)));
+    end else if (position >= frame_length(out_frame)) begin
+      fail($sformatf("frame %0d: %s after all %0d compared events", out_frame, describe(word, last),
+                     frame_length(out_frame)));
+    end else begin
+      logic [32:0] beat = expected_beat(out_frame, position);
+      if (!data_matches(out_frame, position, word))
+        fail($sformatf("frame %0d compared event %0d: expected %s, seen %s", out_frame, position,
+                       describe(beat[31:0], position == frame_length(out_frame) - 1), describe(word, last)));
+      position++;
+    end
+    if (last) begin
+      if (position != frame_length(out_frame))
+        fail($sformatf("frame %0d ended with evt_last after %0d of its %0d compared events", out_frame, position,
+                       frame_length(out_frame)));
+      close_frame();
+    end
+  endtask
+
   // compare one accepted beat against the expected beats of its frame, some of which may have been dropped
   task automatic take_with_drops(input logic [31:0] word, input logic last);
     int found = -1;
@@ -289,6 +359,8 @@ module event_checker
     end
     if (drops_allowed)
       take_with_drops(word, last);
+    else if (plan_skip_last[out_frame] >= 0)
+      take_partial(word, last);
     else
       take_exact(word, last);
   endtask

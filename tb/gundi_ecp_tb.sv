@@ -2484,15 +2484,369 @@ module gundi_ecp_tb;
     end
   endtask
 
+  // Fixed latencies of the output guarantee. The merger can take an event EVENT_LATENCY edges after the edge that
+  // samples its pixel beat, and counts a stripe past row r ROW_LATENCY edges after the edge that samples the first
+  // beat of row r. A beat that it releases is taken OUTPUT_LATENCY edges later while evt_ready is high.
+  localparam int EVENT_LATENCY = 94;
+  localparam int ROW_LATENCY = 99;
+  localparam int OUTPUT_LATENCY = 2;
+  localparam int NEVER = 1 << 30;
+
+  // reasons for an idle output cycle
+  localparam int RELEASED = 0;
+  localparam int NOT_ARRIVED = 1;
+  localparam int ORDER = 2;
+  localparam int ENTERING = 3;
+  localparam int FRAME_OPEN = 4;
+  localparam int FRAME_END = 5;
+  localparam int REASONS = 6;
+  localparam string REASON_NAME [REASONS] = '{"released", "next event not yet at the merger",
+    "a stripe without a stored word has not passed the row", "a word is entering its FIFO",
+    "the frame's first event is not yet taken", "a stripe has not left the frame"};
+
+  // beats of the idle stripe case in output order
+  int beat_frame [$];
+  int beat_stripe [$];
+  int beat_row [$];
+  int beat_reach [$];
+  bit beat_last [$];
+  int next_reach [$][STRIPE_COUNT];
+  int frame_reach [$];
+  int first_take [$];
+  int frame_idle [$];
+
+  // first edge at which the merger counts every stripe past row r of frame f
+  function automatic int row_passed(input int frame, input int row);
+    if (row < 0)
+      return frame == 0 ? 0 : row_passed(frame - 1, FRAME_ROWS - 1);
+    return u_pixels.start_cycle[frame] + 1 + GROUPS * row + ROW_LATENCY;
+  endfunction
+
+  // A stripe's next word sits in its FIFO's input register in the cycle before it can be taken. Its key is not
+  // known then, and the frontier that came with it already counts it, so that stripe holds every pick and the
+  // frame's end.
+  function automatic bit entering(input int reach, input int at);
+    return at == reach - 1;
+  endfunction
+
+  // why event j cannot be taken at this edge
+  function automatic int take_hold(input int j, input int at);
+    if (at < beat_reach[j])
+      return NOT_ARRIVED;
+    for (int e = 0; e < STRIPE_COUNT; e++) begin
+      int reach = next_reach[j][e];
+      if (e == beat_stripe[j] || at >= reach)
+        continue;
+      if (entering(reach, at))
+        return ENTERING;
+      if (at < row_passed(beat_frame[j], e < beat_stripe[j] ? beat_row[j] : beat_row[j] - 1))
+        return ORDER;
+    end
+    return RELEASED;
+  endfunction
+
+  // why the frame whose last beat is k cannot end at this edge
+  function automatic int end_hold(input int k, input int at);
+    if (at <= frame_reach[beat_frame[k]])
+      return NOT_ARRIVED;
+    if (at < row_passed(beat_frame[k], FRAME_ROWS - 1))
+      return FRAME_END;
+    for (int e = 0; e < STRIPE_COUNT; e++)
+      if (entering(next_reach[k][e], at))
+        return ENTERING;
+    return RELEASED;
+  endfunction
+
+  // Why beat k cannot be released at this edge. The merger releases an event when it takes the next one, and the
+  // last beat of a frame when the frame ends.
+  function automatic int release_hold(input int k, input int at);
+    if (first_take[k] >= at)
+      return FRAME_OPEN;
+    if (beat_last[k])
+      return end_hold(k, at);
+    return take_hold(k + 1, at);
+  endfunction
+
+  // List the beats with the edge from which each event can be taken
+  task automatic list_idle_beats();
+    int pending [STRIPE_COUNT];
+    int limit = u_events.taken_edge[meta[3] - 1];
+    beat_frame.delete();
+    beat_stripe.delete();
+    beat_row.delete();
+    beat_reach.delete();
+    beat_last.delete();
+    next_reach.delete();
+    frame_reach.delete();
+    first_take.delete();
+    frame_idle.delete();
+    for (int f = 0; f < meta[0]; f++) begin
+      int count [STRIPE_COUNT] = '{default: 0};
+      frame_reach.push_back(0);
+      for (int i = 0; i < u_events.frame_beats[f]; i++) begin
+        logic [32:0] beat = u_events.case_beat(f, i);
+        int column = beat[24:18];
+        int stripe = column / STRIPE_COLUMNS;
+        int reach = u_pixels.start_cycle[f] + 1 + GROUPS * beat[31:25] + (column % STRIPE_COLUMNS) / PIXELS_PER_CYCLE
+                    + EVENT_LATENCY;
+        beat_frame.push_back(f);
+        beat_last.push_back(beat[32]);
+        beat_row.push_back(beat[31:25]);
+        if (beat[7:0] == 0) begin
+          beat_stripe.push_back(-1);
+          beat_reach.push_back(0);
+        end else begin
+          beat_stripe.push_back(stripe);
+          beat_reach.push_back(reach);
+          if (reach > frame_reach[f])
+            frame_reach[f] = reach;
+          count[stripe]++;
+        end
+      end
+      frame_idle.push_back(-1);
+      for (int e = 0; e < STRIPE_COUNT; e++)
+        if (count[e] == 0)
+          frame_idle[f] = e;
+    end
+
+    // find each stripe's next event after every beat
+    for (int e = 0; e < STRIPE_COUNT; e++)
+      pending[e] = NEVER;
+    for (int j = beat_frame.size() - 1; j >= 0; j--) begin
+      int reaches [STRIPE_COUNT];
+      foreach (pending[e])
+        reaches[e] = pending[e];
+      next_reach.push_front(reaches);
+      if (beat_stripe[j] >= 0)
+        pending[beat_stripe[j]] = beat_reach[j];
+    end
+
+    // Find the first edge at which each frame's first event can be taken. The merger takes it in the cycle that
+    // ends the frame before it, or later. The other beats need no bound, as the merger has taken each of them
+    // by the time it releases the beat before.
+    for (int k = 0; k < beat_frame.size(); k++) begin
+      int take = -1;
+      if (k == 0 || beat_frame[k] != beat_frame[k - 1]) begin
+        int ended = 0;
+        if (k != 0) begin
+          ended = limit;
+          for (int at = row_passed(beat_frame[k - 1], FRAME_ROWS - 1); at < limit; at++)
+            if (end_hold(k - 1, at) == RELEASED) begin
+              ended = at;
+              break;
+            end
+        end
+        take = ended;
+        if (beat_stripe[k] >= 0) begin
+          take = limit;
+          for (int at = ended > beat_reach[k] ? ended : beat_reach[k]; at < limit; at++)
+            if (take_hold(k, at) == RELEASED) begin
+              take = at;
+              break;
+            end
+        end
+      end
+      first_take.push_back(take);
+    end
+  endtask
+
+  // Idle stripe case. For each choice of idle stripe, the other three stripes offer 1.5 events a cycle in segments
+  // of rows. With evt_ready held high, every edge without a beat is an idle cycle that the output guarantee allows,
+  // or a lost one.
+  task automatic test_idle_stripe();
+    int full_drops;
+    int ahead_drops;
+    int queue_drops;
+    int next = 0;
+    int lost = 0;
+    int early = 0;
+    int lost_by_stripe [STRIPE_COUNT] = '{default: 0};
+    int idle_by_reason [REASONS] = '{default: 0};
+    load_case("idle_stripe");
+    watchdog_cycles = cycle + 40 * meta[2] + 2 * meta[0] * (FRAME_CYCLES + meta[1]) + 20000;
+    reset_all();
+    run_setup();
+    u_events.restart();
+    u_events.ready_mode = u_events.READY_HIGH;
+    u_pixels.row_gaps = 0;
+    u_pixels.start_cycle.delete();
+    u_events.expect_case();
+    stream_case();
+    wait_output("idle_stripe");
+    u_events.finish();
+    check_counters(full_drops, ahead_drops, queue_drops);
+    if (u_events.taken_edge.size() != meta[3] || u_events.missing != 0) begin
+      fail($sformatf("%0d of %0d beats taken, the idle cycles cannot be counted", u_events.taken_edge.size(), meta[3]));
+      return;
+    end
+    list_idle_beats();
+
+    // classify every edge up to the last beat
+    for (int at = u_pixels.start_cycle[0] + 1; at <= u_events.taken_edge[meta[3] - 1]; at++) begin
+      int reason = release_hold(next, at - OUTPUT_LATENCY);
+      if (u_events.taken_edge[next] == at) begin
+        if (reason != RELEASED) begin
+          early++;
+          if (early <= 10)
+            fail($sformatf("frame %0d beat %0d left at edge %0d, before the guarantee allows it (%s)",
+                           beat_frame[next], next, at, REASON_NAME[reason]));
+        end
+        next++;
+      end else if (reason != RELEASED) begin
+        idle_by_reason[reason]++;
+      end else begin
+        lost++;
+        if (frame_idle[beat_frame[next]] >= 0)
+          lost_by_stripe[frame_idle[beat_frame[next]]]++;
+        if (lost <= 20)
+          note($sformatf("output cycle lost at edge %0d: frame %0d, beat of row %0d of stripe %0d due, stripe %0d idle",
+                         at, beat_frame[next], beat_row[next], beat_stripe[next], frame_idle[beat_frame[next]]));
+      end
+    end
+
+    // report idle cycles by reason and lost cycles by idle stripe
+    for (int r = 1; r < REASONS; r++)
+      note($sformatf("%0d idle output cycles: %s", idle_by_reason[r], REASON_NAME[r]));
+    for (int e = 0; e < STRIPE_COUNT; e++)
+      note($sformatf("stripe %0d idle: %0d output cycles lost", e, lost_by_stripe[e]));
+    $display("FIGURE idle_stripe_lost_cycles %0d", lost);
+    if (lost > 0)
+      fail($sformatf("the output lost %0d cycles with one stripe idle", lost));
+  endtask
+
+  // Stray pixel controls. In one beat of a frame one stripe sees one control differ from the other three, after
+  // both resets together and with evt_ready high. The frame with the stray is also sent clean, and it must end
+  // no later after the edge that samples its last pixel beat than the clean one does, with one evt_last beat. Its
+  // events in the stripe that differs and within two chip columns of it are not compared, and every other frame
+  // must be exact.
+  localparam int STRAY_WAIT = FRAME_CYCLES;
+
+  // the control that differs
+  localparam int FRAME_START_STRAY = 0;
+  localparam int ROW_START_STRAY = 1;
+  localparam int BEAT_LOST = 2;
+  localparam int ROW_START_LOST = 3;
+  localparam string STRAY_NAME [4] = '{"frame_start high alone", "row_start high alone", "valid low",
+    "row_start low on the first beat"};
+
+  task automatic test_stray(input string name, input int kind, input int stripe, input int row, input int beat,
+                            input int order [$], input int stray_at);
+    logic [2:0] controls;
+    logic [STRIPE_COUNT-1:0] expected = '0;
+    logic [STRIPE_COUNT-1:0] seen;
+    int first_column = stripe * STRIPE_COLUMNS - 2;
+    int last_column = stripe * STRIPE_COLUMNS + STRIPE_COLUMNS + 1;
+    int ends [$];
+    int reference = -1;
+    int deadline;
+    int full_drops;
+    int ahead_drops;
+    int queue_drops;
+    if (first_column < 0)
+      first_column = 0;
+    if (last_column > TILE_COLUMNS - 1)
+      last_column = TILE_COLUMNS - 1;
+    begin_case(name, $sformatf("%s in stripe %0d, beat %0d of row %0d of frame %0d, %0d frames", STRAY_NAME[kind],
+                               stripe, beat, row, stray_at, order.size()));
+    load_case("stray");
+    watchdog_cycles = cycle + 40 * meta[2] + order.size() * (FRAME_CYCLES + meta[1]) + STRAY_WAIT + 20000;
+    reset_all();
+    run_setup();
+    u_events.restart();
+    u_events.ready_mode = u_events.READY_HIGH;
+    u_pixels.row_gaps = 0;
+
+    // change one control of the beat in one stripe
+    controls = {row == 0 && beat == 0, beat == 0, 1'b1};
+    case (kind)
+      FRAME_START_STRAY: controls[2] = 1;
+      ROW_START_STRAY: controls[1] = 1;
+      BEAT_LOST: controls[0] = 0;
+      default: controls[1] = 0;
+    endcase
+    u_pixels.clear_stray_beats();
+    u_pixels.stray_beat(stray_at, row, beat, stripe, controls);
+
+    // the frame with the stray compared outside the stripe, the others exact
+    foreach (order[f]) begin
+      if (f == stray_at)
+        u_events.expect_frame_except(order[f], first_column, last_column);
+      else
+        u_events.expect_frame(order[f]);
+      if (f != stray_at && order[f] == order[stray_at] && reference < 0)
+        reference = f;
+      u_pixels.send(order[f]);
+    end
+
+    // STATUS.misaligned in the stripe and its neighbours, cleared by a write of 1
+    wait_pixels(stray_at, row + 2);
+    for (int k = stripe - 1; k <= stripe + 1; k++)
+      if (k >= 0 && k < STRIPE_COUNT)
+        expected[k] = 1;
+    check_misaligned(expected, $sformatf("%s in stripe %0d", STRAY_NAME[kind], stripe), seen);
+    for (int k = 0; k < STRIPE_COUNT; k++)
+      if (seen[k])
+        write_ok(stripe_address(k, STATUS), 32'h1);
+    check_misaligned('0, "STATUS written with 1", seen);
+
+    // wait for the frames, or a fixed time after the last one should have ended
+    while (u_pixels.busy())
+      @(posedge clk);
+    deadline = u_pixels.start_cycle[order.size() - 1] + FRAME_CYCLES + STRAY_WAIT;
+    while (!u_events.done() && cycle < deadline)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    #1;
+    note($sformatf("%s: %0d of %0d frames out", name, u_events.out_frame, order.size()));
+    u_events.finish();
+    note($sformatf("frame %0d: %0d expected events in chip columns %0d to %0d left out, %0d beats arrived there",
+                   stray_at, u_events.plan_left_out[stray_at], first_column, last_column,
+                   u_events.plan_skipped[stray_at]));
+
+    // edges from the edge that samples each frame's last pixel beat to its evt_last beat
+    foreach (order[f]) begin
+      int ended = -1;
+      foreach (u_events.taken_edge[i])
+        if (u_events.taken_frame[i] == f && u_events.taken_beat[i][32] && ended < 0)
+          ended = u_events.taken_edge[i];
+      ends.push_back(ended < 0 ? -1 : ended - u_pixels.start_cycle[f] - FRAME_CYCLES);
+      if (ended < 0)
+        fail($sformatf("frame %0d has no evt_last beat %0d edges after its last pixel beat", f,
+                       cycle - u_pixels.start_cycle[f] - FRAME_CYCLES));
+      else if (f == stray_at)
+        note($sformatf("frame %0d (case frame %0d, with the stray) ended %0d edges after its last pixel beat", f,
+                       order[f], ends[f]));
+      else
+        note($sformatf("frame %0d (case frame %0d) ended %0d edges after its last pixel beat", f, order[f], ends[f]));
+    end
+    if (reference < 0)
+      fail($sformatf("case frame %0d is not also sent clean", order[stray_at]));
+    else if (ends[stray_at] >= 0 && ends[reference] >= 0 && ends[stray_at] > ends[reference])
+      fail($sformatf("frame %0d with the stray ended %0d edges after its last pixel beat, the same frame sent clean %0d",
+                     stray_at, ends[stray_at], ends[reference]));
+    check_counters(full_drops, ahead_drops, queue_drops);
+    u_pixels.clear_stray_beats();
+    end_case();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "basic";
     note($sformatf("P = %0d, clock period %0.3f ns", PIXELS_PER_CYCLE, period_ns));
     case (test)
-      "basic": run_case("basic", u_events.READY_RANDOM, 1);
-      "edges": run_case("edges", u_events.READY_RANDOM);
+      "basic": begin
+        run_case("basic", u_events.READY_RANDOM, 1);
+        test_stray("stray_row_start", ROW_START_STRAY, 1, 30, 3, '{0, 0}, 0);
+      end
+      "edges": begin
+        run_case("edges", u_events.READY_RANDOM);
+        test_stray("lost_beat", BEAT_LOST, 1, 30, 5, '{1, 1}, 0);
+      end
       "ties": run_case("ties", u_events.READY_RANDOM, 1);
-      "empty": run_case("empty", u_events.READY_HIGH);
+      "empty": begin
+        run_case("empty", u_events.READY_HIGH);
+        test_stray("stray_frame_start", FRAME_START_STRAY, 1, 30, 2, '{0, 0, 1}, 0);
+      end
       "backlog": begin
         run_case("backlog", u_events.READY_HIGH);
         test_frontier();
@@ -2501,19 +2855,32 @@ module gundi_ecp_tb;
         test_registers();
         test_same_edge();
         test_status_clear();
+        test_stray("stray_frame_start_last_beat", FRAME_START_STRAY, 3, 100, GROUPS - 1, '{2, 2}, 0);
+        test_stray("stray_frame_start_first_beat", FRAME_START_STRAY, 0, 64, 0, '{3, 3}, 0);
       end
       "core_reset": begin
         test_core_reset();
         test_core_reset_flow();
         test_core_reset_config();
       end
-      "axi_reset": test_axi_reset();
+      "axi_reset": begin
+        test_axi_reset();
+        test_stray("lost_row_start", ROW_START_LOST, 1, 30, 0, '{0, 0}, 0);
+      end
       "stall": begin
         test_stall();
         test_counter_clear();
       end
-      "overflow": test_overflow();
-      "workload": test_workload();
+      "overflow": begin
+        test_overflow();
+        test_stray("stray_row_start_last_beat", ROW_START_STRAY, 2, 30, GROUPS - 1, '{1, 1}, 1);
+        test_stray("lost_first_beat", BEAT_LOST, 0, 64, 0, '{2, 2}, 0);
+        test_stray("lost_last_beat", BEAT_LOST, 3, 100, GROUPS - 1, '{3, 3}, 0);
+      end
+      "workload": begin
+        test_workload();
+        test_idle_stripe();
+      end
       "map_stream": begin
         test_map_stream();
         test_map_collisions();

@@ -45,6 +45,14 @@ module pixel_source
   int stray_start = -1;
   logic [2:0] stray_controls = '0;
 
+  // Controls of one stripe replaced in one beat of a frame, as {frame_start, row_start, valid}, the frame
+  // counted in send order since start_cycle was last cleared
+  int beat_stray_frame [$];
+  int beat_stray_row [$];
+  int beat_stray_group [$];
+  int beat_stray_stripe [$];
+  logic [2:0] beat_stray_controls [$];
+
   // cycle in which each frame start beat was driven, in send order
   int start_cycle [$];
 
@@ -101,6 +109,10 @@ module pixel_source
       frames_started++;
       start_cycle.push_back(cycle);
     end
+    foreach (beat_stray_frame[i])
+      if (beat_stray_frame[i] == start_cycle.size() - 1 && beat_stray_row[i] == row && beat_stray_group[i] == group)
+        {frame_start[beat_stray_stripe[i]], row_start[beat_stray_stripe[i]], valid[beat_stray_stripe[i]]}
+          = beat_stray_controls[i];
     group++;
     if (group == GROUPS) begin
       group = 0;
@@ -139,6 +151,24 @@ module pixel_source
     stray_stripe = stripe;
     stray_controls = controls;
     stray_start = at;
+  endtask
+
+  // replace the controls of one stripe in one beat of a frame
+  task automatic stray_beat(input int frame, input int frame_row, input int beat, input int stripe,
+                            input logic [2:0] controls);
+    beat_stray_frame.push_back(frame);
+    beat_stray_row.push_back(frame_row);
+    beat_stray_group.push_back(beat);
+    beat_stray_stripe.push_back(stripe);
+    beat_stray_controls.push_back(controls);
+  endtask
+
+  task automatic clear_stray_beats();
+    beat_stray_frame.delete();
+    beat_stray_row.delete();
+    beat_stray_group.delete();
+    beat_stray_stripe.delete();
+    beat_stray_controls.delete();
   endtask
 
   // Inputs change 1 ns after the clock edge, so no beat moves in the time step of the edge that samples it.
