@@ -59,7 +59,12 @@ $(STRIPE_RESULTS)/4_cts.odb:
 # to 0.10 ns, as the first: in a trial of both passes on stripe-25's databases the first pass's reroute took hold
 # from +0.10 to +0.06 ns, and the second pass, at 0.11 ns with 248 hold cells, ended at +0.11 ns at sign-off's
 # extraction, so its own reroute moved hold by less than 5 ps.
+# The second pass's setup repair keeps every buffer, and then sizes up each stage over 0.3 ns of slew on the 20
+# worst paths within 0.1 ns of failing. In run stripe-27 its buffer removal stopped with signal 11
+# (Resizer::stitchTrees, from UnbufferMove), and the pass without it left the configuration station's status
+# registers at -0.396 ns behind a sg13g2_nand3_1 with 1.48 ns of slew on 0.11 pF.
 STRIPE_ECO_SECOND = ECO_SOURCE=5_route.odb ECO_PRE_REPAIR_TCL=flow/ecp_stripe/eco_clock_2.tcl \
+  ECO_SETUP_ARGS=-skip_buffer_removal ECO_STRENGTHEN="0.1 0.3 20" \
   ECO_CLOCK_SLEW_LIMIT=0.2 ECO_CLOCK_OUTLIERS="0.5 0.08 0.2 sg13g2_buf_2 6" ECO_REROUTE_MARKERS=0 ECO_HOLD_MARGIN=0.10
 
 $(STRIPE_RESULTS)/6_final.odb $(STRIPE_RESULTS)/6_final.gds &:
@@ -73,18 +78,35 @@ $(STRIPE_RESULTS)/6_final.odb $(STRIPE_RESULTS)/6_final.gds &:
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 run
 	$(STRIPE) finish
 
-# Hand-off views from the routed stripe, one corner to a session
+# Sign-off's extraction of a routed level, one SPEF file a corner
+# Sign-off extracts with max RC at the slow corner, min RC at the fast one and nominal RC at the typical one. The
+# views, flat timing and the hand-off read these files. Each level's run has an out folder of its own, because a
+# sign-off run empties its whole folder first.
+.PHONY: stripe-parasitics top-parasitics
+PARASITICS_FILES = slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef
+STRIPE_PARASITICS = $(SIGNOFF_OUT)/ecp_stripe.parasitics/parasitics
+STRIPE_SPEF = $(addprefix $(STRIPE_PARASITICS)/,$(PARASITICS_FILES))
+
+stripe-parasitics: $(STRIPE_SPEF)
+
+$(STRIPE_SPEF) &: $(STRIPE_RESULTS)/6_final.odb
+	signoff run signoff/ecp_stripe.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ecp_stripe.parasitics
+	ls -l $(STRIPE_SPEF)
+
+# Hand-off views from the routed stripe, one corner to a session, each on its own corner's parasitics
 # With several corners loaded, every view gets the slow corner's clock-to-output and hides hold at the top.
-# Netlist, SPEF and SDC are the flow's own 6_final files beside them.
+# Netlist and SDC are the flow's own 6_final files beside them.
 stripe-views: $(STRIPE_VIEWS)
 
-$(STRIPE_VIEWS): $(STRIPE_RESULTS)/6_final.odb
+$(STRIPE_VIEWS): $(STRIPE_RESULTS)/6_final.odb $(STRIPE_SPEF)
 	for corner in slow typ fast; do \
-	  $(STRIPE) CORNERS=$$corner RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  $(STRIPE) CORNERS=$$corner VIEWS_PARASITICS=$(STRIPE_PARASITICS) RUN_SCRIPT=flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	  test $(STRIPE_RESULTS)/ecp_stripe_$$corner.lib -nt $(STRIPE_RESULTS)/6_final.odb || exit 1; \
+	  test $(STRIPE_RESULTS)/ecp_stripe_$$corner.lib -nt $(STRIPE_PARASITICS)/$${corner}_*.spef || exit 1; \
 	done
 	ls -l $(STRIPE_RESULTS)/ecp_stripe.lef $(STRIPE_RESULTS)/ecp_stripe_*.lib $(STRIPE_RESULTS)/6_final.v \
-	  $(STRIPE_RESULTS)/6_final.spef $(STRIPE_RESULTS)/6_final.sdc $(STRIPE_RESULTS)/6_final.gds
+	  $(STRIPE_SPEF) $(STRIPE_RESULTS)/6_final.sdc $(STRIPE_RESULTS)/6_final.gds
 
 # Early views from the stripe's clock tree, so that the top can be placed before the stripe is routed
 # A placed database has no tree yet, and its abstract then carries the unbuffered clock net as a 5 to 9 ns
@@ -116,18 +138,30 @@ top-route: $(STRIPE_VIEWS)
 # Routed top, its GDS merged with the stripe's
 top-final: $(TOP_RESULTS)/6_final.odb
 
-# Hand-off views of the routed top, one corner to a session
+# Sign-off's extraction of the routed top, one SPEF file a corner, as for the stripe
+TOP_PARASITICS = $(SIGNOFF_OUT)/gundi_ecp.parasitics/parasitics
+TOP_SPEF = $(addprefix $(TOP_PARASITICS)/,$(PARASITICS_FILES))
+
+top-parasitics: $(TOP_SPEF)
+
+$(TOP_SPEF) &: $(TOP_RESULTS)/6_final.odb
+	signoff run signoff/gundi_ecp.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gundi_ecp.parasitics
+	ls -l $(TOP_SPEF)
+
+# Hand-off views of the routed top, one corner to a session, each on its own corner's parasitics
 TOP_VIEWS = $(TOP_RESULTS)/gundi_ecp.lef
 
 top-views: $(TOP_VIEWS)
 
-$(TOP_VIEWS): $(TOP_RESULTS)/6_final.odb
+$(TOP_VIEWS): $(TOP_RESULTS)/6_final.odb $(TOP_SPEF)
 	for corner in slow typ fast; do \
-	  $(TOP) CORNERS=$$corner RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  $(TOP) CORNERS=$$corner VIEWS_PARASITICS=$(TOP_PARASITICS) RUN_SCRIPT=flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	  test $(TOP_RESULTS)/gundi_ecp_$$corner.lib -nt $(TOP_RESULTS)/6_final.odb || exit 1; \
+	  test $(TOP_RESULTS)/gundi_ecp_$$corner.lib -nt $(TOP_PARASITICS)/$${corner}_*.spef || exit 1; \
 	done
 	ls -l $(TOP_RESULTS)/gundi_ecp.lef $(TOP_RESULTS)/gundi_ecp_*.lib $(TOP_RESULTS)/6_final.v \
-	  $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.gds
+	  $(TOP_SPEF) $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.gds
 
 # The top's ECO runs one mode and one corner a session, each on sign-off's extraction of the database before it:
 # the tap balance with the repair at the slow corner in func mode, then hold passes for the rest.
@@ -167,15 +201,10 @@ $(SIGNOFF_OUT)/ecp_stripe.status: $(STRIPE_VIEWS)
 $(SIGNOFF_OUT)/gundi_ecp.status: $(TOP_VIEWS) $(SIGNOFF_OUT)/ecp_stripe.status
 	signoff run signoff/gundi_ecp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gundi_ecp; echo $$? > $@
 
-# Release 1.2's ECO then runs on the rebuilt top, and its own sign-off and checks follow.
-$(SIGNOFF_OUT)/gundi_ecp_eco.status: $(TOP_VIEWS) $(SIGNOFF_OUT)/gundi_ecp.status
-	$(MAKE) --no-print-directory eco
-	signoff run signoff/gundi_ecp_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gundi_ecp_eco; echo $$? > $@
-
-signoff: $(SIGNOFF_OUT)/ecp_stripe.status $(SIGNOFF_OUT)/gundi_ecp.status $(SIGNOFF_OUT)/gundi_ecp_eco.status
+signoff: $(SIGNOFF_OUT)/ecp_stripe.status $(SIGNOFF_OUT)/gundi_ecp.status
 	status=0; \
 	for file in $^; do echo "$$file: exit $$(cat $$file)"; test "$$(cat $$file)" = 0 || status=1; done; \
-	$(MAKE) --no-print-directory -k checks flat-timing check-clock-tree check-utilization eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k checks flat-timing check-clock-tree check-utilization check-feedthroughs || status=1; \
 	exit $$status
 
 # CI: the stripe through placement, then its constraints by mode, macros and supplies
@@ -194,6 +223,8 @@ cases:
 	python3 model/make_cases.py
 	python3 tests/make_ties_case.py
 	python3 tests/make_counters_case.py
+	python3 tests/make_idle_case.py
+	python3 tests/make_stray_case.py
 
 model-check:
 	python3 model/check_model.py
@@ -206,4 +237,4 @@ clean-top:
 
 # Project checks and continuous integration
 include scripts/checks.mk scripts/timing.mk ci.mk
-include eco/eco.mk scripts/handoff.mk scripts/antenna.mk
+include scripts/handoff.mk scripts/antenna.mk

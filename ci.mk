@@ -3,13 +3,13 @@
 CI_OUT = build/signoff
 CI_CORES ?= 8
 
-.PHONY: ci ci-all ci-model ci-function ci-eco ci-early check-floorplan-stripe
+.PHONY: ci ci-all ci-model ci-function ci-early check-floorplan-stripe
 
 # Run the groups side by side, since the bench runs and the stripe's placement each use few cores at a time
 ci:
 	$(MAKE) --no-print-directory -j3 ci-all
 
-ci-all: ci-model ci-function ci-eco ci-flow ci-early check-floorplan-stripe
+ci-all: ci-model ci-function ci-flow ci-early check-floorplan-stripe
 
 # Check the model and see its check fail on a broken rule
 ci-model:
@@ -22,11 +22,6 @@ ci-model:
 ci-function:
 	signoff run signoff/gundi_ecp.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_OUT)/gundi_ecp.function
 	signoff run signoff/ecp_stripe.toml --only lock,design,bench,coverage -j $(CI_CORES) --out $(CI_OUT)/ecp_stripe.function
-
-# Run lint and the testbench on the ECO's patched copies
-ci-eco:
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/gundi_ecp_eco.toml --only lock,design,bench -j 4 --out $(CI_OUT)/gundi_ecp_eco.function
 
 # Judge the constraints of the placed stripe and of the synthesised top
 # The top is synthesised against stripe views written from the stripe's clock tree, because CI does not route.

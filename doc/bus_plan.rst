@@ -75,11 +75,12 @@ Slack
 -----
 
 ``make flat-timing`` (``scripts/flat_timing.py``) reads the netlists of both levels, links ``gundi_ecp`` with the
-stripe netlist under all four instances, reads the extracted parasitics of the top and of each stripe instance
-(OpenRCX with the flow's rules, one RC corner), and applies the top's constraints of one mode. It times setup and
-hold at the slow and the fast corner in both modes, with the 5% derates of the SDC. The figures below come from the
-run of ``make -j3 -k signoff`` that built ``stripe-22`` and ``top-25`` from a clean checkout, on the final
-databases of both levels.
+stripe netlist under all four instances, reads each corner's parasitics of the top and of each stripe instance as
+sign-off extracts them (max RC at the slow corner, min RC at the fast one, from ``make stripe-parasitics`` and
+``top-parasitics``), prints which files it read at each corner, and applies the top's constraints of one mode. It
+times setup and hold at the slow and the fast corner in both modes, with the 5% derates of the SDC. The figures below
+come from the run of ``make -j3 -k signoff`` that built ``stripe-22`` and ``top-25`` from a clean checkout, on the
+final databases of both levels, and were timed on one nominal extraction of each level at both corners.
 
 Each row gives, for func mode, the hop with the least setup slack and the hop with the least hold slack over both
 corners. On every bus the worst setup hop is at the slow corner and the worst hold hop at the fast corner. Registers

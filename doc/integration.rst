@@ -5,26 +5,24 @@ gundi-ecp is delivered as one hard macro, ``gundi_ecp``, 6694.56 um wide and 143
 partitions inside. This document tells you what the chip around it must provide and what you receive. The ports,
 registers and the behaviour at the ports are specified in ``interface.rst``.
 
-Release 1.1 is the signed-off release. Release 1.2, the functional ECO on its routed top that removes the merger's
-lost output cycles with one stripe idle, is not signed off yet: it misses setup in its new head-queue logic (run
-``eco-3``, ``runs/top_eco_12.rst``), so until it closes you integrate release 1.1's top views (``make handoff`` at
-commit ``aaec222``). Both levels of release 1.1 are signed off: sign-off gives SIGNOFF PASS at ``ecp_stripe`` and at
-``gundi_ecp`` in the run of release 1.1, and every project check passes except three of release 1.1's own clock-tree targets, which the
-requirements' limits do not set (Known limits).
+Release 1.1 is the signed-off release, and you integrate its views (``make handoff`` at commit ``aaec222``). Both
+of its levels are signed off: sign-off gives SIGNOFF PASS at ``ecp_stripe`` and at ``gundi_ecp`` in the run of
+release 1.1, and every project check passes except three of release 1.1's own clock-tree targets, which the
+requirements' limits do not set (Known limits). The RTL of this checkout adds the merger's change that keeps one
+event per cycle with stripes idle and the stripe input's recovery from stray pixel controls (``interface.rst``,
+Pixel stream). It has not been laid out and signed off yet, so its views are not released.
 
-Every figure here comes from that run, one ``make -j3 -k signoff`` from a clean checkout of commit ``aaec222``,
-which built runs ``stripe-26b`` (the stripe) and ``top-31b`` (the top, on the views of ``stripe-26b``), ran sign-off
-on both levels and then the project's checks. The limits that stand are under Known limits.
+Every figure here comes from release 1.1's run, one ``make -j3 -k signoff`` from a clean checkout of commit
+``aaec222``, which built runs ``stripe-26b`` (the stripe) and ``top-31b`` (the top, on the views of ``stripe-26b``),
+ran sign-off on both levels and then the project's checks. That run timed the flat design, the clock tree and the
+stripe's views on one nominal extraction of each level. This checkout takes each corner's own extraction for them,
+and its figures will replace these once its layout is signed off. The limits that stand are under Known limits.
 
 Views
 -----
 
-``make handoff`` collects the views of both levels into ``build/handoff``. From release 1.2 the top's views are
-those of the functional ECO on release 1.1's routed top (``make eco``, database
-``build/eco/flow/results/ihp-sg13g2/gundi_ecp/base/6_final.odb``, sign-off configuration
-``signoff/gundi_ecp_eco.toml``). Its ports, pins, outline, placement of every released cell and clock tree are
-release 1.1's, so a floorplan made for release 1.1 takes it unchanged. The stripe's views are release 1.1's. The
-top's views are the ones you integrate. The stripe's views come with them because the top's netlist holds four instances of ``ecp_stripe``, so a
+``make handoff`` collects the views of both levels into ``build/handoff``. The top's views are the ones you
+integrate. The stripe's views come with them because the top's netlist holds four instances of ``ecp_stripe``, so a
 flat timing run or an LVS run of the macro needs the stripe's netlist and parasitics too.
 
 .. list-table::
@@ -60,13 +58,12 @@ flat timing run or an LVS run of the macro needs the stripe's netlist and parasi
 
 The target depends on ``stripe-views`` and ``top-views``, which write the LEF and the three Liberty files of a level
 one corner to a session from its final database (a session with several corners loaded gives the fast view the slow
-clock-to-output delays). GDS and netlist are the flow's own final files. The parasitics are the ones sign-off
-extracted for its own run of each level, under ``build/signoff/LEVEL/parasitics``. Make never runs sign-off for them,
-because a sign-off run empties its whole folder first, so ``make handoff`` stops when they are missing or older than
-the level's database, and you run ``make signoff``. Missing views and databases are made by the levels' own targets,
-and a file that no target makes, such as a netlist or a Liberty file beside a current LEF, stops the hand-off. The
-views are gathered in ``build/handoff.new`` and replace ``build/handoff`` only when all are there. The target runs
-``make check-feedthroughs`` first.
+clock-to-output delays). Each corner's Liberty file is characterised on that corner's parasitics, as sign-off
+extracts them (max RC at the slow corner, min RC at the fast one, nominal at the typical one), and goes out beside
+them. Make extracts them with ``signoff run --only parasitics`` into ``build/signoff/LEVEL.parasitics``
+(``make stripe-parasitics``, ``top-parasitics``) whenever the level's database changes. GDS and netlist are the
+flow's own final files. The views are gathered in ``build/handoff.new`` and replace ``build/handoff`` only when all
+are there. The target runs ``make check-feedthroughs`` first.
 
 The constraint files are the mode files that sign-off times, ``flow/LEVEL/func.sdc`` and ``shift.sdc``. They take
 every port budget from the register nearest the mean clock arrival (``at_mean_arrival``, from the ``sdc.tcl`` of the
@@ -412,8 +409,9 @@ These limits stand for the release runs ``stripe-26b`` and ``top-31b``:
 * ``THRESHOLD`` must be equal in all four stripes, and the pixel controls of the four stripes must be identical in
   every cycle.
 * In release 1.1, with one stripe idle and the others saturated, the merger loses about one output cycle in 600
-  while a FIFO's next word is still on its way to its head stage (16 cycles in the idle-stripe case). Release 1.2's
-  ECO removes the loss in simulation of its RTL and its final netlist, but is not signed off yet.
+  while a FIFO's next word is still on its way to its head stage. The RTL of this checkout removes the loss, but is
+  not yet laid out.
+* Stray pixel controls that the stripes do not recover from are listed in ``interface.rst`` (Pixel stream).
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no test reaches it. Its two lines
   in ``cfg_station`` are the only ones that line coverage misses at either level (runs ``stripe-26b`` and
   ``top-31b``).

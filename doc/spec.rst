@@ -188,9 +188,9 @@ lanes, and one edge each for the FIFO's input register and its head stage. The r
 ``peak_resolve`` passes the decisions of the row's last column group, 15 edges after its first. The merger releases
 an event at the edge at which it takes the next event of the frame, and the last beat of a frame at the edge at
 which the frame ends, and the beat register and the output register follow. The latencies hold while the rows of a
-frame follow each other without idle cycles and no table access stalls a centroid. The three figures were measured
-on release 1.1's RTL in the idle stripe case of the testbench's workload run. The testbench fails a beat that leaves before the rule allows
-it, so they are exact and not bounds.
+frame follow each other without idle cycles and no table access stalls a centroid. The three figures are measured
+in the idle stripe case of the testbench's workload run. The testbench fails a beat that leaves before the rule
+allows it, so they are exact and not bounds.
 
 Each allowed case is needed for these reasons:
 

@@ -6,8 +6,8 @@ import concurrent.futures
 import os
 import sys
 
-from flat_timing import ROOT, SCRIPTS, Failed, add_view_arguments, prepare_views, read_summary, run_tool, say, \
-    session_env, table
+from flat_timing import ROOT, SCRIPTS, Failed, add_view_arguments, parasitics_table, prepare_views, read_summary, \
+    run_tool, say, session_env, table
 
 WEST_UNITS = ("u_axi_slave", "u_cfg_master", "u_clock_divider", "u_core_reset_sync", "u_axi_reset_sync",
               "u_west_reset_release")
@@ -74,6 +74,7 @@ def main():
     estimated = "placement estimates" in basis
     print()
     print("Parasitics: %s%s" % (" and ".join(sorted(basis)), " (an estimate, not a sign-off result)" if estimated else ""))
+    print(table(["level", "corner", "parasitics"], parasitics_table(views)))
     for corner, rows in results:
         annotation = next((row for row in rows if row[0] == "annotation"), None)
         if annotation is None or int(annotation[1]):

@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -64,13 +65,14 @@ def add_view_arguments(parser):
                         help="top database (default %(default)s)")
     parser.add_argument("--stripe-netlist", help="stripe netlist to use instead of one written from --stripe-odb")
     parser.add_argument("--top-netlist", help="top netlist to use instead of one written from --top-odb")
-    parser.add_argument("--stripe-spef", action="append", default=[], metavar="[CORNER=]FILE",
-                        help="stripe parasitics, for one corner (slow, fast) or both")
-    parser.add_argument("--top-spef", action="append", default=[], metavar="[CORNER=]FILE",
-                        help="top parasitics, for one corner (slow, fast) or both")
-    parser.add_argument("--parasitics", choices=["auto", "extract", "estimate"], default="auto",
-                        help="parasitics from a database: extracted from its routing, estimated from its placement, "
-                             "or auto, which extracts a routed database (default %(default)s)")
+    parser.add_argument("--stripe-spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="stripe parasitics of one corner (slow, fast), given once for each corner")
+    parser.add_argument("--top-spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="top parasitics of one corner (slow, fast), given once for each corner")
+    parser.add_argument("--parasitics", choices=["auto", "estimate"], default="auto",
+                        help="parasitics of a level given no files: auto estimates them from the placement of a "
+                             "database that is not routed and fails on a routed one, estimate always estimates "
+                             "(default %(default)s)")
     # Estimate the top's clock wires on Metal5, as its flow does, because global routing keeps them on Metal4 and
     # Metal5. The platform's generic clock resistance makes the 5 mm spine several times slower.
     parser.add_argument("--top-clock-layer", default="Metal5",
@@ -80,35 +82,74 @@ def add_view_arguments(parser):
     parser.add_argument("--threads", type=int, default=3, help="tool sessions at once (default %(default)s)")
 
 
-def spef_arguments(values, label):
-    """Map corner to file from [CORNER=]FILE arguments."""
+DESIGNS = {"stripe": "ecp_stripe", "top": "gundi_ecp"}
+CORNER_WORDS = ("slow", "typ", "fast")
+
+
+def spef_design(path):
+    """The design name in a SPEF file's header."""
+    with open(path, errors="replace") as stream:
+        for number, line in enumerate(stream):
+            found = re.match(r'\*DESIGN\s+"?([^"\s]+)"?', line)
+            if found:
+                return found.group(1)
+            if number > 50 or line.startswith("*D_NET"):
+                break
+    raise Failed("%s has no *DESIGN line in its header" % path)
+
+
+def spef_arguments(values, level, basis):
+    """Map corner to file from CORNER=FILE arguments, one for each timed corner."""
     files = {}
     for value in values:
-        corner, _, path = value.rpartition("=")
-        for name in ([corner] if corner else ["slow", "fast"]):
-            if name not in CELL_LIBS:
-                raise Failed("unknown corner %s in --%s-spef" % (name, label))
-            files[name] = os.path.abspath(path)
-    for path in files.values():
-        if not os.path.exists(path):
-            raise Failed("missing parasitics %s" % path)
+        corner, _, path = value.partition("=")
+        if not path:
+            raise Failed("--%s-spef %s names no corner; give CORNER=FILE for each of %s"
+                         % (level, value, " and ".join(CELL_LIBS)))
+        if corner not in CELL_LIBS:
+            raise Failed("unknown corner %s in --%s-spef" % (corner, level))
+        if corner in files:
+            raise Failed("--%s-spef gives the %s corner twice" % (level, corner))
+        files[corner] = os.path.abspath(path)
+    if not files:
+        return files
+    lacking = [corner for corner in CELL_LIBS if corner not in files]
+    if lacking:
+        raise Failed("--%s-spef gives no file for the %s corner" % (level, " and ".join(lacking)))
+    for corner, path in files.items():
+        if not os.path.isfile(path):
+            raise Failed("missing %s parasitics of the %s corner: %s" % (level, corner, path))
+        words = set(re.split(r"[_.\-]", os.path.basename(path))) & set(CORNER_WORDS)
+        if words and corner not in words:
+            raise Failed("%s is named for the %s corner but given for the %s corner"
+                         % (path, " and ".join(sorted(words)), corner))
+        design = spef_design(path)
+        if design != DESIGNS[level]:
+            raise Failed("%s holds %s, not the %s %s" % (path, design, level, DESIGNS[level]))
+    if basis == "extracted" and os.path.samefile(files["slow"], files["fast"]):
+        raise Failed("--%s-spef gives the same extraction at both corners: %s" % (level, files["slow"]))
     return files
 
 
 def export_level(level, odb, parasitics, folder, clock_layer=""):
-    """Write a level's netlist and parasitics from its database with OpenROAD."""
+    """Write a level's netlist, and its placement estimates where asked, from its database with OpenROAD."""
     if not os.path.exists(odb):
         raise Failed("missing %s database %s" % (level, odb))
     os.makedirs(folder, exist_ok=True)
+    spef = os.path.join(folder, "parasitics.spef")
+    if os.path.exists(spef):
+        os.remove(spef)
     env = dict(os.environ, VIEWS_ODB=os.path.abspath(odb), VIEWS_OUT=folder, VIEWS_PARASITICS=parasitics,
                VIEWS_LIBS=" ".join(corner_libs("slow")), VIEWS_CLOCK_LAYER=clock_layer, FLOW_HOME=FLOW_HOME)
-    say("views", "%s: writing the netlist and parasitics (%s) from %s" % (level, parasitics, odb))
+    say("views", "%s: writing the netlist%s from %s"
+        % (level, "" if parasitics == "none" else " and placement estimates", odb))
     text = run_tool(["openroad", "-no_init", "-exit", os.path.join(SCRIPTS, "level_views.tcl")], env,
                     os.path.join(folder, "level_views.log"), "openroad on " + level)
     routed = int(text.split(" nets carry routed wires")[0].rsplit(" ", 1)[-1])
-    used = "extract" if "extracted parasitics into" in text else "estimate"
-    say("views", "%s: %d routed nets, %s" % (level, routed, "extracted" if used == "extract" else "placement estimates"))
-    return os.path.join(folder, "netlist.v"), os.path.join(folder, "parasitics.spef"), routed, used
+    say("views", "%s: %d routed nets" % (level, routed))
+    if parasitics != "none" and not os.path.exists(spef):
+        raise Failed("openroad wrote no placement estimates for %s, see %s" % (level, folder))
+    return os.path.join(folder, "netlist.v"), spef, routed
 
 
 def prepare_views(args, out):
@@ -117,28 +158,49 @@ def prepare_views(args, out):
     basis = set()
     for level, odb, netlist, spef_values in (("stripe", args.stripe_odb, args.stripe_netlist, args.stripe_spef),
                                              ("top", args.top_odb, args.top_netlist, args.top_spef)):
-        given = spef_arguments(spef_values, level)
-        if netlist and len(given) != 2:
-            raise Failed("a given %s netlist needs --%s-spef for both corners" % (level, level))
+        given = spef_arguments(spef_values, level, args.given_basis)
+        given_basis = ("extracted parasitics given as files" if args.given_basis == "extracted"
+                       else "placement estimates")
         if netlist:
+            if not given:
+                raise Failed("a given %s netlist needs --%s-spef for both corners" % (level, level))
             if not os.path.exists(netlist):
                 raise Failed("missing %s netlist %s" % (level, netlist))
             views[level] = {"netlist": os.path.abspath(netlist), "spef": given, "source": netlist}
-            basis.add("extracted parasitics given as files" if args.given_basis == "extracted" else "placement estimates")
+            basis.add(given_basis)
+            continue
+        if given:
+            # Refuse parasitics older than the database, which belong to an earlier layout
+            for corner, path in given.items():
+                if os.path.exists(odb) and os.path.getmtime(path) < os.path.getmtime(odb):
+                    raise Failed("%s parasitics of the %s corner %s are older than %s"
+                                 % (level, corner, path, odb))
+            written, _, routed = export_level(level, odb, "none", os.path.join(out, level))
+            views[level] = {"netlist": written, "spef": given, "source": odb, "routed_nets": routed}
+            basis.add(given_basis)
             continue
         clock_layer = args.top_clock_layer if level == "top" else ""
-        written, spef, routed, mode = export_level(level, odb, args.parasitics, os.path.join(out, level), clock_layer)
-        spefs = {corner: given.get(corner, spef) for corner in CELL_LIBS}
-        views[level] = {"netlist": written, "spef": spefs, "source": odb,
+        written, spef, routed = export_level(level, odb, args.parasitics, os.path.join(out, level), clock_layer)
+        views[level] = {"netlist": written, "spef": {corner: spef for corner in CELL_LIBS}, "source": odb,
                         "routed_nets": routed}
-        if mode == "extract":
-            basis.add("extracted parasitics (OpenRCX, the flow's rules, one RC corner)")
-        elif clock_layer:
-            basis.add("placement estimates")
+        basis.add("placement estimates")
+        if clock_layer:
             say("views", "%s: clock wires estimated on %s" % (level, clock_layer))
-        else:
-            basis.add("placement estimates")
+    for level, view in views.items():
+        for corner in CELL_LIBS:
+            say("views", "%s parasitics at the %s corner: %s" % (level, corner, shown(view["spef"][corner])))
     return views, basis
+
+
+def shown(path):
+    """A path relative to the project's root where it lies inside it."""
+    relative = os.path.relpath(path, ROOT)
+    return path if relative.startswith("..") else relative
+
+
+def parasitics_table(views):
+    """Rows of level, corner and parasitics file, for the printed results."""
+    return [[level, corner, shown(view["spef"][corner])] for level, view in views.items() for corner in CELL_LIBS]
 
 
 def session_env(views, mode, corner, folder, extra=None):
@@ -153,6 +215,7 @@ def session_env(views, mode, corner, folder, extra=None):
         "FLAT_ROOT": ROOT,
         "FLAT_SDC": SDC[mode],
         "FLAT_MODE": mode,
+        "FLAT_CORNER": corner,
         "FLAT_OUT": folder,
     })
     env.update(extra or {})
@@ -251,10 +314,16 @@ def main():
     slack_rows = []
     bus_rows = []
     report = {"parasitics": label, "estimated": estimated, "min_slack_ns": args.min_slack,
-              "inputs": {level: view["source"] for level, view in views.items()}, "sessions": []}
+              "inputs": {level: view["source"] for level, view in views.items()},
+              "spef": {level: view["spef"] for level, view in views.items()}, "sessions": []}
     for result in results:
         rows = result["rows"]
         name = "%s/%s/%s" % (result["mode"], result["corner"], result["check"])
+        read = {row[1]: row[2] for row in rows if row[0] == "parasitics" and len(row) == 3}
+        for level, view in views.items():
+            if read.get(level) != view["spef"][result["corner"]]:
+                failures.append("%s: sta read %s parasitics %s, not %s"
+                                % (name, level, read.get(level), view["spef"][result["corner"]]))
         slack = next((row for row in rows if row[0] == "slack"), None)
         annotation = next((row for row in rows if row[0] == "annotation"), None)
         if slack is None or annotation is None:
@@ -295,6 +364,7 @@ def main():
     # Print the results
     print()
     print("Parasitics: %s%s" % (label, " (an estimate, not a sign-off result)" if estimated else ""))
+    print(table(["level", "corner", "parasitics"], parasitics_table(views)))
     print()
     print(table(["mode", "corner", "check", "WNS ns", "TNS ns", "failing"], slack_rows))
     print()

@@ -40,6 +40,12 @@ proc register_pins {kind pattern} {
   return $found
 }
 
+# Record the parasitics of both levels
+emit parasitics top $::env(FLAT_TOP_SPEF)
+emit parasitics stripe $::env(FLAT_STRIPE_SPEF)
+puts "flat_timing: $::env(FLAT_MODE) mode at the $::env(FLAT_CORNER) corner on $::env(FLAT_TOP_SPEF) and\
+  $::env(FLAT_STRIPE_SPEF)"
+
 # Check the parasitics
 set missing [unannotated_loaded_nets $out/unannotated.txt]
 emit annotation [llength $missing] [lrange $missing 0 4]

@@ -82,20 +82,16 @@ foreach net [$block getNets] {
 }
 close $layers_file
 
-# Extract from the routing, or estimate from the placement
+# Estimate from the placement where asked
+# A routed level is timed on sign-off's extraction of each corner instead, which the caller reads.
 if {$parasitics eq "auto"} {
-  set parasitics [expr {$routed ? "extract" : "estimate"}]
-}
-if {$parasitics eq "extract"} {
-  if {!$routed} {
-    puts "level_views: error: extraction asked for, but $odb has no routed wires"
+  if {$routed} {
+    puts "level_views: error: $odb is routed, so give sign-off's extraction of each corner as files"
     exit 1
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/parasitics.spef
-  puts "level_views: extracted parasitics into $out/parasitics.spef"
-} else {
+  set parasitics estimate
+}
+if {$parasitics eq "estimate"} {
   source $platform/setRC.tcl
   if {$::env(VIEWS_CLOCK_LAYER) ne ""} {
     set_wire_rc -clock -layer $::env(VIEWS_CLOCK_LAYER)
@@ -103,5 +99,8 @@ if {$parasitics eq "extract"} {
   }
   estimate_parasitics -placement -spef_file $out/parasitics.spef
   puts "level_views: placement estimates written to $out/parasitics.spef"
+} elseif {$parasitics ne "none"} {
+  puts "level_views: error: unknown parasitics $parasitics, not auto, estimate or none"
+  exit 1
 }
 puts "level_views: done"

@@ -8,8 +8,11 @@ source flow/scripts/global_route_layers.tcl
 # buffered more nets, and at 0.06 the mouth (x 763 to 799 um) kept an overflow of 1 on 20 gcells. Metal3 is 46%
 # used over the stripe, so run stripe-16 routed with no reserve at all.
 # With the gap 240 um tall and a strip without rows along its floor (from run stripe-18), the mouth has 571 Metal3
-# tracks for about 300 nets, and Metal3 keeps a reserve of 0.10 for the detailed router.
-set_global_routing_layer_adjustment Metal3 0.10
+# tracks for about 300 nets. With a reserve of 0.10, the stripe with the mended pixel input kept an overflow of 1 in
+# one gcell at x 550, y 687 um (capacity 14, 15 nets of the line buffer, peak detector and configuration station).
+# A gcell of 7.2 um holds 17 Metal3 tracks, so a reserve of 0.08 left the same capacity, and Metal3 keeps a reserve
+# of 0.05 (one track more in each gcell) for the detailed router.
+set_global_routing_layer_adjustment Metal3 0.05
 
 # Move the cells that repair and hold buffering left on nets across an SRAM
 # Buffers added after placement land on either side of a map and cut a net into pieces that the router cannot

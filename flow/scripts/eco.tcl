@@ -338,16 +338,19 @@ global_route -start_incremental
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 50}]
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 20}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+
+# Pass a pass's own setup repair options, such as -skip_buffer_removal where buffer removal crashes
+set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
 if {$setup_only} {
   if {[info exists ::env(ECO_STRENGTHEN)] && $::env(ECO_STRENGTHEN) ne ""} {
     eco_strengthen_paths {*}$::env(ECO_STRENGTHEN)
     report_worst_slack -max
   }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args
 } elseif {!$hold_only} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   eco_drive_up
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args
   if {[info exists ::env(ECO_STRENGTHEN)] && $::env(ECO_STRENGTHEN) ne ""} {
     eco_strengthen_paths {*}$::env(ECO_STRENGTHEN)
     report_worst_slack -max
