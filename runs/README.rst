@@ -588,6 +588,45 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - \-
      - \-
      - 3,093 cone cells, 112 load buffers, 537 repair cells added
+   * - ``top-early-32``: main's top RTL (release 1.2's head queue in ``rtl/event_fifo.sv``) on views from
+       ``stripe-27``'s clock tree, outside make (``build/early``)
+     - gundi_ecp
+     - global route
+     - +0.017 (after repair)
+     - \-
+     - \-
+     - 0
+     - \-
+     - 8,115,748
+   * - ``stripe-27``: first form of the stripe input's mend (a frame start honoured anywhere with a row start),
+       Metal3 reserve 0.10, then 0.08, then 0.05
+     - ecp_stripe
+     - routed, two ECO passes (the second rerun by hand without buffer removal after signal 11), finished
+     - -1.036 (tree), -0.813 and -2.976 (global route), -0.396 (second ECO pass, sign-off's extraction),
+       -0.09 (final report)
+     - -0.17 (final report)
+     - +0.10 (second ECO pass)
+     - 1 at 0.10 and 0.08 (GRT-0116), 0 at 0.05
+     - 0
+     - 1,085,682
+   * - ``stripe-28``: the mend of ``38cf418``, flow of ``7b05516``
+     - ecp_stripe
+     - in progress (clock tree: +0.263 after repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``top-32``: main's top RTL on ``stripe-27``'s final views (``build/xrun``), to judge the top
+     - gundi_ecp
+     - in progress (global route: 0 overflow)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
@@ -602,7 +641,8 @@ runs ``stripe-23`` and ``stripe-24``), ``top_antenna_strict.rst`` (the strict an
 ``release_1_1_candidate.rst`` (runs ``stripe-25`` and ``top-28``) and ``release_1_1.rst`` (the fourth attempt, runs
 ``stripe-26`` and ``top-29`` to ``top-31``, and the release run). Release 1.2: ``top_idle_stripe.rst`` (the lost
 output cycles with one stripe idle, their cause and the trial fixes) and ``top_eco_12.rst`` (runs ``eco-1`` to
-``eco-4`` and the trials of ``eco-4``).
+``eco-4`` and the trials of ``eco-4``). Main's RTL after release 1.2: ``stripe_input_mend.rst`` (runs ``stripe-27``,
+``stripe-28``, ``top-early-32`` and ``top-32``).
 The release run is one ``make -j3 -k signoff`` from a clean checkout of ``d7f3567`` (runs ``stripe-22`` and
 ``top-25``); ``top_ir.rst`` records the static IR drop and the run before it (``stripe-21`` and ``top-24``, commit
 ``fa9cc2b``). A make signoff writes its sign-off figures to the out folders ``build/signoff/ecp_stripe`` and

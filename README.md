@@ -12,10 +12,10 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
 **Status: release 1.1 is the signed-off release (SIGNOFF PASS at `ecp_stripe` and at `gundi_ecp`).** The figures
 below come from one `make -j3 -k signoff` in a clean checkout of commit `aaec222` (runs stripe-26b and top-31b).
-Release 1.2, a functional ECO on release 1.1's routed top, is not signed off. The last run with the whole sign-off (eco-3) is routed
-with no DRC marker, LVS, equivalence and frozen checks passing, but misses setup by 11.5 ns in its new head-queue
-logic; run eco-4 (ECO scripts and patches as in commit `d34c606`), with the ECO's own timing repair, misses by
-3.776 ns at sign-off (`runs/top_eco_12.rst`).
+The RTL on main adds two changes that are not yet laid out or signed off: the merger's head-queue change that keeps
+one event per cycle with stripes idle (release 1.2, until now an ECO patch) and the stripe input's recovery from
+stray or missing pixel controls. The flow now times the views, flat timing and the clock-tree check on each corner's
+own extraction. Layout runs of this RTL are in progress (`runs/README.rst`).
 
 ## Targets and results
 
@@ -54,10 +54,13 @@ Closed:
 * Specification with the stripe's partition budgets (`doc/spec.rst`), interface with the outcome of every place where
   requests meet (`doc/interface.rst`), review table, bus plan and integration notes, reference model (`model/`) with
   its self-check, and the generated test cases (`tests/cases/`).
-* RTL of both levels at `PIXELS_PER_CYCLE` = 2, frozen at `f2c2b50`. Its one later change (`b056041`, reason in
-  `doc/spec.rst`) registers the configuration station's local response, after the setup report of run stripe-13.
+* RTL of both levels at `PIXELS_PER_CYCLE` = 2, frozen at `f2c2b50`. Its later changes register the configuration
+  station's local response (`b056041`, after the setup report of run stripe-13), keep one event per cycle with
+  stripes idle, and bring a stripe back in step after a stray pixel control (`38cf418`).
 * Self-checking testbench: every run passes, seven from random or all-ones register values, with named cases for
-  requests that meet and for each reset in mid-traffic. The mutant checks pass and coverage is above 90%.
+  requests that meet, for each reset in mid-traffic, for one stripe idle (no lost output cycle) and for stray or
+  missing pixel controls, and six faults that plant the old rules back (`tests/faults/`). On release 1.1's RTL the
+  mutant checks pass and coverage is above 90%; on main's RTL they run in CI.
 * Constraints by mode (func, shift), the flow of both levels to GDS with its ECO stage (`flow/scripts/eco.tcl`), the
   floorplan and scan target script, `make signoff` and `make handoff` (22 views, after `make check-feedthroughs`).
 * Every project check of the release run except `make check-clock-tree`, and release 1.1's power, area, setup, hold,
@@ -66,20 +69,18 @@ Closed:
 
 Open:
 
-* Release 1.2 (run eco-3 of the ECO stage, `make eco`, configuration `signoff/gundi_ecp_eco.toml`). Done: the
-  idle-stripe case and the output guarantee (`doc/spec.rst`, Merger), with 16 lost cycles on release 1.1's RTL and
-  none with `eco/rtl.patch` in all twelve bench runs; the ECO's netlist change, placement with every released cell
-  held, and routing with no DRC marker; sign-off's `frozen`, `equiv`, `rtl`, `lvs`, `drc` and `routing` pass. Open:
-  setup at the slow corner is -11.542 ns (typical -3.184 ns) on the new head-queue logic, which the ECO does not yet
-  repair; 32 pins over the slew limit, three released merger gates at fanout 9 (8), and four clock pins at the
-  typical corner at 152.6 ps (150). These stand in `signoff/pending`. Run eco-4 (thermometer slot count with `pop`
-  selecting last, load buffers on released nets, repair of the new cells at global route) reaches -2.49 ns at
-  global route and -3.776 ns at sign-off (typical 1.170, fast 2.841 ns), limited by the late released `pop` ahead
-  of the SRAM write, the word count and the head-queue selects; 12 slew pins, 2 capacitance pins and one fanout of
-  9 remain, and its clock slew passes. Only `frozen`, `parasitics`, `slack`, `electrical` and `clocks` were run on it. The repair round on sign-off's extraction
-  (`eco/eco_timing.tcl`) and the trial patch that takes the write decision ahead of `pop`
-  (`eco/trials/rtl_write_select.patch`, whose synthesis renames the head-queue registers) were not run through
-  layout. `make signoff` from a clean clone and `signoff run --release` were not run on release 1.2.
+* Layout and sign-off of main's RTL. Run stripe-27 (before the last form of the stripe input's mend) routed after
+  one change of the Metal3 reserve and one crash in its second ECO pass, and left the configuration station's status
+  registers at -0.396 ns on the ECO's estimate; run stripe-28 (the RTL of `38cf418`, flow of `7b05516`) is in
+  progress, and top-32 runs on stripe-27's views to judge the top (`runs/stripe_input_mend.rst`). No sign-off, flat
+  timing, clock-tree figure or view of either level has been made from main's RTL yet, so the table above and
+  `doc/integration.rst` give release 1.1's figures, timed on one nominal extraction of each level.
+* Release 1.2's functional ECO on release 1.1's routed top (`eco/`, runs eco-1 to eco-4, `runs/top_eco_12.rst`)
+  missed setup by 3.776 ns at sign-off and is no longer built. Its scripts, patches and sign-off configuration stay
+  in `eco/` and run at commit `4aea491` (`make eco`), where the configuration stood in `signoff/` and `designs/`.
+  Its change is now in `rtl/event_fifo.sv`.
+* Stray pixel controls that a stripe does not recover from (a beat lost from row 127, a whole row lost, a lost
+  `frame_start`) are listed in `doc/interface.rst` (Pixel stream); no test covers them.
 * Three of release 1.1's clock-tree targets stand in `signoff/pending`, held by leaves that the balance's setup guard
   keeps early: insertion delay 4.475 ns (4.44), skew over both levels at the slow corner 0.595 ns (0.55) and inside
   each stripe 0.278 ns (0.25). `make check-clock-tree` fails on them, so `make signoff` ends with an error.
@@ -114,8 +115,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in `
 | Target | Does |
 |---|---|
 | `make -j3 -k signoff` | rebuilds both levels to GDS, runs `signoff` on each (the stripe's beside the top's flow) and then the project's checks |
-| `make handoff` | gathers both levels' GDS, LEF, Liberty, netlist, sign-off SPEF and SDC into `build/handoff` |
-| `make eco` | runs release 1.2's ECO on release 1.1's routed top, with the patches in `eco/` applied to copies of the RTL and testbench under `build/eco/src` |
+| `make handoff` | gathers both levels' GDS, LEF, Liberty and SPEF of each corner, netlist and SDC into `build/handoff` |
+| `make stripe-parasitics`, `top-parasitics` | each corner's extraction of a routed level, as sign-off makes it, for the views, flat timing and the clock-tree check |
 | `make ci` | the model check, the testbench with coverage and mutants, the stripe through placement and the early sign-off of both levels |
 | `make check-latency`, `check-x`, `check-scan`, `check-cells` | latency, four-state and scan-flush simulations, hold and tie cell counts |
 | `make flat-timing`, `check-clock-tree`, `check-utilization`, `check-floorplan` | flat timing, clock tree, utilization, floorplan and scan targets |
@@ -123,4 +124,4 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in `
 ## Releases
 
 Releases 1.0 (`d7f3567`) and 1.1 (`aaec222`) are rebuilt by `make -j3 -k signoff` in a clean clone checked out at
-their commit, as `doc/releases.rst` describes together with the figures of every release.
+their commit, and release 1.2's ECO by `make eco` at `4aea491`, as `doc/releases.rst` describes together with the figures of every release.
