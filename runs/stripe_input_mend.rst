@@ -1,5 +1,5 @@
 Layout of main's RTL: the stripe input's mend and release 1.2's head queue
-=========================================================================
+==========================================================================
 
 Main's RTL differs from release 1.1 in two places: ``rtl/event_fifo.sv`` holds release 1.2's head-queue change,
 until then an ECO patch, and ``rtl/stripe_input.sv`` brings a stripe back in step after a stray or missing pixel
