@@ -141,3 +141,10 @@ fails = "bench:run/test=axi_reset,verilator+rand+reset+2,verilator+seed+6"
 name = "stray_frame_start_first_beat"
 patch = "tests/faults/stray_frame_start_first_beat.patch"
 fails = "bench:run/test=registers,verilator+rand+reset+2,verilator+seed+24"
+
+# A frame start taken only outside a frame, planted into the stripe input, must fail the run that holds the test of
+# a beat lost from row 127
+[[fault]]
+name = "lost_beat_last_row"
+patch = "tests/faults/lost_beat_last_row.patch"
+fails = "bench:run/test=edges,verilator+rand+reset+2,verilator+seed+35"

@@ -2718,7 +2718,8 @@ module gundi_ecp_tb;
   // both resets together and with evt_ready high. The frame with the stray is also sent clean, and it must end
   // no later after the edge that samples its last pixel beat than the clean one does, with one evt_last beat. Its
   // events in the stripe that differs and within two chip columns of it are not compared, and every other frame
-  // must be exact.
+  // must be exact. A beat lost from row 127 leaves the stripe's frame open, so that frame may end only after the
+  // next frame starts, and then still with one evt_last beat.
   localparam int STRAY_WAIT = FRAME_CYCLES;
 
   // the control that differs
@@ -2728,6 +2729,27 @@ module gundi_ecp_tb;
   localparam int ROW_START_LOST = 3;
   localparam string STRAY_NAME [4] = '{"frame_start high alone", "row_start high alone", "valid low",
     "row_start low on the first beat"};
+
+  // Compare the late end of a frame whose row 127 stayed open with the start of the frame that follows it
+  task automatic check_late_end(input int frame, input int ended, input int clean);
+    int next_start;
+    int after_start;
+    if (frame + 1 >= u_pixels.start_cycle.size()) begin
+      fail($sformatf("no frame started after frame %0d to end it", frame));
+      return;
+    end
+    if (ended < 0)
+      return;
+
+    // count from the edge that samples the next frame's first beat
+    next_start = u_pixels.start_cycle[frame + 1] + 1;
+    after_start = u_pixels.start_cycle[frame] + FRAME_CYCLES + ended - next_start;
+    note($sformatf("frame %0d ended %0d edges after frame %0d started; the same frame sent clean ended %0d edges %s",
+                   frame, after_start, frame + 1, clean, "after its last pixel beat"));
+    if (after_start <= 0)
+      fail($sformatf("frame %0d ended %0d edges after its last pixel beat, before frame %0d started with row 127 open",
+                     frame, ended, frame + 1));
+  endtask
 
   task automatic test_stray(input string name, input int kind, input int stripe, input int row, input int beat,
                             input int order [$], input int stray_at);
@@ -2742,6 +2764,7 @@ module gundi_ecp_tb;
     int full_drops;
     int ahead_drops;
     int queue_drops;
+    bit ends_late = kind == BEAT_LOST && row == FRAME_ROWS - 1;
     if (first_column < 0)
       first_column = 0;
     if (last_column > TILE_COLUMNS - 1)
@@ -2750,6 +2773,9 @@ module gundi_ecp_tb;
                                stripe, beat, row, stray_at, order.size()));
     load_case("stray");
     watchdog_cycles = cycle + 40 * meta[2] + order.size() * (FRAME_CYCLES + meta[1]) + STRAY_WAIT + 20000;
+    if (ends_late)
+      note($sformatf("frame %0d stays open in stripe %0d until frame %0d starts, so it may end late", stray_at, stripe,
+                     stray_at + 1));
     reset_all();
     run_setup();
     u_events.restart();
@@ -2779,7 +2805,10 @@ module gundi_ecp_tb;
     end
 
     // STATUS.misaligned in the stripe and its neighbours, cleared by a write of 1
-    wait_pixels(stray_at, row + 2);
+    if (row + 2 < FRAME_ROWS)
+      wait_pixels(stray_at, row + 2);
+    else
+      wait_pixels(stray_at + 1, 1);
     for (int k = stripe - 1; k <= stripe + 1; k++)
       if (k >= 0 && k < STRIPE_COUNT)
         expected[k] = 1;
@@ -2813,6 +2842,9 @@ module gundi_ecp_tb;
       if (ended < 0)
         fail($sformatf("frame %0d has no evt_last beat %0d edges after its last pixel beat", f,
                        cycle - u_pixels.start_cycle[f] - FRAME_CYCLES));
+      else if (f == stray_at && ends_late)
+        note($sformatf("frame %0d (case frame %0d, with the lost beat) ended %0d edges after its last pixel beat, %s",
+                       f, order[f], ends[f], "late as documented, because row 127 stayed open"));
       else if (f == stray_at)
         note($sformatf("frame %0d (case frame %0d, with the stray) ended %0d edges after its last pixel beat", f,
                        order[f], ends[f]));
@@ -2821,6 +2853,8 @@ module gundi_ecp_tb;
     end
     if (reference < 0)
       fail($sformatf("case frame %0d is not also sent clean", order[stray_at]));
+    else if (ends_late)
+      check_late_end(stray_at, ends[stray_at], ends[reference]);
     else if (ends[stray_at] >= 0 && ends[reference] >= 0 && ends[stray_at] > ends[reference])
       fail($sformatf("frame %0d with the stray ended %0d edges after its last pixel beat, the same frame sent clean %0d",
                      stray_at, ends[stray_at], ends[reference]));
@@ -2841,6 +2875,7 @@ module gundi_ecp_tb;
       "edges": begin
         run_case("edges", u_events.READY_RANDOM);
         test_stray("lost_beat", BEAT_LOST, 1, 30, 5, '{1, 1}, 0);
+        test_stray("lost_beat_last_row", BEAT_LOST, 3, FRAME_ROWS - 1, GROUPS / 2, '{2, 2, 3}, 0);
       end
       "ties": run_case("ties", u_events.READY_RANDOM, 1);
       "empty": begin
