@@ -611,22 +611,22 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 1,085,682
    * - ``stripe-28``: the mend of ``38cf418``, flow of ``7b05516``
      - ecp_stripe
-     - in progress (clock tree: +0.263 after repair)
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-   * - ``top-32``: main's top RTL on ``stripe-27``'s final views (``build/xrun``), to judge the top
-     - gundi_ecp
-     - in progress (global route: 0 overflow)
-     - \-
-     - \-
+     - routed and finished, ECO passes in progress
+     - +0.263 (tree), +0.56 (final report before the ECO passes)
+     - 0.00 (final report)
      - \-
      - 0
      - \-
      - \-
+   * - ``top-32``: main's top RTL on ``stripe-27``'s final views (``build/xrun``), to judge the top
+     - gundi_ecp
+     - routed, five ECO passes, finished; sign-off's ``parasitics``, ``slack``, ``electrical`` and ``clocks`` pass
+     - -0.32 (final report before the ECO passes), +0.521 (sign-off)
+     - \-
+     - +0.064 (sign-off)
+     - 0
+     - 0
+     - 8,115,822
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and

@@ -69,12 +69,15 @@ Closed:
 
 Open:
 
-* Layout and sign-off of main's RTL. Run stripe-27 (before the last form of the stripe input's mend) routed after
-  one change of the Metal3 reserve and one crash in its second ECO pass, and left the configuration station's status
-  registers at -0.396 ns on the ECO's estimate; run stripe-28 (the RTL of `38cf418`, flow of `7b05516`) is in
-  progress, and top-32 runs on stripe-27's views to judge the top (`runs/stripe_input_mend.rst`). No sign-off, flat
-  timing, clock-tree figure or view of either level has been made from main's RTL yet, so the table above and
-  `doc/integration.rst` give release 1.1's figures, timed on one nominal extraction of each level.
+* Layout and sign-off of main's RTL. Run top-32 (main's top on the views of stripe-27, a stripe of the first form
+  of the mend) passes sign-off's `slack`, `electrical` and `clocks` with +0.521 ns of setup and +0.064 ns of hold,
+  so release 1.2's head queue meets timing in a full run where the ECO did not. Run stripe-27 left the
+  configuration station's status registers at -0.396 ns on the ECO's estimate, and on it flat timing on each
+  corner's extraction read -0.455 ns of setup (those paths) and +0.061 ns of hold, and the clock tree 5.033 ns of
+  insertion delay and 0.527 ns of skew inside each stripe at the slow corner. Run stripe-28 (the RTL of `38cf418`,
+  flow of `7b05516`) was in its ECO passes when this was written (`runs/stripe_input_mend.rst`). No whole sign-off
+  or view of main's RTL exists yet, so the table above and `doc/integration.rst` give release 1.1's figures, timed on
+  one nominal extraction of each level.
 * Release 1.2's functional ECO on release 1.1's routed top (`eco/`, runs eco-1 to eco-4, `runs/top_eco_12.rst`)
   missed setup by 3.776 ns at sign-off and is no longer built. Its scripts, patches and sign-off configuration stay
   in `eco/` and run at commit `4aea491` (`make eco`), where the configuration stood in `signoff/` and `designs/`.
