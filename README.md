@@ -89,6 +89,9 @@ Open:
   each stripe 0.278 ns (0.25). `make check-clock-tree` fails on them, so `make signoff` ends with an error.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it (`doc/spec.rst`).
 * Four general and three control mutants of the stripe survive, and three and two of the top (`runs/mutants.rst`).
+  On main's RTL (`38cf418`) the top's mutant check passed with three general and two control survivors; one of them, the last-row
+  term of the stripe input's frame start stuck at 0, makes the test added in `a3f689e` fail, which a mutant run has
+  not yet confirmed.
 * The top's IR analysis counts each stripe's current at one node, and no analysis of both levels together exists, so
   each level keeps its own share of 1.5% (`runs/top_ir.rst`).
 * The strict antenna deck (`make check-antenna-strict`, outside `make signoff`) passes on run top-31's GDS at 200.6
