@@ -281,32 +281,48 @@ module gundi_ecp_tb;
                      address, waited, bound));
   endtask
 
+  // Each call of a task is copied into its caller when the bench is built, and with hundreds of accesses inline
+  // the bench's process took the C++ compiler a quarter of an hour. Inside a fork each copy of an access becomes a
+  // coroutine of its own, which runs just as the inline code would.
   task automatic write_ok(input logic [16:0] address, input logic [31:0] value);
-    logic [1:0] response;
-    u_axi.write(address, value, response);
-    if (response !== OKAY)
-      fail($sformatf("write 0x%08h to 0x%05h answered %b", value, address, response));
-    else
-      remember_write(address, value);
-    if (is_map(address))
-      check_map_latency(address, 0);
+    fork
+      begin
+        logic [1:0] response;
+        u_axi.write(address, value, response);
+        if (response !== OKAY)
+          fail($sformatf("write 0x%08h to 0x%05h answered %b", value, address, response));
+        else
+          remember_write(address, value);
+        if (is_map(address))
+          check_map_latency(address, 0);
+      end
+    join
   endtask
 
   task automatic read_ok(input logic [16:0] address, output logic [31:0] value);
-    logic [1:0] response;
-    u_axi.read(address, value, response);
-    if (response !== OKAY)
-      fail($sformatf("read of 0x%05h answered %b", address, response));
-    if (is_map(address))
-      check_map_latency(address, 1);
+    fork
+      begin
+        logic [1:0] response;
+        u_axi.read(address, value, response);
+        if (response !== OKAY)
+          fail($sformatf("read of 0x%05h answered %b", address, response));
+        if (is_map(address))
+          check_map_latency(address, 1);
+      end
+    join
   endtask
 
   task automatic read_check(input logic [16:0] address, input logic [31:0] expected, input logic [31:0] mask,
                             input string what);
-    logic [31:0] value;
-    read_ok(address, value);
-    if ((value & mask) !== (expected & mask))
-      fail($sformatf("%s (0x%05h): read 0x%08h, expected 0x%08h", what, address, value & mask, expected & mask));
+    fork
+      begin
+        logic [31:0] value;
+        read_ok(address, value);
+        if ((value & mask) !== (expected & mask))
+          fail($sformatf("%s (0x%05h): read 0x%08h, expected 0x%08h", what, address, value & mask,
+                         expected & mask));
+      end
+    join
   endtask
 
   task automatic expect_slverr(input logic [16:0] address);
@@ -2863,25 +2879,41 @@ module gundi_ecp_tb;
     end_case();
   endtask
 
+  // Stray control cases, each run after the other tests of its run. Verilator copies a task into every place
+  // that calls it, so the cases are listed here and test_stray is called from one place.
+  typedef struct {
+    string run;
+    string name;
+    int kind;
+    int stripe;
+    int row;
+    int beat;
+    int order [$];
+    int stray_at;
+  } stray_case_t;
+
+  stray_case_t stray_cases [10] = '{
+    '{"basic", "stray_row_start", ROW_START_STRAY, 1, 30, 3, '{0, 0}, 0},
+    '{"edges", "lost_beat", BEAT_LOST, 1, 30, 5, '{1, 1}, 0},
+    '{"edges", "lost_beat_last_row", BEAT_LOST, 3, FRAME_ROWS - 1, GROUPS / 2, '{2, 2, 3}, 0},
+    '{"empty", "stray_frame_start", FRAME_START_STRAY, 1, 30, 2, '{0, 0, 1}, 0},
+    '{"registers", "stray_frame_start_last_beat", FRAME_START_STRAY, 3, 100, GROUPS - 1, '{2, 2}, 0},
+    '{"registers", "stray_frame_start_first_beat", FRAME_START_STRAY, 0, 64, 0, '{3, 3}, 0},
+    '{"axi_reset", "lost_row_start", ROW_START_LOST, 1, 30, 0, '{0, 0}, 0},
+    '{"overflow", "stray_row_start_last_beat", ROW_START_STRAY, 2, 30, GROUPS - 1, '{1, 1}, 1},
+    '{"overflow", "lost_first_beat", BEAT_LOST, 0, 64, 0, '{2, 2}, 0},
+    '{"overflow", "lost_last_beat", BEAT_LOST, 3, 100, GROUPS - 1, '{3, 3}, 0}
+  };
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "basic";
     note($sformatf("P = %0d, clock period %0.3f ns", PIXELS_PER_CYCLE, period_ns));
     case (test)
-      "basic": begin
-        run_case("basic", u_events.READY_RANDOM, 1);
-        test_stray("stray_row_start", ROW_START_STRAY, 1, 30, 3, '{0, 0}, 0);
-      end
-      "edges": begin
-        run_case("edges", u_events.READY_RANDOM);
-        test_stray("lost_beat", BEAT_LOST, 1, 30, 5, '{1, 1}, 0);
-        test_stray("lost_beat_last_row", BEAT_LOST, 3, FRAME_ROWS - 1, GROUPS / 2, '{2, 2, 3}, 0);
-      end
+      "basic": run_case("basic", u_events.READY_RANDOM, 1);
+      "edges": run_case("edges", u_events.READY_RANDOM);
       "ties": run_case("ties", u_events.READY_RANDOM, 1);
-      "empty": begin
-        run_case("empty", u_events.READY_HIGH);
-        test_stray("stray_frame_start", FRAME_START_STRAY, 1, 30, 2, '{0, 0, 1}, 0);
-      end
+      "empty": run_case("empty", u_events.READY_HIGH);
       "backlog": begin
         run_case("backlog", u_events.READY_HIGH);
         test_frontier();
@@ -2890,28 +2922,18 @@ module gundi_ecp_tb;
         test_registers();
         test_same_edge();
         test_status_clear();
-        test_stray("stray_frame_start_last_beat", FRAME_START_STRAY, 3, 100, GROUPS - 1, '{2, 2}, 0);
-        test_stray("stray_frame_start_first_beat", FRAME_START_STRAY, 0, 64, 0, '{3, 3}, 0);
       end
       "core_reset": begin
         test_core_reset();
         test_core_reset_flow();
         test_core_reset_config();
       end
-      "axi_reset": begin
-        test_axi_reset();
-        test_stray("lost_row_start", ROW_START_LOST, 1, 30, 0, '{0, 0}, 0);
-      end
+      "axi_reset": test_axi_reset();
       "stall": begin
         test_stall();
         test_counter_clear();
       end
-      "overflow": begin
-        test_overflow();
-        test_stray("stray_row_start_last_beat", ROW_START_STRAY, 2, 30, GROUPS - 1, '{1, 1}, 1);
-        test_stray("lost_first_beat", BEAT_LOST, 0, 64, 0, '{2, 2}, 0);
-        test_stray("lost_last_beat", BEAT_LOST, 3, 100, GROUPS - 1, '{3, 3}, 0);
-      end
+      "overflow": test_overflow();
       "workload": begin
         test_workload();
         test_idle_stripe();
@@ -2922,6 +2944,10 @@ module gundi_ecp_tb;
       end
       default: fail($sformatf("no test named %s", test));
     endcase
+    foreach (stray_cases[i])
+      if (stray_cases[i].run == test)
+        test_stray(stray_cases[i].name, stray_cases[i].kind, stray_cases[i].stripe, stray_cases[i].row,
+                   stray_cases[i].beat, stray_cases[i].order, stray_cases[i].stray_at);
     if (total_errors() == 0) begin
       note("passed");
       $display("BENCH PASS");
