@@ -1,4 +1,5 @@
 name,figure,value
+ecp_stripe,bench_idle_stripe_lost_cycles,0
 ecp_stripe,bench_measure_from_ns,27473.9
 ecp_stripe,bench_measure_to_ns,78680.2
 ecp_stripe,bench_output_events_per_cycle,1
@@ -14,13 +15,14 @@ ecp_stripe,power_mw,51.7295
 ecp_stripe,setup_slack_ns,0.310671
 ecp_stripe,synth_cells,24181
 ecp_stripe,timed_endpoints,25337
-ecp_stripe,wire_length_um,2.57831e+06
+ecp_stripe,wire_length_um,2.64309e+06
+gundi_ecp,bench_idle_stripe_lost_cycles,0
 gundi_ecp,bench_measure_from_ns,27473.9
 gundi_ecp,bench_measure_to_ns,78680.2
 gundi_ecp,bench_output_events_per_cycle,1
-gundi_ecp,cell_area_um2,238967
-gundi_ecp,core_area_um2,9.48756e+06
-gundi_ecp,die_area_um2,9.61607e+06
+gundi_ecp,cell_area_um2,250707
+gundi_ecp,core_area_um2,9.48483e+06
+gundi_ecp,die_area_um2,9.61331e+06
 gundi_ecp,excepted_endpoints,8
 gundi_ecp,exceptions,6
 gundi_ecp,hold_slack_ns,0.089504
@@ -28,9 +30,9 @@ gundi_ecp,max_delays_ns,4
 gundi_ecp,period_ns,8.333
 gundi_ecp,power_mw,227.473
 gundi_ecp,setup_slack_ns,0.699206
-gundi_ecp,synth_cells,9523
+gundi_ecp,synth_cells,10152
 gundi_ecp,timed_endpoints,11775
-gundi_ecp,wire_length_um,950457
+gundi_ecp,wire_length_um,897434
 gundi_ecp_eco,bench_idle_stripe_lost_cycles,0
 gundi_ecp_eco,bench_measure_from_ns,27473.9
 gundi_ecp_eco,bench_measure_to_ns,78680.2
