@@ -611,13 +611,14 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 1,085,682
    * - ``stripe-28``: the mend of ``38cf418``, flow of ``7b05516``
      - ecp_stripe
-     - routed and finished, ECO passes in progress
-     - +0.263 (tree), +0.56 (final report before the ECO passes)
-     - 0.00 (final report)
-     - \-
+     - synthesis to GDS, two ECO passes, views, whole sign-off: SIGNOFF FAIL (goal of hold 1.1 ps short;
+       ``record``, renewed afterwards)
+     - +0.263 (tree), +0.56 (final report before the ECO passes), +0.319 (sign-off)
+     - 0.00 (sign-off)
+     - +0.093 (sign-off)
      - 0
-     - \-
-     - \-
+     - 0
+     - 1,075,324 (cells 681,939 and SRAMs 393,385)
    * - ``top-32``: main's top RTL on ``stripe-27``'s final views (``build/xrun``), to judge the top
      - gundi_ecp
      - routed, five ECO passes, finished; sign-off's ``parasitics``, ``slack``, ``electrical`` and ``clocks`` pass
@@ -627,6 +628,17 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - 0
      - 8,115,822
+   * - ``top-33``: main's top RTL on ``stripe-28``'s views, in ``make -j3 -k signoff`` on ``beaa199``
+     - gundi_ecp
+     - synthesis to GDS, five ECO passes, views, whole sign-off: SIGNOFF FAIL (``ir`` on a power file of release
+       1.1's die, passed alone on the file written again; ``levels``, the stripe's FAIL; ``record``, renewed
+       afterwards)
+     - +0.26 (first ECO pass, before), -0.06 and +0.58 (setup pass), +0.578 (sign-off)
+     - 0.00 (sign-off)
+     - +0.057 (sign-off)
+     - 0
+     - 0
+     - 8,133,950
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
@@ -642,7 +654,7 @@ runs ``stripe-23`` and ``stripe-24``), ``top_antenna_strict.rst`` (the strict an
 ``stripe-26`` and ``top-29`` to ``top-31``, and the release run). Release 1.2: ``top_idle_stripe.rst`` (the lost
 output cycles with one stripe idle, their cause and the trial fixes) and ``top_eco_12.rst`` (runs ``eco-1`` to
 ``eco-4`` and the trials of ``eco-4``). Main's RTL after release 1.2: ``stripe_input_mend.rst`` (runs ``stripe-27``,
-``stripe-28``, ``top-early-32`` and ``top-32``).
+``stripe-28``, ``top-early-32``, ``top-32`` and ``top-33``).
 The release run is one ``make -j3 -k signoff`` from a clean checkout of ``d7f3567`` (runs ``stripe-22`` and
 ``top-25``); ``top_ir.rst`` records the static IR drop and the run before it (``stripe-21`` and ``top-24``, commit
 ``fa9cc2b``). A make signoff writes its sign-off figures to the out folders ``build/signoff/ecp_stripe`` and

@@ -116,3 +116,35 @@ switched off fails the ties run at the first of them (frame 1, row 68, chip colu
 The empty run also takes that branch, but only during reset from its all-ones start. The coverage figure alone would
 therefore not show a loss of these bridges. Only the map time-out branch (``cfg_station.sv:270``) and a partial write
 strobe of the scratch register (``status_block.sv:123``) stay unreached.
+
+Main's RTL
+----------
+
+On main's RTL (commit ``38cf418``: release 1.2's head queue and the stripe input's mend) the top's mutant check
+passed twice. The first run, on the testbench of ``38cf418``, left three general and two control survivors. The
+second, ``signoff run signoff/gundi_ecp.toml --only mutants`` on the testbench of ``a3f689e``, passed in 1,909 s
+with three general and one control survivor:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1909 s
+   note: survivor 3 (all): rtl/line_buffer.sv:194: '~position_insert[POSITION]' stuck at 1
+   note: survivor 5 (all): rtl/pixel_correct.sv:116: offset_pin_enable stuck at 1 in 'offset_pin_enable & ~sram_write'
+   note: survivor 25 (all): rtl/sram_256x64.sv:18: write stuck at 0 in '~write'
+   note: control: set aside by rule, without proof, and redrawn: 106
+   note: survivor 92 (control): rtl/pixel_correct.sv:137: map_req_valid stuck at 1 in '~map_access | map_req_valid'
+
+The control survivor of the first run, 102 (``stripe_input.sv:75``, the last-row term of the frame start stuck at
+0), is caught by the test ``lost_beat_last_row`` added in ``a3f689e``. The four survivors are the release's mutants
+3, 5, 25 and 92 above, at the lines they now stand on, for the reasons given in the first table. The control mutant
+94 of release 1.1 (a row start inside an open row) no longer survives, since such a row start is now a legal input
+that opens the next row and the stray tests drive it. The stripe's own mutants were not run on main's RTL.
+
+The stripe's own mutants on main's RTL ran in the sign-off of run stripe-28 (commit ``beaa199``) and passed their
+bars, 26 of 30 general and 16 of 20 control mutants caught. The survivors are general mutants 7
+(``lane_station.sv:21``, ``out_frontier_tag`` never reset), 8 (``peak_detect.sv:90``, one bit of a window compare
+stuck at 0), 21 (``line_buffer.sv:80``, ``~frozen[position]`` inverted) and 29 (``line_buffer.sv:128``, a constant
+bit of the insert branch inverted), and control mutants 98 (``line_buffer.sv:128``), 103 (``cfg_station.sv:81``,
+``cfg_w_req_valid`` stuck at 1), 107 (``halo_link.sv:98``, the east candidate load stuck at 1) and 113
+(``peak_resolve.sv:208``, a link chain advance stuck at 1). Whether each can be seen at the stripe's ports, and
+through the top, has not been worked out for main's RTL, and no test has been added for them yet.
