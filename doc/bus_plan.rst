@@ -12,10 +12,12 @@ Routes
 
 The side pins of the stripe (lanes, configuration bus, halo and scan) lie on Metal3 in the band that no SRAM covers,
 and each west pin has its east partner at the same height. A top net that joins two neighbours is therefore a
-straight Metal3 run across the channel. The bottom pins (``clk``, ``rst_n``, ``scan_en``) are on Metal2 at the foot
-of the stripe's logic column, the same place in every instance. The top routes signals on Metal1 to Metal5, and its
-global router keeps clock nets on Metal3 to Metal5. The repeaters below are the buffers and delay cells of the top
-on the worst setup path of each hop in run ``top-25``, repair buffers inside the regions included.
+straight Metal3 run across the channel. In run ``top-33`` 832 of the 843 top nets that join two neighbouring
+stripes lie on Metal3 alone, and the other 11 also use Metal4 and Metal5. The bottom pins (``clk``, ``rst_n``,
+``scan_en``) are on Metal2 at the foot of the stripe's logic column, the same place in every instance. The top
+routes signals on Metal1 to Metal5, and its global router keeps clock nets on Metal3 to Metal5. The repeaters below
+are the buffers and delay cells of the top on the worst setup path of each hop in run ``top-33``, repair buffers
+inside the regions included.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +32,8 @@ on the worst setup path of each hop in run ``top-25``, repair buffers inside the
      - From stripe k's ``event_out`` register east through stripes k+1 to 3, lane i into lane i+1, then into
        ``lane_align`` and the FIFO input register of ``u_fifo{k}``
      - Metal3 pins, straight across each channel
-     - One ``lane_station`` register per stripe crossed, k padding registers in ``lane_align``. 4 buffers from
-       ``u_stripe3`` into ``u_fifo0`` and 1 from ``lane_align`` into ``u_fifo1``, none on the other hops.
+     - One ``lane_station`` register per stripe crossed, k padding registers in ``lane_align``. 10 buffers from
+       ``u_stripe3`` into ``u_fifo0``, none on the other hops.
      - 4 for every stripe
    * - Configuration request
      - ``cfg_master`` in the west region, east through the four ``cfg_station`` instances to ``status_block``
@@ -41,7 +43,7 @@ on the worst setup path of each hop in run ``top-25``, repair buffers inside the
    * - Configuration response
      - ``status_block`` west through the four stations to ``cfg_master``
      - Metal3 pins
-     - One register per stripe, 4 buffers into ``cfg_master``
+     - One register per stripe, 3 buffers into ``cfg_master``
      - One per stripe crossed
    * - Halo
      - ``halo_link`` of one stripe to the ``halo_link`` of its neighbour, across one channel, both ways
@@ -58,7 +60,7 @@ on the worst setup path of each hop in run ``top-25``, repair buffers inside the
      - ``u_core_reset_sync`` in the west region, along the bottom channel to ``rst_n`` of each stripe and to the
        release flops of both regions
      - Metal2 pins, Metal1 to Metal3
-     - Repeaters only: 1 to 4 buffers to stripes 0 to 3, 4 to the east region, none to the west region. Two
+     - Repeaters only: 2 to 5 buffers to stripes 0 to 3, 5 to the east region, none to the west region. Two
        release flops in each region.
      - Every region released in the same cycle
    * - scan_en
@@ -67,9 +69,9 @@ on the worst setup path of each hop in run ``top-25``, repair buffers inside the
      - Repeaters only: 4, 6, 9 and 11 buffers to stripes 0 to 3
      - Static in both modes
 
-The plan put the bottom channel on Metal5 and Metal3. In run ``top-25`` the router kept the clock spine, the core
-reset and ``scan_en`` on Metal3 and below, with Metal4 on four spine nets, and the Metal1 and Metal2 pieces are the
-connections to cell pins.
+The plan put the bottom channel on Metal5 and Metal3. In run ``top-33`` the router kept the clock spine on Metal3,
+with Metal4 on 4 of its 11 nets, and the nets of the core reset and ``scan_en`` that run along the bottom channel to
+the stripes on Metal3 and below. The Metal1 and Metal2 pieces are the connections to cell pins.
 
 Slack
 -----
@@ -78,9 +80,11 @@ Slack
 stripe netlist under all four instances, reads each corner's parasitics of the top and of each stripe instance as
 sign-off extracts them (max RC at the slow corner, min RC at the fast one, from ``make stripe-parasitics`` and
 ``top-parasitics``), prints which files it read at each corner, and applies the top's constraints of one mode. It
-times setup and hold at the slow and the fast corner in both modes, with the 5% derates of the SDC. The figures below
-come from the run of ``make -j3 -k signoff`` that built ``stripe-22`` and ``top-25`` from a clean checkout, on the
-final databases of both levels, and were timed on one nominal extraction of each level at both corners.
+times setup and hold at the slow and the fast corner in both modes, with the 5% derates of the SDC. Sign-off writes
+each corner's file from one extraction with the kit's nominal rules, with the capacitance scaled by 1.12 at the slow
+corner and by 0.88 at the fast one. The figures below come from runs ``stripe-28`` (the stripe) and ``top-33`` (the
+top on the views of ``stripe-28``), built from the RTL of commit ``38cf418``. They were timed on the final databases
+of both levels, each corner on its own sign-off extraction of each level.
 
 Each row gives, for func mode, the hop with the least setup slack and the hop with the least hold slack over both
 corners. On every bus the worst setup hop is at the slow corner and the worst hold hop at the fast corner. Registers
@@ -97,66 +101,66 @@ are named without the synthesis suffix. Slacks are in ns.
      - Worst hold hop
      - Hold
    * - Event lane, stripe 0 (through three stripes)
-     - ``u_stripe3`` lane 3 into ``u_fifo0``: ``u_stripe3/g_lane[2].u_lane_station/out_frontier_tag[0]`` to
-       ``u_fifo0/frontier_lead[1]``
-     - 1.082
-     - 4
-     - ``u_stripe3`` lane 3 into ``u_fifo0``: ``u_stripe3/g_lane[2].u_lane_station/out_word[20]`` to
-       ``u_fifo0/input_word[20]``
-     - 0.451
+     - ``u_stripe3`` lane 3 into ``u_fifo0``: ``u_stripe3/g_lane[2].u_lane_station/out_frontier_tag[1]`` to
+       ``u_fifo0/lead_equals[2]``
+     - 0.555
+     - 10
+     - ``u_stripe3`` lane 3 into ``u_fifo0``: ``u_stripe3/g_lane[2].u_lane_station/out_valid`` to
+       ``u_fifo0/input_valid``
+     - 0.260
    * - Event lane, stripe 1
-     - ``u_stripe2`` lane 1 out: ``u_stripe2/g_lane[0].u_lane_station/out_frontier_row[6]`` to
-       ``u_stripe3/g_lane[1].u_lane_station/out_frontier_row[6]``
-     - 3.741
+     - ``u_stripe2`` lane 1 out: ``u_stripe2/g_lane[0].u_lane_station/out_word[24]`` to
+       ``u_stripe3/g_lane[1].u_lane_station/out_word[24]``
+     - 4.340
      - 0
-     - ``lane_align`` into ``u_fifo1``: ``u_lane_align/g_stripe[1].g_delay.word_stage[0][9]`` to
-       ``u_fifo1/input_word[9]``
-     - 0.148
+     - ``lane_align`` into ``u_fifo1``: ``u_lane_align/g_stripe[1].g_delay.word_stage[0][1]`` to
+       ``u_fifo1/input_word[1]``
+     - 0.157
    * - Event lane, stripe 2
-     - ``u_stripe2`` lane 0 out: ``u_stripe2/u_event_out/lane_e_frontier_row[3]`` to
-       ``u_stripe3/g_lane[0].u_lane_station/out_frontier_row[3]``
-     - 4.511
+     - ``u_stripe3`` lane 1 into ``lane_align``: ``u_stripe3/g_lane[0].u_lane_station/out_word[19]`` to
+       ``u_lane_align/g_stripe[2].g_delay.word_stage[0][19]``
+     - 4.866
      - 0
-     - ``lane_align`` into ``u_fifo2``: ``u_lane_align/g_stripe[2].g_delay.word_stage[0][61]`` to
-       ``u_fifo2/input_word[29]``
-     - 0.124
+     - ``lane_align`` into ``u_fifo2``: ``u_lane_align/g_stripe[2].g_delay.word_stage[0][59]`` to
+       ``u_fifo2/input_word[27]``
+     - 0.146
    * - Event lane, stripe 3
-     - ``u_stripe3`` lane 0 out: ``u_stripe3/u_event_out/lane_e_word[23]`` to
-       ``u_lane_align/g_stripe[3].g_delay.word_stage[0][23]``
-     - 5.516
+     - ``u_stripe3`` lane 0 out: ``u_stripe3/u_event_out/lane_e_word[12]`` to
+       ``u_lane_align/g_stripe[3].g_delay.word_stage[0][12]``
+     - 5.430
      - 0
-     - ``lane_align`` into ``u_fifo3``: ``u_lane_align/g_stripe[3].g_delay.word_stage[0][94]`` to
-       ``u_fifo3/input_word[30]``
-     - 0.148
+     - ``lane_align`` into ``u_fifo3``: ``u_lane_align/g_stripe[3].g_delay.valid_stage[2]`` to
+       ``u_fifo3/input_valid``
+     - 0.136
    * - Configuration request
-     - into ``u_stripe1``: ``u_stripe0/u_cfg_station/cfg_e_req_wdata[1]`` to
-       ``u_stripe1/u_cfg_station/cfg_e_req_wdata[1]``
-     - 3.143
+     - into ``u_stripe2``: ``u_stripe1/u_cfg_station/cfg_e_req_wdata[21]`` to
+       ``u_stripe2/u_cfg_station/cfg_e_req_wdata[21]``
+     - 3.024
      - 0
-     - into ``u_stripe0``: ``u_cfg_master/cfg_req_write`` to ``u_stripe0/u_cfg_station/cfg_e_req_write``
-     - 0.202
+     - into ``u_stripe0``: ``u_cfg_master/cfg_req_valid`` to ``u_stripe0/u_cfg_station/cfg_e_req_hop[2]``
+     - 0.262
    * - Configuration response
      - ``u_stripe0`` out into ``cfg_master``: ``u_stripe0/u_cfg_station/cfg_w_rsp_valid`` to
-       ``u_cfg_master/response_rdata[24]``
-     - 4.039
-     - 4
-     - ``u_stripe0`` out into ``cfg_master``: ``u_stripe0/u_cfg_station/cfg_w_rsp_rdata[13]`` to
-       ``u_cfg_master/response_rdata[13]``
-     - 0.537
+       ``u_cfg_master/response_error``
+     - 4.127
+     - 3
+     - ``u_stripe0`` out into ``cfg_master``: ``u_stripe0/u_cfg_station/cfg_w_rsp_rdata[1]`` to
+       ``u_cfg_master/response_rdata[1]``
+     - 0.235
    * - Halo
-     - ``u_stripe1`` to ``u_stripe0``: ``u_stripe1/u_halo_link/own_control_delayed[1]`` to
-       ``u_stripe0/u_halo_link/east_control[1]``
-     - 4.045
+     - ``u_stripe1`` to ``u_stripe0``: ``u_stripe1/u_halo_link/halo_w_out_value[10]`` to
+       ``u_stripe0/u_halo_link/received_east_value[10]``
+     - 4.215
      - 0
-     - ``u_stripe2`` to ``u_stripe3``: ``u_stripe2/u_halo_link/halo_e_out_value[11]`` to
-       ``u_stripe3/u_halo_link/received_west_value[11]``
-     - 0.586
+     - ``u_stripe0`` to ``u_stripe1``: ``u_stripe0/u_halo_link/halo_e_out_value[6]`` to
+       ``u_stripe1/u_halo_link/received_west_value[6]``
+     - 0.315
    * - Core reset
      - ``rst_n`` of ``u_stripe3``: ``u_core_reset_sync/reset_n`` to ``u_stripe3/u_reset_release/release_first``
-     - 4.668
-     - 4
+     - 5.228
+     - 5
      - West release flops: ``u_core_reset_sync/reset_n`` to ``u_west_reset_release/release_first``
-     - 0.183
+     - 0.149
    * - scan_en
      - no timed path in func mode (case analysis), see shift mode below
      -
@@ -170,14 +174,17 @@ are named without the synthesis suffix. Slacks are in ns.
      -
      -
 
-Every hop meets setup and hold. The flat run as a whole meets setup by 0.691 ns (func, slow corner, from
-``u_event_merger/frame_advance`` to ``u_fifo2/queue_word[0][0]``, inside the east region) and hold by 0.045 ns
-(fast corner, both modes, from ``u_cfg_master/response_rdata[31]`` to ``u_axi_slave/s_axi_rdata[22]``).
+Every hop meets setup and hold. The flat run as a whole meets setup by 0.532 ns (func, slow corner, from the read
+data of the offset map to ``u_pixel_correct/offset_word[27]``, the same in all four stripes) and hold by 0.057 ns
+(fast corner, both modes, from ``u_cfg_master/response_valid`` to the scan data input of
+``u_axi_slave/request_wdata[2]``, inside the west region). In ``u_stripe0`` the offset map's clock pin is clocked
+0.212 ns after ``offset_word[27]`` at the slow corner (4.589 ns against 4.377 ns), which shortens that path's cycle.
+Both figures also meet the limits of ``make flat-timing``, 0.25 ns of setup slack and 0.045 ns of hold slack.
 
 The clock arrives at the launch and capture registers of these hops as below, from the register latencies that
-``make check-clock-tree`` writes for the same databases (``build/timing/clock_tree/latency_slow.tsv`` and
-``latency_fast.tsv``), counted from the ``clk`` port. Setup hops are at the slow corner and hold hops at the fast
-corner; figures in ns.
+``make check-clock-tree`` writes for the same databases and parasitics (``build/timing/clock_tree/latency_slow.tsv``
+and ``latency_fast.tsv``), counted from the ``clk`` port. Setup hops are at the slow corner and hold hops at the fast
+corner. Figures are in ns.
 
 .. list-table::
    :header-rows: 1
@@ -188,81 +195,85 @@ corner; figures in ns.
      - Hold hop: launch
      - Capture
    * - Event lane, stripe 0
-     - 3.891
-     - 3.914
-     - 1.971
-     - 1.917
+     - 4.473
+     - 4.445
+     - 1.923
+     - 1.989
    * - Event lane, stripe 1
-     - 3.960
-     - 3.965
-     - 1.911
-     - 1.931
+     - 4.481
+     - 4.477
+     - 1.982
+     - 1.988
    * - Event lane, stripe 2
-     - 3.953
-     - 3.958
-     - 1.872
-     - 1.932
+     - 4.451
+     - 4.471
+     - 1.985
+     - 1.998
    * - Event lane, stripe 3
-     - 3.968
-     - 3.955
-     - 1.936
-     - 1.950
+     - 4.412
+     - 4.461
+     - 1.979
+     - 1.999
    * - Configuration request
-     - 3.957
-     - 3.911
-     - 1.748
-     - 1.809
+     - 4.473
+     - 4.463
+     - 1.795
+     - 1.851
    * - Configuration response
-     - 4.075
-     - 4.023
-     - 1.805
-     - 1.724
+     - 4.419
+     - 4.350
+     - 1.859
+     - 1.804
    * - Halo
-     - 3.957
-     - 4.123
-     - 1.893
-     - 1.981
+     - 4.484
+     - 4.418
+     - 1.848
+     - 1.918
    * - Core reset
-     - 4.038
-     - 3.947
-     - 1.738
-     - 1.739
+     - 4.346
+     - 4.508
+     - 1.796
+     - 1.792
 
-On every hop launch and capture lie within 0.17 ns of each other, so the skew between the regions and the stripes
-takes little of any hop's slack. The capture registers of the hold hops into ``u_fifo1`` to ``u_fifo3`` are clocked
-0.01 to 0.06 ns after their launch registers in ``lane_align``, which is part of what leaves those hops at 0.12 to
-0.15 ns.
+On the data buses launch and capture lie within 0.070 ns of each other, so the skew between the regions and the
+stripes takes little of any hop's slack. The largest difference is on the core reset into ``u_stripe3``, whose
+release flop is clocked 0.162 ns after the reset synchroniser, which adds to its setup slack. The capture registers
+of the hold hops into ``u_fifo1`` to ``u_fifo3`` are clocked 0.006 to 0.020 ns after their launch registers in
+``lane_align``, so the clock takes little of those hops' hold slack.
 
-The tightest setup hop is the far stripe's lane on its last hop. It leaves ``u_stripe3``'s east edge, crosses the
-east region's routing strip to ``u_fifo0``, the lowest FIFO of the column, through 4 buffers, and ends in the frame
-lead count of ``u_fifo0`` (tag difference, sum and compare in one cycle). The wire and that count limit it. The
-configuration response into ``cfg_master`` is the other data hop with repeaters, limited by the wire from
-``u_stripe0``'s west edge to ``cfg_master`` in the west region. The core reset to ``u_stripe3`` runs the length of
-the bottom channel through 4 buffers. Every other worst setup hop runs from a stripe's port register across one
-channel without buffers, and is limited by the port paths inside the stripes, which the stripe's port budgets
-bound.
+The tightest setup hop is the far stripe's lane on its last hop, the only hop with less than 1 ns of setup slack.
+It leaves ``u_stripe3``'s east edge, crosses the east region's routing strip to ``u_fifo0``, the lowest FIFO of the
+column, through 10 buffers, and ends in the lead flags of ``u_fifo0`` (``lead_equals``), which take the tag
+difference, the sum with the stored lead and a compare in one cycle. Its capture register is also clocked 0.028 ns
+before its launch register. The configuration response into ``cfg_master`` is the other data hop with repeaters. It
+runs from ``u_stripe0``'s west edge to ``cfg_master`` in the west region through 3 buffers. The core reset to
+``u_stripe3`` runs the length of the bottom channel through 5 buffers. Every other worst setup hop runs without
+buffers from a stripe's port register across one channel, into the next stripe or into ``lane_align``, so its slack
+rests mainly on the port paths inside the stripes, which the stripe's port budgets bound.
 
-The tightest hold hops are the padding registers of ``lane_align`` into the FIFO input registers, the ``cfg_master``
-request register into ``u_stripe0`` and the core reset into the west release flops. Each is a short path without
-repeaters, between registers of one region or of a region and its neighbouring stripe. The hops between stripes keep
-0.52 ns and more, because the sending register's clock-to-output delay and the receiving stripe's input buffers
-outlast the skew between neighbours.
+The tightest hold hops are the padding registers of ``lane_align`` into the FIFO input registers (0.136 to 0.157 ns),
+the core reset into the west release flops (0.149 ns) and, at 0.136 ns, the lane of ``u_stripe3`` into
+``lane_align``. None of them has a repeater, and each runs between registers of one region or of a region and its
+neighbouring stripe. The hops between two stripes keep 0.309 ns and more (the lane of ``u_stripe0`` into
+``u_stripe1``).
 
-In shift mode every hop of these buses meets hold with the figures of func mode (to within 0.0002 ns, the same
-paths). Setup against the 40 ns shift period is met by at least 32.749 ns on the data buses (the same lane hop into
-``u_fifo0``). ``scan_en`` is held by case analysis in both modes, so the shift run lifts the case analysis and gives
-the port a 0 ns input delay on ``scan_clk``. ``scan_en`` then reaches the input buffer of ``u_stripe3`` 5.896 ns
-after the clock edge at the slow corner, with a slew of 0.330 ns (2.447 ns at the fast corner), and its worst setup
-slack is 27.208 ns, into ``u_stripe3`` through 11 buffers. The whole flat run in shift mode meets setup by 3.650 ns
-(``rst_n`` into its synchroniser, a bounded asynchronous input) and hold by 0.100 ns at the slow corner and
-0.045 ns at the fast corner.
+In shift mode every hop of these buses meets hold with the figures of func mode, to within 0.0002 ns. Setup against
+the 40 ns shift period is met by at least 32.222 ns on the data buses (the same lane hop into ``u_fifo0``).
+``scan_en`` is held by case analysis in both modes, so the shift run lifts the case analysis and gives the port a
+0 ns input delay on ``scan_clk``. ``scan_en`` then reaches the input buffer of ``u_stripe3`` 5.682 ns after the clock
+edge at the slow corner (1.999 ns at the fast corner), with a slew of 0.455 ns, and its worst setup slack is
+25.746 ns, into ``u_stripe3`` through 11 buffers. Its slowest edge is at the input buffer of ``u_stripe0``, with a
+slew of 1.149 ns at the slow corner and 0.383 ns at the fast corner. The whole flat run in shift mode meets setup by
+3.663 ns (``axi_rst_n`` into its synchroniser, a bounded asynchronous input) and hold by 0.132 ns at the slow corner
+and 0.057 ns at the fast corner.
 
 Clock
 -----
 
-``make check-clock-tree`` (``scripts/check_clock_tree.py``) times the clock flat on the same databases, runs
-``stripe-22`` and ``top-25``. Latency is counted from the ``clk`` port to each register's clock pin, midway between
-the early and late arrival. The SRAM clock pins are listed in the run output but are not counted in the skew.
+``make check-clock-tree`` (``scripts/check_clock_tree.py``) times the clock flat on the same databases and
+parasitics, runs ``stripe-28`` and ``top-33``, each corner on its own sign-off extraction. Latency is counted from
+the ``clk`` port to each register's clock pin, midway between the early and late arrival. The SRAM clock pins are
+listed in the run output but are not counted in the skew.
 
 .. list-table::
    :header-rows: 1
@@ -275,16 +286,16 @@ the early and late arrival. The SRAM clock pins are listed in the run output but
      - Latest register
    * - slow
      - 25,129
-     - 4.439 ns (limit 5.1)
-     - 0.661 ns (limit 0.7)
-     - ``u_fifo1/input_word[18]``, 3.778 ns
-     - ``u_stripe0/u_stripe_input/frame_tag[0]``, 4.439 ns
+     - 4.581 ns (limit 5.1)
+     - 0.289 ns (limit 0.7)
+     - ``u_stripe0/u_peak_detect/maximum_chain[11]``, 4.292 ns
+     - ``u_stripe1/u_pixel_correct/difference_gain[5]``, 4.581 ns
    * - fast
      - 25,129
-     - 2.241 ns (limit 5.1)
-     - 0.534 ns (limit 0.7)
-     - ``u_axi_slave/s_axi_rdata[16]``, 1.707 ns
-     - ``u_stripe3/u_stripe_input/frame_tag[0]``, 2.241 ns
+     - 2.083 ns (limit 5.1)
+     - 0.318 ns (limit 0.7)
+     - ``u_stripe0/u_peak_detect/maximum_chain[11]``, 1.765 ns
+     - ``u_fifo0/write_word[31]``, 2.083 ns
 
 .. list-table::
    :header-rows: 1
@@ -294,27 +305,40 @@ the early and late arrival. The SRAM clock pins are listed in the run output but
      - ``u_stripe1``
      - ``u_stripe2``
      - ``u_stripe3``
-   * - Stripe ``clk`` pin
-     - 2.036 ns
-     - 1.990 ns
-     - 1.959 ns
-     - 1.976 ns
+   * - Stripe ``clk`` pin (``port_diode_88``)
+     - 1.894 ns
+     - 1.981 ns
+     - 1.974 ns
+     - 1.944 ns
+   * - Delay chain on the pin's net (``delaybuf_92_core_clk``)
+     - 1.923 ns
+     - 2.010 ns
+     - 2.003 ns
+     - 1.973 ns
    * - Stripe clock root buffer (``clkbuf_0_clk``)
-     - 2.098 ns
-     - 2.052 ns
-     - 2.021 ns
-     - 2.039 ns
+     - 1.945 ns
+     - 2.032 ns
+     - 2.025 ns
+     - 1.995 ns
    * - Registers of the stripe
-     - 3.926 to 4.439 ns
-     - 3.880 to 4.393 ns
-     - 3.849 to 4.362 ns
-     - 3.866 to 4.379 ns
+     - 4.292 to 4.494 ns
+     - 4.379 to 4.581 ns
+     - 4.370 to 4.572 ns
+     - 4.342 to 4.544 ns
 
-The east region's registers lie between 3.778 and 4.069 ns and the west region's between 3.991 and 4.050 ns at the
-slow corner. Inside one stripe the registers spread over 0.513 ns at the slow corner and 0.329 ns at the fast
-corner. The top's tree reaches the four stripe pins within 0.077 ns of each other at the slow corner (0.905 to
-1.022 ns at the fast corner), so the skew over both levels comes from the stripe's own spread and from the east
-region's early registers. It passes with 0.039 ns to spare at the slow corner.
+The east region's registers lie between 4.361 and 4.564 ns and the west region's between 4.299 and 4.373 ns at the
+slow corner. Inside one stripe the registers spread over 0.202 ns at the slow corner and 0.208 ns at the fast
+corner. The top's tree reaches the four stripe pins within 0.087 ns of each other at the slow corner (0.797 to
+0.899 ns at the fast corner). At the slow corner the earliest register lies in ``u_stripe0`` and the latest in
+``u_stripe1``, so the skew over both levels is the stripe's own spread of 0.202 ns plus the 0.087 ns by which the
+clock reaches the pin of ``u_stripe1`` after that of ``u_stripe0``. At the fast corner the latest register is in the
+east region. Both corners meet the specification's limits, the slow one with 0.519 ns of insertion delay and
+0.411 ns of skew to spare.
+
+``make check-clock-tree`` also holds the tree to release 1.1's own targets, which are an insertion delay of at most
+4.44 ns, a skew over both levels of at most 0.55 ns at the slow corner and 0.45 ns at the fast one, and at most
+0.25 ns inside each stripe. In this run the three skew targets are met and the insertion delay target is missed by
+0.141 ns at the slow corner, so the check reports ``FAIL check_clock_tree``.
 
 Running the checks
 ------------------
@@ -328,6 +352,8 @@ You run the three checks from the repository root:
    make check-utilization
 
 They read ``6_final.odb`` of both levels by default. To run them on other databases, set ``TIMING_STRIPE_ODB`` and
-``TIMING_TOP_ODB``. A database that the router has not yet written is timed on placement estimates, and every
+``TIMING_TOP_ODB``. The first two also read sign-off's extraction of each level at each corner, which make brings up
+to date from the final databases first, and ``TIMING_STRIPE_SPEF`` and ``TIMING_TOP_SPEF`` (``CORNER=FILE``) name
+other files. A database that the router has not yet written is timed on placement estimates, and every
 result says so. Extra options go in ``TIMING_ARGS`` (for example ``TIMING_ARGS=--require-extracted``, which fails a
 run on estimates). Results and reports are written under ``build/timing``.

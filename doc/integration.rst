@@ -1,22 +1,22 @@
 Integration notes
 =================
 
-gundi-ecp is delivered as one hard macro, ``gundi_ecp``, 6694.56 um wide and 1436.40 um high, with its four stripe
+gundi-ecp is delivered as one hard macro, ``gundi_ecp``, 6692.64 um wide and 1436.40 um high, with its four stripe
 partitions inside. This document tells you what the chip around it must provide and what you receive. The ports,
 registers and the behaviour at the ports are specified in ``interface.rst``.
 
-Release 1.1 is the signed-off release, and you integrate its views (``make handoff`` at commit ``aaec222``). Both
-of its levels are signed off: sign-off gives SIGNOFF PASS at ``ecp_stripe`` and at ``gundi_ecp`` in the run of
-release 1.1, and every project check passes except three of release 1.1's own clock-tree targets, which the
-requirements' limits do not set (Known limits). The RTL of this checkout adds the merger's change that keeps one
-event per cycle with stripes idle and the stripe input's recovery from stray pixel controls (``interface.rst``,
-Pixel stream). It has not been laid out and signed off yet, so its views are not released.
+Release 1.1 (commit ``aaec222``) is the last signed-off release, with SIGNOFF PASS at ``ecp_stripe`` and at
+``gundi_ecp``. The RTL of this checkout adds the merger's change that keeps one event per cycle with stripes idle and
+the stripe input's recovery from stray pixel controls (``interface.rst``, Pixel stream). It is laid out in runs
+``stripe-28`` (the stripe) and ``top-33`` (the top, on the views of ``stripe-28``), which ``make -j3 -k signoff``
+signed off on commit ``beaa199`` with the project's checks. Every check of both levels passed except the stripe's
+own goal of hold (release 1.1's +0.094 ns, missed at +0.0929 ns), the record of figures, the top's IR check, whose
+power file still had release 1.1's die (it passes on the file written again for this die), and the top's check of its
+levels, which follows the stripe's verdict. So these
+views are not signed off yet, and the README lists what is open.
 
-Every figure here comes from release 1.1's run, one ``make -j3 -k signoff`` from a clean checkout of commit
-``aaec222``, which built runs ``stripe-26b`` (the stripe) and ``top-31b`` (the top, on the views of ``stripe-26b``),
-ran sign-off on both levels and then the project's checks. That run timed the flat design, the clock tree and the
-stripe's views on one nominal extraction of each level. This checkout takes each corner's own extraction for them,
-and its figures will replace these once its layout is signed off. The limits that stand are under Known limits.
+Every figure here comes from that run. Views, flat timing and the clock-tree check read each corner's own extraction
+of each level (max RC at the slow corner, min RC at the fast one). The limits that stand are under Known limits.
 
 Views
 -----
@@ -85,21 +85,21 @@ Results
      - Hold
      - Other figures
    * - ``ecp_stripe`` sign-off
-     - ``stripe-26b``
-     - +0.311 ns (func, slow)
-     - +0.099 ns (fast)
-     - clock latency 2.750 ns and skew 0.276 ns at the slow corner, port registers within 0.052 ns of the mean
-       arrival, die 1370.40 x 1368.36 um, 58.2% of the core used
+     - ``stripe-28``
+     - +0.319 ns (func, slow)
+     - +0.093 ns (fast)
+     - clock latency 2.734 ns and skew 0.214 ns at the slow corner, port registers within 0.065 ns of the mean
+       arrival, die 1369.92 x 1368.36 um, 58.8% of the core used
    * - ``gundi_ecp`` sign-off, stripes timed through their Liberty view
-     - ``top-31b``
-     - +0.699 ns (func, slow)
-     - +0.090 ns (fast)
-     - die 6694.56 x 1436.40 um
+     - ``top-33``
+     - +0.578 ns (func, slow)
+     - +0.057 ns (fast)
+     - die 6692.64 x 1436.40 um
    * - flat timing of both levels (``make flat-timing``)
-     - ``stripe-26b`` with ``top-31b``
-     - +0.778 ns (func, slow)
-     - +0.212 ns (func, slow), +0.211 ns (shift, slow), +0.069 ns (fast, both modes)
-     - setup met in shift mode by 3.652 ns
+     - ``stripe-28`` with ``top-33``
+     - +0.532 ns (func, slow)
+     - +0.133 ns (func, slow), +0.132 ns (shift, slow), +0.057 ns (fast, both modes)
+     - setup met in shift mode by 3.663 ns
 
 Use the flat figures for timing across the macro. The top's own sign-off times each stripe through its abstract
 (``ecp_stripe_*.lib``), as do the top's Liberty views.
@@ -109,8 +109,8 @@ Estimates
 
 These figures rest on the typical corner alone, so treat them as estimates:
 
-* Power, 51.73 mW for each stripe (run ``stripe-26b``) and 227.5 mW for the whole macro with each stripe counted at
-  that figure (run ``top-31b``), from the workload run at the typical corner with the kit's typical SRAM models. The
+* Power, 50.99 mW for each stripe (run ``stripe-28``) and 224.3 mW for the whole macro with each stripe counted at
+  that figure (run ``top-33``), from the workload run at the typical corner with the kit's typical SRAM models. The
   activity comes from a simulation without cell delays, so glitch power is left out.
 * Static IR drop, from that typical-corner power (see Power).
 
@@ -122,7 +122,7 @@ along the bottom channel and balances the registers of both levels. It was timed
 driven as by ``sg13g2_buf_4`` and every output loaded with 10 fF.
 
 Your clock must allow for this insertion delay from the ``clk`` pin, measured flat over every register of both levels
-(``make check-clock-tree``, runs ``stripe-26b`` and ``top-31b``):
+(``make check-clock-tree``, runs ``stripe-28`` and ``top-33``):
 
 .. list-table::
    :header-rows: 1
@@ -134,18 +134,18 @@ Your clock must allow for this insertion delay from the ``clk`` pin, measured fl
      - Skew
    * - slow (1.08 V, 125 C)
      - 25,129
-     - 3.880 ns
-     - 4.475 ns
-     - 0.595 ns
+     - 4.292 ns
+     - 4.581 ns
+     - 0.289 ns
    * - fast (1.32 V, -40 C)
      - 25,129
-     - 1.776 ns
-     - 2.157 ns
-     - 0.381 ns
+     - 1.765 ns
+     - 2.083 ns
+     - 0.318 ns
 
 The port budgets count from the register nearest the mean clock arrival of the port registers. In the top's sign-off
-run (``top-31b``) that mean lies 4.266 ns after ``clk`` at the slow corner, 2.760 ns at the typical and 1.914 ns at
-the fast corner, and the AXI clock's 4.214, 2.611 and 1.757 ns. For the budgets to hold as stated, the chip's
+run (``top-33``) that mean lies 4.444 ns after ``clk`` at the slow corner, 2.862 ns at the typical and 1.980 ns at
+the fast corner, and the AXI clock's 4.304, 2.667 and 1.793 ns. For the budgets to hold as stated, the chip's
 registers that launch into the macro and capture from it must be clocked that much later than the macro's ``clk``
 pin, or their own budgets must absorb the difference.
 
@@ -272,15 +272,15 @@ drops add. Sign-off analyses the drop at the typical corner (1.2 V) from the wor
      - VDD
      - VSS
    * - stripe, fed at the crossings of the top's TopMetal2 straps
-     - ``stripe-26b``
-     - 51.73 mW
-     - 1.27 mV (0.106%)
-     - 1.06 mV (0.088%)
+     - ``stripe-28``
+     - 50.99 mW
+     - 1.18 mV (0.099%)
+     - 1.13 mV (0.094%)
    * - top
-     - ``top-31b``
-     - 227.5 mW, each stripe at 51.73 mW
-     - 7.00 mV (0.583%)
-     - 7.28 mV (0.607%)
+     - ``top-33``
+     - 224.3 mW, each stripe at 50.99 mW
+     - 6.87 mV (0.573%)
+     - 7.16 mV (0.597%)
 
 The top's analysis counts each stripe's current at one node in the middle of the instance and does not spread it
 over the stripe's TopMetal1 pins, so its figure is an upper bound. The worst drop lies at that node of
@@ -290,7 +290,8 @@ budget.
 Pins by edge
 ------------
 
-The signal pins of run ``top-31b`` (the floorplan and pin plan of release 1.0, unchanged):
+The signal pins of run ``top-33`` (the pin plan of release 1.0). Each stripe is 0.48 um narrower than in release 1.1,
+so the pixel pins of stripe k lie (k + 1) x 0.48 um further west than there:
 
 .. list-table::
    :header-rows: 1
@@ -310,19 +311,19 @@ The signal pins of run ``top-31b`` (the floorplan and pin plan of release 1.0, u
    * - top
      - ``pix0_*``
      - Metal2
-     - x = 1206.24 to 1256.16 um
+     - x = 1205.76 to 1255.68 um
    * - top
      - ``pix1_*``
      - Metal2
-     - x = 2596.80 to 2646.72 um
+     - x = 2595.84 to 2645.76 um
    * - top
      - ``pix2_*``
      - Metal2
-     - x = 3987.36 to 4037.28 um
+     - x = 3985.92 to 4035.84 um
    * - top
      - ``pix3_*``
      - Metal2
-     - x = 5377.92 to 5427.84 um
+     - x = 5376.00 to 5425.92 um
    * - right
      - ``evt_data[31:0]``, ``evt_last``, ``evt_ready``, ``evt_valid``, ``scan_out[7:0]``, in that order upwards
      - Metal3
@@ -335,7 +336,7 @@ pitch is 0.84 um on the side edges and 1.92 um on the top edge.
 ``make check-feedthroughs`` confirms on the top's database that the four stripes share one master and orientation,
 that their bus, scan, clock and reset pins sit at the same place and on the same layer in each instance, and that
 every pin on a stripe's west edge meets its west neighbour's pin at the same height and layer. ``make handoff`` runs
-it first. It is not part of ``make signoff``; run after it on ``top-31b``, it found no difference over the four
+it first. It runs in ``make signoff`` after sign-off, and on ``top-33`` it found no difference over the four
 instances.
 
 Scan
@@ -358,12 +359,12 @@ through the east region to ``scan_out[i]`` on the right edge.
    * - whole chain
      - 3,137 to 3,143
 
-``make check-scan`` flushed every chain on the final netlists of both levels (runs ``stripe-26b`` and ``top-31b``).
+``make check-scan`` flushed every chain on the final netlists of both levels (runs ``stripe-28`` and ``top-33``).
 
 Known limits
 ------------
 
-These limits stand for the release runs ``stripe-26b`` and ``top-31b``:
+These limits stand for runs ``stripe-28`` and ``top-33``:
 
 * Sign-off's DRC checks no density at either level and leaves out the kit's extra rules at the top. DRC and LVS
   treat the kit's SRAMs as black boxes, and the top's runs also treat the stripe as a black box, which passes its own
@@ -401,19 +402,18 @@ These limits stand for the release runs ``stripe-26b`` and ``top-31b``:
 
   In release 1.1 no link output of the stripe is driven by a hold cell (23 were in release 1.0), so the lane bits
   leave the stripe from its output buffers beside the pins. No gate of release 1.1 is over 220, and none is fixed.
-* Release 1.1's targets for the clock tree are missed by 0.028 to 0.045 ns: skew inside each stripe 0.278 ns
-  (target 0.25), skew over both levels at the slow corner 0.595 ns (0.55) and insertion delay 4.475 ns (4.44). The
-  requirements' limits, 0.7 ns and 5.1 ns, are met. Flat hold has 0.069 ns to spare at the fast corner.
+* Release 1.1's target of 4.44 ns for the clock insertion delay is missed at 4.581 ns (slow corner, on the max-RC
+  extraction). The requirements' limits, 5.1 ns and 0.7 ns of skew, are met. Flat hold has 0.057 ns to spare at the
+  fast corner.
 * Power and IR drop are typical-corner estimates, and the top's IR figure counts each stripe at one node (see Power).
 * At P = 2 a frame takes 2,048 cycles, so the macro runs 58,600 frames per second, half the planned rate.
 * ``THRESHOLD`` must be equal in all four stripes, and the pixel controls of the four stripes must be identical in
   every cycle.
 * In release 1.1, with one stripe idle and the others saturated, the merger loses about one output cycle in 600
-  while a FIFO's next word is still on its way to its head stage. The RTL of this checkout removes the loss, but is
-  not yet laid out.
+  while a FIFO's next word is still on its way to its head stage. The RTL of this checkout removes the loss (no lost
+  cycle in the workload run).
 * Stray pixel controls that the stripes do not recover from are listed in ``interface.rst`` (Pixel stream).
-* The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no test reaches it. Its two lines
-  in ``cfg_station`` are the only ones that line coverage misses at either level (runs ``stripe-26b`` and
-  ``top-31b``).
-* 4 of 30 mutants of the stripe and 3 of 30 of the top survive the testbench, and both levels pass sign-off's mutant
-  check. The sign-off reports list the survivors.
+* The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no test reaches it. Line coverage is 99.75% at
+  the stripe and 99.83% at the top (runs ``stripe-28`` and ``top-33``). Which lines those runs miss was not read.
+* 4 of 30 general and 4 of 20 control mutants of the stripe, and 3 and 1 of the top, survive the testbench, and
+  both levels pass sign-off's mutant check. The sign-off reports list the survivors.

@@ -328,8 +328,8 @@ The outline is derived from the synthesised netlist at P = 2 by ``flow/scripts/s
 synthesis the cells took 431,500 um2, and scan flip-flops and tie cells added 83,100 um2 and 39,500 um2, so the
 standard cells needed 554,000 um2. With the SRAMs this was 947,400 um2, and at the starting utilization of 52% the
 core had to be 1,822,000 um2. The script makes the core about square in whole rows and sites, and adds 9.60 um on
-each side and 7.56 um at the top and bottom. Sized from the netlist of the built stripe, the core is 1351.20 by
-1353.24 um (1,828,498 um2) and the stripe 1370.40 um wide and 1368.36 um high (1,875,201 um2).
+each side and 7.56 um at the top and bottom. Sized from the netlist of the built stripe (run ``stripe-28``), the core is
+1350.72 by 1353.24 um (1,827,848 um2) and the stripe 1369.92 um wide and 1368.36 um high (1,874,544 um2).
 
 Top
 ~~~
@@ -340,7 +340,7 @@ write side, read side and SRAM ties in a placement region, so that every net to 
 the band's west mouth. A routing strip of 250 um on the column's west side takes the lanes from stripe 3 and holds
 the head stages, the merger and the output stage. The event pins are centred on the band between the second and
 third FIFO. The region is 973 um wide and the west region 120 um. With the four stripes and channels of 20.16 um
-the die is 6694.56 um by 1436.40 um (9.62 mm2), 4.7 to 1. A strip of rows 21 um high above the stripes holds the
+the die is 6692.64 um by 1436.40 um (9.61 mm2, run ``top-33``), 4.7 to 1. A strip of rows 21 um high above the stripes holds the
 buffers of the pixel inputs, so that they stay above their stripe, and the bottom channel is 30.24 um high.
 
 Layers and power
@@ -360,9 +360,10 @@ such path is one register, a pin, at most one channel and a register. The stripe
 the chip's figures are shared out here between the stripe and the top. The stripe's constraints
 (``flow/ecp_stripe/func.sdc`` and ``shift.sdc``) carry its port budgets, each counted from the register nearest the
 stripe's mean clock arrival. Every budget was checked against the flat run of both levels (``make flat-timing`` and
-``make check-clock-tree``) on the final databases of runs ``stripe-22`` and ``top-25``, which one ``make -j3 -k
-signoff`` built from a clean checkout. The flat run times setup and hold at the slow and the fast corner in both
-modes.
+``make check-clock-tree``) on the final databases of runs ``stripe-28`` (the stripe) and ``top-33`` (the top on the
+views of ``stripe-28``), built from the RTL of commit ``38cf418``. The flat run times setup and hold at the slow and
+the fast corner in both modes, each corner on its own sign-off extraction of each level (max RC at the slow corner,
+min RC at the fast one).
 
 Ports
 ~~~~~
@@ -388,44 +389,46 @@ The flat run below gives slacks, setup at the slow corner and hold at the fast c
 
    * - Ports
      - Stripe budget
-     - Flat run (``stripe-22`` with ``top-25``)
+     - Flat run (``stripe-28`` with ``top-33``)
      - Binding
    * - ``pix_*``
      - 3.7 ns in, 0 ns for hold
-     - Setup has no pixel path among the worst paths reported, and the whole design meets setup by 0.691 ns.
-       Hold +0.079 ns at ``pix3_row_start`` and +0.081 ns at ``pix3_valid``.
-     - budget for setup, flat run for hold
+     - Setup has no pixel path among the worst paths reported, and the whole design meets setup by 0.532 ns.
+       Hold of the pixel inputs was not reported in this run. No pixel path is among the worst hold paths
+       reported at either corner, and the whole design meets hold by 0.057 ns.
+     - budget for setup, not reported for hold
    * - ``lane_*``, ``cfg_*``, ``halo_*``
      - 4.5 ns in and out, 0 ns for hold
-     - Between stripes, setup 3.143 ns and more (configuration request into ``u_stripe1``) and hold 0.521 ns and
-       more (event lane of stripe 2 into ``u_stripe3``). Between a stripe and a region, setup 1.082 ns (lane 3 of
-       ``u_stripe3`` into ``u_fifo0``) and hold 0.202 ns (configuration request into ``u_stripe0``).
+     - Between stripes, setup 3.024 ns and more (configuration request into ``u_stripe2``) and hold 0.309 ns and
+       more (event lane of stripe 0 into ``u_stripe1``). Between a stripe and a region, setup 0.555 ns (lane 3 of
+       ``u_stripe3`` into ``u_fifo0``) and hold 0.136 ns (lane 0 of ``u_stripe3`` into ``lane_align``).
      - budget for setup, flat run for hold
    * - ``scan_in``, ``scan_out``
      - 4.5 ns in and out in both modes
-     - No figure of their own. In shift mode setup is met by 3.650 ns over the whole design (27.895 ns on scan
-       paths), and hold by 0.045 ns in both modes.
+     - No figure of their own. In shift mode setup is met by 3.663 ns over the whole design (27.777 ns on the
+       worst path at a scan port of the chip, into ``scan_out[1]``), and hold by 0.057 ns in both modes.
      - budget
    * - ``rst_n``
      - 2.0 ns from the pin to the release flops
-     - Setup 4.668 ns (``u_stripe3``) to 6.250 ns (``u_stripe0``) from the synchroniser to the release flops, hold
-       0.191 ns and more.
+     - Setup 5.228 ns (``u_stripe3``) to 6.315 ns (``u_stripe0``) from the synchroniser to the release flops, hold
+       0.197 ns and more.
      - budget
 
-The hold budgets and the flat run disagree at the pixel inputs. The stripe counts 0 ns from its own mean clock
-arrival, but the chip's 0 ns counts from the reference register of the whole design. In the flat run at the fast
-corner that register is clocked 1.838 ns after ``clk`` and ``u_stripe3``'s input register 2.054 ns, 0.216 ns later.
-The path from ``pix3_row_start`` to that register takes 0.228 ns, so the flat run meets hold by only 0.079 ns after
-the 0.05 ns uncertainty and the register's hold time. The stripe's own run meets its budget, but the flat run binds.
-The link budgets leave the skew between neighbours out of hold, since both sides count 0 ns from their own clocks, so
-there too the flat run binds. It meets hold between stripes by 0.521 ns and more, because the sending register's
-clock-to-output delay and the receiving stripe's input buffers outlast the skew between neighbours.
+At the pixel inputs the hold budget and the flat run count from different registers. The stripe counts 0 ns from its
+own mean clock arrival, but the chip's 0 ns counts from the register nearest the mean clock arrival of the whole
+design. A stripe input register that is clocked later than that register therefore has less hold slack in the flat run
+than in the stripe's own run. The flat run reports the 20 worst hold paths of ``core_clk`` in func mode at each
+corner, and no pixel path is among them. At the fast corner the last of them holds by 0.100 ns, so every pixel input
+meets hold in the flat run by at least that much, but its own figure is not known. The link budgets leave the skew
+between neighbours out of hold, since both sides count 0 ns from their own clocks, so there the flat run binds. It
+meets hold between stripes by 0.309 ns and more, because the sending register's clock-to-output delay and the
+receiving stripe's input buffers outlast the skew between neighbours.
 
 Clock
 ~~~~~
 
 The chip allows 5.1 ns of insertion delay and 0.7 ns of skew over every register of both levels. The stripe's share
-is counted from its ``clk`` pin (Metal2, on the bottom edge at x = 1081.92 um, the same place in every instance). The
+is counted from its ``clk`` pin (Metal2, on the bottom edge at x = 1081.44 um, the same place in every instance). The
 top's tree has to reach the farthest stripe pin, about 5.4 mm along the bottom channel from the clock entry, and the
 stripe's tree has to reach 5,761 registers around three SRAMs in a 1.37 mm square behind its pin. The skew over both
 levels is at most the spread of the four pin arrivals plus the spread inside a stripe, with the regions' registers
@@ -438,24 +441,36 @@ every stripe and can be balanced closely.
    * - Budget
      - Top, ``clk`` to each stripe's ``clk`` pin
      - Stripe, ``clk`` pin to its registers
-     - Flat run (``stripe-22`` with ``top-25``), slow corner
+     - Flat run (``stripe-28`` with ``top-33``), slow corner
    * - Insertion delay
      - at most 2.5 ns
      - at most 2.6 ns
-     - pins 1.959 to 2.036 ns, inside a stripe 1.890 to 2.403 ns, 4.439 ns in all
+     - pins 1.894 to 1.981 ns, inside a stripe 2.396 to 2.601 ns, 4.581 ns in all
    * - Skew
      - pins within 0.1 ns of each other
      - at most 0.6 ns
-     - pins 0.077 ns apart, 0.513 ns inside a stripe, 0.661 ns in all (0.534 ns at the fast corner)
+     - pins 0.087 ns apart, 0.202 ns inside a stripe, 0.289 ns in all (0.318 ns at the fast corner)
 
-Both insertion budgets hold, and the flat insertion delay leaves 0.661 ns of the chip's 5.1 ns. Both skew budgets hold
-at the slow corner. At the fast corner the pins lie 0.117 ns apart (0.905 to 1.022 ns), over the top's share, while
-the flat skew there is 0.534 ns. The budgets also assume that the regions' registers lie inside the stripes' window.
-The east region's earliest register (3.778 ns, slow corner) is clocked before every stripe register (3.849 ns and
-later), and with ``u_stripe0``'s latest register (4.439 ns) it sets the flat skew of 0.661 ns. The chip's 0.7 ns is
-measured flat, so the flat run binds, with 0.039 ns to spare. The stripe's own sign-off run measures a skew of
-0.550 ns and a mean clock arrival of 2.342 ns at the slow corner (run ``stripe-22``). It also holds its port registers
-within 0.5 ns of that mean (0.392 ns), which the port budgets above rely on.
+The top's share of the insertion delay holds. The stripe's share is exceeded by less than 0.001 ns, because the
+latest registers of ``u_stripe0``, ``u_stripe1`` and ``u_stripe3`` are clocked up to 2.6005 ns after their
+stripe's ``clk`` pin. The flat insertion delay of 4.581 ns meets the chip's 5.1 ns with 0.519 ns to spare. Both skew
+budgets hold at the slow corner. At the fast corner the pins lie 0.102 ns apart (0.797 to 0.899 ns), 0.002 ns over
+the top's share, and the registers inside a stripe spread over 0.208 ns.
+
+The budgets also assume that the regions' registers lie inside the stripes' window. At the slow corner they do, with
+the east region's registers between 4.361 and 4.564 ns and the west region's between 4.299 and 4.373 ns. The
+earliest register is then ``u_stripe0/u_peak_detect/maximum_chain[11]`` (4.292 ns) and the latest
+``u_stripe1/u_pixel_correct/difference_gain[5]`` (4.581 ns). The flat skew of 0.289 ns is therefore the stripe's own
+spread of 0.202 ns plus the 0.087 ns by which the clock reaches the pin of ``u_stripe1`` after that of
+``u_stripe0``. At the fast corner the east region's latest register, ``u_fifo0/write_word[31]`` (2.083 ns), is
+clocked after every stripe register (2.075 ns and earlier), and with the same earliest register (1.765 ns) it sets
+the flat skew of 0.318 ns. The chip's 0.7 ns is measured flat and holds with 0.411 ns to spare at the slow corner
+and 0.382 ns at the fast corner. The shares are therefore the tightest clock budgets in this run, and their two
+small misses above leave the chip's limits met.
+
+The stripe's own sign-off run (``stripe-28``), counted from its own ``clk`` port, measures a skew of 0.214 ns and a
+mean clock arrival of 2.734 ns at the slow corner. It also holds its port registers within 0.5 ns of that mean
+(0.065 ns at most), which the port budgets above rely on.
 
 IR drop
 ~~~~~~~
@@ -488,19 +503,40 @@ bound. Both figures rest on the power of the workload run at the typical corner 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-The chip asks for a starting utilization of 52% in each partition and channels of at most 30 um, and the first
+The chip asks for a starting utilization of 52% in each partition and channels of at most 30 um. The first
 floorplan estimate was a stripe about 1.15 mm square (1.33 mm2), with 300,000 um2 of standard cells including
-scan, in a die about 5.7 mm by 1.2 mm, 4.8 to 1. At the floorplan of run ``stripe-22``, ``make check-utilization``
-measures 51.96% of the core that Floorplan gives. After placement, the clock tree, repair and the ECO stage the cells
-take 770,233 um2 and the SRAMs 393,385 um2, which is 63.6% of the core at sign-off. In run ``top-25`` the four
-stripes and their three channels take 5,542.08 um of the die's width. The 52% starting utilization binds. Because
-the cells needed 554,000 um2 against the first estimate, the stripe came out 19% wider and higher than that estimate,
-and the die is less elongated. Most of that growth is flip-flops, because the line buffer holds about five rows and
-the kit has no D flip-flop without a reset pin.
+scan, in a die about 5.7 mm by 1.2 mm, 4.8 to 1. ``make check-utilization`` measures the floorplan of run
+``stripe-28`` in each of its four positions in run ``top-33``, and the stripe's sign-off run measures the final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run
+   * - Starting utilization of each stripe
+     - 52%
+     - 51.97% in all four instances (cells 556,556 um2 and SRAMs 393,385 um2 in a core of 1,827,848 um2)
+   * - Channels between stripes
+     - 30 um
+     - 20.16 um
+   * - Channels from the west region to ``u_stripe0`` and from ``u_stripe3`` to the east region
+     - 30 um
+     - 14.88 um and 10.08 um
+   * - Utilization of the stripe at sign-off
+     -
+     - 58.8% (cells 681,939 um2 and SRAMs 393,385 um2)
+
+The 52% starting utilization binds. Placement, the clock tree, repair and the ECO passes take the cells from
+556,556 um2 to 681,939 um2. The four stripes and their three channels take 5,540.16 um of the die's width. Because
+the cells needed about 556,000 um2 against the estimate's 300,000 um2, the stripe (1369.92 um by 1368.36 um) came
+out 19% wider and higher than that estimate, and the die is less elongated. Most of that growth is flip-flops,
+because the line buffer holds about five rows and the kit has no D flip-flop without a reset pin.
 
 From run ``stripe-19`` on, the stripe's floorplan leaves two strips of the core without rows, for the wires that
 leave the gap between the two maps: 80 um along the gap's floor (834.48 um long) and 40 um down the offset map's
-east end (211.34 um long), 75,200 um2 in all, 4.1% of the core. The outline is unchanged; placement aims at a
+east end (211.34 um long), 75,200 um2 in all, 4.1% of the core. The outline is unchanged, and placement aims at a
 density of 0.50 in the rows that remain.
 
 Verification
