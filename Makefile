@@ -55,17 +55,19 @@ $(STRIPE_RESULTS)/4_cts.odb:
 # (flow/ecp_stripe/eco_clock.tcl) and repairs; the second makes larger each leaf that its routed wires took over the
 # slew limit, and repairs setup and hold again. Run stripe-25 had the first pass alone, which ended at +0.12 ns of
 # setup and +0.10 ns of hold on the wires from before its 4,300 rerouted nets (2,695 new clock buffers among them);
-# sign-off then read +0.032 and +0.063 ns, and 4 clock pins at 157 ps against 150 ps. The second pass repairs hold
-# to 0.10 ns, as the first: in a trial of both passes on stripe-25's databases the first pass's reroute took hold
-# from +0.10 to +0.06 ns, and the second pass, at 0.11 ns with 248 hold cells, ended at +0.11 ns at sign-off's
-# extraction, so its own reroute moved hold by less than 5 ps.
+# sign-off then read +0.032 and +0.063 ns, and 4 clock pins at 157 ps against 150 ps. The first pass repairs hold
+# to 0.10 ns. In a trial of both passes on stripe-25's databases its reroute took hold from +0.10 to +0.06 ns, and
+# the second pass, at 0.11 ns with 248 hold cells, ended at +0.11 ns at sign-off's extraction, so the second pass's
+# own reroute moved hold by less than 5 ps.
 # The second pass's setup repair keeps every buffer, and then sizes up each stage over 0.3 ns of slew on the 20
 # worst paths within 0.1 ns of failing. In run stripe-27 its buffer removal stopped with signal 11
 # (Resizer::stitchTrees, from UnbufferMove), and the pass without it left the configuration station's status
 # registers at -0.396 ns behind a sg13g2_nand3_1 with 1.48 ns of slew on 0.11 pF.
+# The second pass repairs hold to 0.12 ns. At 0.10 ns, run stripe-28 ended at +0.093 ns at sign-off's
+# extraction, 1 ps short of the stripe's hold goal of 0.094 ns.
 STRIPE_ECO_SECOND = ECO_SOURCE=5_route.odb ECO_PRE_REPAIR_TCL=flow/ecp_stripe/eco_clock_2.tcl \
   ECO_SETUP_ARGS=-skip_buffer_removal ECO_STRENGTHEN="0.1 0.3 20" \
-  ECO_CLOCK_SLEW_LIMIT=0.2 ECO_CLOCK_OUTLIERS="0.5 0.08 0.2 sg13g2_buf_2 6" ECO_REROUTE_MARKERS=0 ECO_HOLD_MARGIN=0.10
+  ECO_CLOCK_SLEW_LIMIT=0.2 ECO_CLOCK_OUTLIERS="0.5 0.08 0.2 sg13g2_buf_2 6" ECO_REROUTE_MARKERS=0 ECO_HOLD_MARGIN=0.12
 
 $(STRIPE_RESULTS)/6_final.odb $(STRIPE_RESULTS)/6_final.gds &:
 	$(STRIPE) route

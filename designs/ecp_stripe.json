@@ -5,6 +5,7 @@
     "rtl/centroid.sv",
     "rtl/cfg_station.sv",
     "rtl/clock_gate.sv",
+    "rtl/control_vote.sv",
     "rtl/ecp_stripe.sv",
     "rtl/event_out.sv",
     "rtl/halo_link.sv",

@@ -8,6 +8,7 @@
     "rtl/cfg_station.sv",
     "rtl/clock_divider.sv",
     "rtl/clock_gate.sv",
+    "rtl/control_vote.sv",
     "rtl/ecp_stripe.sv",
     "rtl/event_fifo.sv",
     "rtl/event_merger.sv",

@@ -50,6 +50,12 @@ inside the regions included.
      - Metal3 pins
      - Register at the sender and at the receiver, no buffers
      - At most 3
+   * - Far controls
+     - ``halo_link`` of stripe k to the ``halo_link`` of stripe k+1 and on to stripe k+2, and the same westward,
+       so that each outer stripe votes with the stripe beyond its neighbour
+     - Metal3 pins, beside the halo's
+     - Register at each sender and receiver, no buffers
+     - 4 from the pin register of stripe k to the receiver in stripe k+2
    * - Clock
      - Port ``clk`` at the bottom-left corner, a spine along the bottom channel, a branch up to the ``clk`` pin of
        each stripe and into each region

@@ -111,8 +111,9 @@ test or run that covers it.
      - Stripes with separate valid signals could run a row apart, and the fixed halo lag then mixed rows at the
        edges.
      - medium
-     - The four pixel streams must be identical in their controls. A stripe flags a difference from either
-       neighbour in ``STATUS.misaligned``.
+     - The four pixel streams must be identical in their controls. Each stripe follows the controls that two of
+       three stripes agree on, so a fault in one stripe's controls is outvoted, and it flags a difference from
+       either neighbour in ``STATUS.misaligned``.
      - Bench run ``test=backlog`` (stray controls on stripes 0 to 3 between frames, bits checked and cleared, the
        following frames exact)
    * - 18

@@ -123,25 +123,23 @@ halo exchange between neighbouring stripes assumes one schedule. A stripe that s
 neighbour differ from its own sets ``STATUS.misaligned``, so a stray control on one stripe sets the bit in that
 stripe and in each of its neighbours, and in no other stripe.
 
-Each stripe keeps its row and frame position from its own controls, in a way that brings it back in step with the
-other stripes after a stray or missing control:
+Each stripe follows the controls that at least two of three stripes agree on: its own and both neighbours', or, in
+stripes 0 and 3, its own, its neighbour's and those of the stripe beyond. A control that differs on one stripe is
+therefore outvoted in all four, whichever control it is, in any beat and for any number of beats, and the stripes
+keep one row and frame position. The stripe that differs takes the pixel data on its pins in every beat of the
+voted stream. Events of the frame that holds the fault in that stripe and within two columns of its edges are
+unreliable, the frame ends on its schedule with one ``evt_last`` beat, and every frame that starts after the
+controls agree again is exact. When the controls of two stripes differ from the others in the same cycle, the
+vote can follow those two.
+
+The stripes read the voted controls by these rules:
 
 * A ``frame_start`` opens row 0 only outside a frame or inside row 127, and only with ``row_start`` or outside a
   row. Anywhere else it is ignored, and the beat is taken by its ``row_start``.
-* Within rows 0 to 126, a ``row_start`` opens the next row even while a row is still open, because a beat of that
-  row was lost. A ``row_start`` inside row 127 continues the row.
-* Inside a frame, a beat outside a row opens the next row without ``row_start``, because its ``row_start`` was lost.
+* Within rows 0 to 126, a ``row_start`` opens the next row even while a row is still open. A ``row_start`` inside
+  row 127 continues the row.
+* Inside a frame, a beat outside a row opens the next row without ``row_start``.
 * A frame ends after the last beat of row 127, and beats outside a frame are dropped.
-
-So a stray ``frame_start`` or ``row_start``, a ``valid`` low for one beat inside rows 0 to 126, or a ``row_start``
-missing on a row's first beat, on one stripe, affects only the frame that holds it. Events of that frame in the
-stripe that differs and within two columns of its edges are unreliable, the frame ends on its schedule with one
-``evt_last`` beat, and the frames that follow are exact. These faults are not recovered in this way:
-
-* A beat missing from row 127 leaves that stripe's frame open, so the frame ends only when the next one starts.
-* A whole row missing from one stripe leaves its count one row behind. The stripe then takes the next frame's
-  first row as row 127, drops the rest of that frame, and counts frames one behind until a core reset.
-* A ``frame_start`` missing on one stripe makes it drop that frame and count frames one behind until a core reset.
 
 The frame tag is the number of frame starts since the core reset, minus one, modulo 4. The frame number at the
 output counts frames from 0 after the core reset.

@@ -45,8 +45,11 @@ Every unit of the stripe runs on the core clock.
 
    * - Unit
      - Function
+   * - ``control_vote``
+     - Registers the pixel pins and takes the controls that two of three stripes agree on, 4 cycles after the pins,
+       with the pixel data and settings delayed to match.
    * - ``stripe_input``
-     - Registers the pixel pins, keeps the row, column group and frame tag, and latches CTRL and THRESHOLD at each
+     - Registers the voted beat, keeps the row, column group and frame tag, and latches CTRL and THRESHOLD at each
        frame start.
    * - ``pixel_correct``
      - Reads the offset and gain maps and corrects each pixel. Serves map accesses in free SRAM cycles.
@@ -79,7 +82,7 @@ positions (G = 32/P column groups, 87 positions at P = 2), each a bank of P corr
 gate. A beat moves one position each time a new beat enters, so idle cycles between rows need no special handling.
 Local-maximum flags are formed at position 2G+1, candidate flags at 3G+3 and the drop rules are applied at 4G+5, so
 row r is decided while row r+4 or r+5 streams in. While pixels stream without gaps a kept candidate leaves
-``peak_resolve`` 4G+13 cycles after its pins were sampled (77 cycles at P = 2).
+``peak_resolve`` 4G+18 cycles after its pins were sampled (82 cycles at P = 2).
 
 After the last beat of row 127 enters the chain, the part of the chain that holds that frame moves every cycle for
 4G+6 cycles, with the rows below the tile read as 0. The last row is therefore decided on a fixed schedule whether
@@ -92,7 +95,12 @@ first group, and reach the stripe after the two link registers. The neighbours' 
 the chain with the rows they belong to, and every stripe decides at the same chain position, so row r is done in the
 same cycle in all four stripes and each stripe's candidates leave in row and column order. Each stripe also sends its
 registered pixel-stream controls both ways and compares those of each live neighbour with its own, which sets
-``STATUS.misaligned`` on a difference.
+``STATUS.misaligned`` on a difference. It passes the controls it receives from one neighbour on to the other, so
+that stripes 0 and 3 also see the controls of the stripe beyond their neighbour, 4 cycles after that stripe's pins.
+``control_vote`` delays the stripe's own controls by 4 cycles and the neighbours' by 2, and takes the majority of
+its own and both neighbours' controls, or in an outer stripe of its own, its neighbour's and the far stripe's. A
+stripe without live neighbours follows its own controls. The pixel data, CTRL and THRESHOLD go through the same
+delay, so a frame takes the settings that were in force when its start was sampled.
 
 The touch rule is a one-cycle loop from the registered flags of one column group, and at the stripe edge from the
 halo flags, into the first pixels of the next group. It reads candidate flags and never decisions, so nothing chains
@@ -170,11 +178,11 @@ driven.
      - From
      - To
    * - event
-     - 94
+     - 99
      - the edge that samples the beat that carries the event's pixel
      - the edge at which the event reaches the merger, the first at which the merger can take it
    * - row
-     - 99
+     - 104
      - the edge that samples the first beat of row r
      - the first edge at which the merger counts a stripe that holds no word as past row r, and past the frame
        for row 127
@@ -183,7 +191,7 @@ driven.
      - the edge at which the merger releases a beat
      - the edge at which the receiver takes it
 
-The event latency is the 77 edges of the stripe up to ``peak_resolve``, the 11 of the centroid and the 4 of the
+The event latency is the 82 edges of the stripe up to ``peak_resolve``, the 11 of the centroid and the 4 of the
 lanes, and one edge each for the FIFO's input register and its head stage. The row latency is 7 edges after
 ``peak_resolve`` passes the decisions of the row's last column group, 15 edges after its first. The merger releases
 an event at the edge at which it takes the next event of the frame, and the last beat of a frame at the edge at

@@ -39,7 +39,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # Floorplan
 export REMOVE_ABC_BUFFERS = 1
-export OUTLINE_UTILIZATION = 52
+# The stripe's core is sized for 52.9% of its cells and SRAMs with scan and ties, which keeps its die within the
+# goal of 1,876,000 um2 (52% gave 1380.48 um x 1379.70 um once the control vote's 229 flops were in).
+export OUTLINE_UTILIZATION = 52.9
 export MACRO_ROWS_HALO_X = 10
 export MACRO_ROWS_HALO_Y = 10
 export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)

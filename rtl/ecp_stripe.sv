@@ -54,6 +54,12 @@ module ecp_stripe
   output logic                                   halo_w_out_live,
   output logic [2*PIXEL_BITS-1:0]                halo_w_out_value,
   output logic [1:0]                             halo_w_out_candidate,
+  input  logic                                   halo_w_in_far_valid,
+  input  logic                                   halo_w_in_far_row_start,
+  input  logic                                   halo_w_in_far_frame_start,
+  output logic                                   halo_w_out_far_valid,
+  output logic                                   halo_w_out_far_row_start,
+  output logic                                   halo_w_out_far_frame_start,
   input  logic                                   halo_e_in_valid,
   input  logic                                   halo_e_in_row_start,
   input  logic                                   halo_e_in_frame_start,
@@ -65,7 +71,13 @@ module ecp_stripe
   output logic                                   halo_e_out_frame_start,
   output logic                                   halo_e_out_live,
   output logic [2*PIXEL_BITS-1:0]                halo_e_out_value,
-  output logic [1:0]                             halo_e_out_candidate
+  output logic [1:0]                             halo_e_out_candidate,
+  input  logic                                   halo_e_in_far_valid,
+  input  logic                                   halo_e_in_far_row_start,
+  input  logic                                   halo_e_in_far_frame_start,
+  output logic                                   halo_e_out_far_valid,
+  output logic                                   halo_e_out_far_row_start,
+  output logic                                   halo_e_out_far_frame_start
 );
 
   localparam int P = PIXELS_PER_CYCLE;
@@ -148,10 +160,53 @@ module ecp_stripe
     .table_rdata      (table_rdata)
   );
 
-  // Register the pixel pins
+  // Register the pixel pins and vote on the controls
   logic                                   pin_valid;
   logic                                   pin_row_start;
   logic                                   pin_frame_start;
+  logic                                   west_live;
+  logic [2:0]                             west_control;
+  logic [2:0]                             west_far_control;
+  logic                                   east_live;
+  logic [2:0]                             east_control;
+  logic [2:0]                             east_far_control;
+  logic [PIXEL_BITS*P-1:0]                vote_data;
+  logic                                   vote_valid;
+  logic                                   vote_row_start;
+  logic                                   vote_frame_start;
+  logic                                   vote_correct_en;
+  logic                                   vote_table_en;
+  logic [PIXEL_BITS-1:0]                  vote_threshold;
+
+  control_vote u_control_vote (
+    .clk              (clk),
+    .rst_n            (region_rst_n),
+    .pix_data         (pix_data),
+    .pix_valid        (pix_valid),
+    .pix_row_start    (pix_row_start),
+    .pix_frame_start  (pix_frame_start),
+    .ctrl_correct_en  (ctrl_correct_en),
+    .ctrl_table_en    (ctrl_table_en),
+    .threshold        (threshold),
+    .west_live        (west_live),
+    .west_control     (west_control),
+    .west_far_control (west_far_control),
+    .east_live        (east_live),
+    .east_control     (east_control),
+    .east_far_control (east_far_control),
+    .pin_valid        (pin_valid),
+    .pin_row_start    (pin_row_start),
+    .pin_frame_start  (pin_frame_start),
+    .vote_data        (vote_data),
+    .vote_valid       (vote_valid),
+    .vote_row_start   (vote_row_start),
+    .vote_frame_start (vote_frame_start),
+    .vote_correct_en  (vote_correct_en),
+    .vote_table_en    (vote_table_en),
+    .vote_threshold   (vote_threshold)
+  );
+
+  // Track the row and frame
   logic                                   beat_valid;
   logic                                   beat_first;
   logic                                   beat_last;
@@ -168,16 +223,16 @@ module ecp_stripe
   stripe_input u_stripe_input (
     .clk             (clk),
     .rst_n           (region_rst_n),
-    .pix_data        (pix_data),
-    .pix_valid       (pix_valid),
-    .pix_row_start   (pix_row_start),
-    .pix_frame_start (pix_frame_start),
-    .ctrl_correct_en (ctrl_correct_en),
-    .ctrl_table_en   (ctrl_table_en),
-    .threshold       (threshold),
-    .pin_valid       (pin_valid),
-    .pin_row_start   (pin_row_start),
-    .pin_frame_start (pin_frame_start),
+    .pix_data        (vote_data),
+    .pix_valid       (vote_valid),
+    .pix_row_start   (vote_row_start),
+    .pix_frame_start (vote_frame_start),
+    .ctrl_correct_en (vote_correct_en),
+    .ctrl_table_en   (vote_table_en),
+    .threshold       (vote_threshold),
+    .pin_valid       (),
+    .pin_row_start   (),
+    .pin_frame_start (),
     .beat_valid      (beat_valid),
     .beat_first      (beat_first),
     .beat_last       (beat_last),
@@ -282,48 +337,66 @@ module ecp_stripe
   logic [1:0]                             received_east_candidate;
 
   halo_link u_halo_link (
-    .clk                      (clk),
-    .rst_n                    (region_rst_n),
-    .pin_valid                (pin_valid),
-    .pin_row_start            (pin_row_start),
-    .pin_frame_start          (pin_frame_start),
-    .send_west_value          (send_west_value),
-    .send_west_load           (send_west_load),
-    .send_east_value          (send_east_value),
-    .send_east_load           (send_east_load),
-    .send_west_candidate      (send_west_candidate),
-    .send_west_candidate_load (send_west_candidate_load),
-    .send_east_candidate      (send_east_candidate),
-    .send_east_candidate_load (send_east_candidate_load),
-    .received_west_value      (received_west_value),
-    .received_east_value      (received_east_value),
-    .received_west_candidate  (received_west_candidate),
-    .received_east_candidate  (received_east_candidate),
-    .misaligned_set           (misaligned_set),
-    .halo_w_out_valid         (halo_w_out_valid),
-    .halo_w_out_row_start     (halo_w_out_row_start),
-    .halo_w_out_frame_start   (halo_w_out_frame_start),
-    .halo_w_out_live          (halo_w_out_live),
-    .halo_w_out_value         (halo_w_out_value),
-    .halo_w_out_candidate     (halo_w_out_candidate),
-    .halo_e_out_valid         (halo_e_out_valid),
-    .halo_e_out_row_start     (halo_e_out_row_start),
-    .halo_e_out_frame_start   (halo_e_out_frame_start),
-    .halo_e_out_live          (halo_e_out_live),
-    .halo_e_out_value         (halo_e_out_value),
-    .halo_e_out_candidate     (halo_e_out_candidate),
-    .halo_w_in_valid          (halo_w_in_valid),
-    .halo_w_in_row_start      (halo_w_in_row_start),
-    .halo_w_in_frame_start    (halo_w_in_frame_start),
-    .halo_w_in_live           (halo_w_in_live),
-    .halo_w_in_value          (halo_w_in_value),
-    .halo_w_in_candidate      (halo_w_in_candidate),
-    .halo_e_in_valid          (halo_e_in_valid),
-    .halo_e_in_row_start      (halo_e_in_row_start),
-    .halo_e_in_frame_start    (halo_e_in_frame_start),
-    .halo_e_in_live           (halo_e_in_live),
-    .halo_e_in_value          (halo_e_in_value),
-    .halo_e_in_candidate      (halo_e_in_candidate)
+    .clk                        (clk),
+    .rst_n                      (region_rst_n),
+    .pin_valid                  (pin_valid),
+    .pin_row_start              (pin_row_start),
+    .pin_frame_start            (pin_frame_start),
+    .send_west_value            (send_west_value),
+    .send_west_load             (send_west_load),
+    .send_east_value            (send_east_value),
+    .send_east_load             (send_east_load),
+    .send_west_candidate        (send_west_candidate),
+    .send_west_candidate_load   (send_west_candidate_load),
+    .send_east_candidate        (send_east_candidate),
+    .send_east_candidate_load   (send_east_candidate_load),
+    .received_west_value        (received_west_value),
+    .received_east_value        (received_east_value),
+    .received_west_candidate    (received_west_candidate),
+    .received_east_candidate    (received_east_candidate),
+    .misaligned_set             (misaligned_set),
+    .west_live                  (west_live),
+    .west_control               (west_control),
+    .west_far_control           (west_far_control),
+    .east_live                  (east_live),
+    .east_control               (east_control),
+    .east_far_control           (east_far_control),
+    .halo_w_out_valid           (halo_w_out_valid),
+    .halo_w_out_row_start       (halo_w_out_row_start),
+    .halo_w_out_frame_start     (halo_w_out_frame_start),
+    .halo_w_out_live            (halo_w_out_live),
+    .halo_w_out_value           (halo_w_out_value),
+    .halo_w_out_candidate       (halo_w_out_candidate),
+    .halo_e_out_valid           (halo_e_out_valid),
+    .halo_e_out_row_start       (halo_e_out_row_start),
+    .halo_e_out_frame_start     (halo_e_out_frame_start),
+    .halo_e_out_live            (halo_e_out_live),
+    .halo_e_out_value           (halo_e_out_value),
+    .halo_e_out_candidate       (halo_e_out_candidate),
+    .halo_w_in_valid            (halo_w_in_valid),
+    .halo_w_in_row_start        (halo_w_in_row_start),
+    .halo_w_in_frame_start      (halo_w_in_frame_start),
+    .halo_w_in_live             (halo_w_in_live),
+    .halo_w_in_value            (halo_w_in_value),
+    .halo_w_in_candidate        (halo_w_in_candidate),
+    .halo_e_in_valid            (halo_e_in_valid),
+    .halo_e_in_row_start        (halo_e_in_row_start),
+    .halo_e_in_frame_start      (halo_e_in_frame_start),
+    .halo_e_in_live             (halo_e_in_live),
+    .halo_e_in_value            (halo_e_in_value),
+    .halo_e_in_candidate        (halo_e_in_candidate),
+    .halo_w_in_far_valid        (halo_w_in_far_valid),
+    .halo_w_in_far_row_start    (halo_w_in_far_row_start),
+    .halo_w_in_far_frame_start  (halo_w_in_far_frame_start),
+    .halo_w_out_far_valid       (halo_w_out_far_valid),
+    .halo_w_out_far_row_start   (halo_w_out_far_row_start),
+    .halo_w_out_far_frame_start (halo_w_out_far_frame_start),
+    .halo_e_in_far_valid        (halo_e_in_far_valid),
+    .halo_e_in_far_row_start    (halo_e_in_far_row_start),
+    .halo_e_in_far_frame_start  (halo_e_in_far_frame_start),
+    .halo_e_out_far_valid       (halo_e_out_far_valid),
+    .halo_e_out_far_row_start   (halo_e_out_far_row_start),
+    .halo_e_out_far_frame_start (halo_e_out_far_frame_start)
   );
 
   // Find local maxima

@@ -21,36 +21,50 @@ module halo_link
   output logic [1:0]              received_west_candidate,
   output logic [1:0]              received_east_candidate,
   output logic                    misaligned_set,
+  output logic                    west_live,
+  output logic [2:0]              west_control,
+  output logic [2:0]              west_far_control,
+  output logic                    east_live,
+  output logic [2:0]              east_control,
+  output logic [2:0]              east_far_control,
   output logic                    halo_w_out_valid,
   output logic                    halo_w_out_row_start,
   output logic                    halo_w_out_frame_start,
   output logic                    halo_w_out_live,
   output logic [2*PIXEL_BITS-1:0] halo_w_out_value,
   output logic [1:0]              halo_w_out_candidate,
+  output logic                    halo_w_out_far_valid,
+  output logic                    halo_w_out_far_row_start,
+  output logic                    halo_w_out_far_frame_start,
   output logic                    halo_e_out_valid,
   output logic                    halo_e_out_row_start,
   output logic                    halo_e_out_frame_start,
   output logic                    halo_e_out_live,
   output logic [2*PIXEL_BITS-1:0] halo_e_out_value,
   output logic [1:0]              halo_e_out_candidate,
+  output logic                    halo_e_out_far_valid,
+  output logic                    halo_e_out_far_row_start,
+  output logic                    halo_e_out_far_frame_start,
   input  logic                    halo_w_in_valid,
   input  logic                    halo_w_in_row_start,
   input  logic                    halo_w_in_frame_start,
   input  logic                    halo_w_in_live,
   input  logic [2*PIXEL_BITS-1:0] halo_w_in_value,
   input  logic [1:0]              halo_w_in_candidate,
+  input  logic                    halo_w_in_far_valid,
+  input  logic                    halo_w_in_far_row_start,
+  input  logic                    halo_w_in_far_frame_start,
   input  logic                    halo_e_in_valid,
   input  logic                    halo_e_in_row_start,
   input  logic                    halo_e_in_frame_start,
   input  logic                    halo_e_in_live,
   input  logic [2*PIXEL_BITS-1:0] halo_e_in_value,
-  input  logic [1:0]              halo_e_in_candidate
+  input  logic [1:0]              halo_e_in_candidate,
+  input  logic                    halo_e_in_far_valid,
+  input  logic                    halo_e_in_far_row_start,
+  input  logic                    halo_e_in_far_frame_start
 );
 
-  logic       west_live;
-  logic [2:0] west_control;
-  logic       east_live;
-  logic [2:0] east_control;
   logic [1:0][2:0] own_control_delayed;
   logic [2:0]      own_control;
 
@@ -109,8 +123,10 @@ module halo_link
       received_east_candidate <= '0;
       west_live <= 1'b0;
       west_control <= '0;
+      west_far_control <= '0;
       east_live <= 1'b0;
       east_control <= '0;
+      east_far_control <= '0;
     end else begin
       received_west_value <= halo_w_in_value;
       received_west_candidate <= halo_w_in_candidate;
@@ -118,8 +134,23 @@ module halo_link
       received_east_candidate <= halo_e_in_candidate;
       west_live <= halo_w_in_live;
       west_control <= {halo_w_in_valid, halo_w_in_row_start, halo_w_in_frame_start};
+      west_far_control <= {halo_w_in_far_valid, halo_w_in_far_row_start, halo_w_in_far_frame_start};
       east_live <= halo_e_in_live;
       east_control <= {halo_e_in_valid, halo_e_in_row_start, halo_e_in_frame_start};
+      east_far_control <= {halo_e_in_far_valid, halo_e_in_far_row_start, halo_e_in_far_frame_start};
+    end
+  end
+
+  // Pass each neighbour's controls on to the other
+  // The outer stripes vote with the stripe beyond their neighbour, so the controls received from one side are
+  // sent on to the other.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {halo_e_out_far_valid, halo_e_out_far_row_start, halo_e_out_far_frame_start} <= '0;
+      {halo_w_out_far_valid, halo_w_out_far_row_start, halo_w_out_far_frame_start} <= '0;
+    end else begin
+      {halo_e_out_far_valid, halo_e_out_far_row_start, halo_e_out_far_frame_start} <= west_control;
+      {halo_w_out_far_valid, halo_w_out_far_row_start, halo_w_out_far_frame_start} <= east_control;
     end
   end
 

@@ -2503,8 +2503,8 @@ module gundi_ecp_tb;
   // Fixed latencies of the output guarantee. The merger can take an event EVENT_LATENCY edges after the edge that
   // samples its pixel beat, and counts a stripe past row r ROW_LATENCY edges after the edge that samples the first
   // beat of row r. A beat that it releases is taken OUTPUT_LATENCY edges later while evt_ready is high.
-  localparam int EVENT_LATENCY = 94;
-  localparam int ROW_LATENCY = 99;
+  localparam int EVENT_LATENCY = 99;
+  localparam int ROW_LATENCY = 104;
   localparam int OUTPUT_LATENCY = 2;
   localparam int NEVER = 1 << 30;
 
