@@ -141,6 +141,10 @@ The stripes read the voted controls by these rules:
 * Inside a frame, a beat outside a row opens the next row without ``row_start``.
 * A frame ends after the last beat of row 127, and beats outside a frame are dropped.
 
+A fault in the controls of all four stripes at once is not outvoted. The rules then act on every stripe alike, so
+the stripes stay in step and ``STATUS.misaligned`` stays 0. The frame that holds the fault is unreliable in every
+column, and a beat lost from row 127 of all four stripes leaves the frame open until the next frame starts.
+
 The frame tag is the number of frame starts since the core reset, minus one, modulo 4. The frame number at the
 output counts frames from 0 after the core reset.
 

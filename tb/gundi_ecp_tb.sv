@@ -2730,21 +2730,29 @@ module gundi_ecp_tb;
       fail($sformatf("the output lost %0d cycles with one stripe idle", lost));
   endtask
 
-  // Stray pixel controls. In one beat of a frame one stripe sees one control differ from the other three, after
-  // both resets together and with evt_ready high. The frame with the stray is also sent clean, and it must end
-  // no later after the edge that samples its last pixel beat than the clean one does, with one evt_last beat. Its
-  // events in the stripe that differs and within two chip columns of it are not compared, and every other frame
-  // must be exact. A beat lost from row 127 leaves the stripe's frame open, so that frame may end only after the
-  // next frame starts, and then still with one evt_last beat.
+  // Stray pixel controls. After both resets together and with evt_ready high, one control differs in one beat of
+  // a frame, or in a run of beats, on one stripe or on all four. The frame with the stray must end no later after
+  // the edge that samples its last pixel beat than the same frame sent clean, with one evt_last beat, and every
+  // other frame must be exact. The clean copy is another frame of the same sequence, or else is sent alone after a
+  // reset of its own.
+  //
+  // On one stripe, the frame's events in that stripe and within two chip columns of it are not compared, and
+  // STATUS.misaligned is set in that stripe and its neighbours only. On all four stripes, STATUS.misaligned stays
+  // clear and no event of the frame is compared. A beat lost from row 127 of every stripe leaves the frame open,
+  // so that frame may end only after the next frame starts, and then still with one evt_last beat.
   localparam int STRAY_WAIT = FRAME_CYCLES;
+  localparam int ALL_STRIPES = -1;
+  localparam int CASE_GAP = -1;
 
   // the control that differs
   localparam int FRAME_START_STRAY = 0;
   localparam int ROW_START_STRAY = 1;
   localparam int BEAT_LOST = 2;
   localparam int ROW_START_LOST = 3;
-  localparam string STRAY_NAME [4] = '{"frame_start high alone", "row_start high alone", "valid low",
-    "row_start low on the first beat"};
+  localparam int BOTH_STARTS_STRAY = 4;
+  localparam int FRAME_START_LOST = 5;
+  localparam string STRAY_NAME [6] = '{"frame_start high alone", "row_start high alone", "valid low",
+    "row_start low on the first beat", "frame_start and row_start high alone", "frame_start low on the first beat"};
 
   // Compare the late end of a frame whose row 127 stayed open with the start of the frame that follows it
   task automatic check_late_end(input int frame, input int ended, input int clean);
@@ -2767,68 +2775,130 @@ module gundi_ecp_tb;
                      frame, ended, frame + 1));
   endtask
 
-  task automatic test_stray(input string name, input int kind, input int stripe, input int row, input int beat,
-                            input int order [$], input int stray_at);
-    logic [2:0] controls;
-    logic [STRIPE_COUNT-1:0] expected = '0;
-    logic [STRIPE_COUNT-1:0] seen;
-    int first_column = stripe * STRIPE_COLUMNS - 2;
-    int last_column = stripe * STRIPE_COLUMNS + STRIPE_COLUMNS + 1;
-    int ends [$];
-    int reference = -1;
+  // Send one case frame alone after both resets and give the edges from the edge that samples its last pixel beat
+  // to its evt_last beat
+  task automatic clean_end(input int case_frame, output int ended);
     int deadline;
-    int full_drops;
-    int ahead_drops;
-    int queue_drops;
-    bit ends_late = kind == BEAT_LOST && row == FRAME_ROWS - 1;
-    if (first_column < 0)
-      first_column = 0;
-    if (last_column > TILE_COLUMNS - 1)
-      last_column = TILE_COLUMNS - 1;
-    begin_case(name, $sformatf("%s in stripe %0d, beat %0d of row %0d of frame %0d, %0d frames", STRAY_NAME[kind],
-                               stripe, beat, row, stray_at, order.size()));
-    load_case("stray");
-    watchdog_cycles = cycle + 40 * meta[2] + order.size() * (FRAME_CYCLES + meta[1]) + STRAY_WAIT + 20000;
-    if (ends_late)
-      note($sformatf("frame %0d stays open in stripe %0d until frame %0d starts, so it may end late", stray_at, stripe,
-                     stray_at + 1));
+    note($sformatf("case frame %0d sent clean alone", case_frame));
     reset_all();
     run_setup();
     u_events.restart();
     u_events.ready_mode = u_events.READY_HIGH;
     u_pixels.row_gaps = 0;
-
-    // change one control of the beat in one stripe
-    controls = {row == 0 && beat == 0, beat == 0, 1'b1};
-    case (kind)
-      FRAME_START_STRAY: controls[2] = 1;
-      ROW_START_STRAY: controls[1] = 1;
-      BEAT_LOST: controls[0] = 0;
-      default: controls[1] = 0;
-    endcase
     u_pixels.clear_stray_beats();
-    u_pixels.stray_beat(stray_at, row, beat, stripe, controls);
+    u_pixels.frames_started = 0;
+    u_pixels.start_cycle.delete();
+    u_events.expect_frame(case_frame);
+    u_pixels.send(case_frame);
+    while (u_pixels.busy())
+      @(posedge clk);
+    deadline = u_pixels.start_cycle[0] + FRAME_CYCLES + STRAY_WAIT;
+    while (!u_events.done() && cycle < deadline)
+      @(posedge clk);
+    #1;
+    u_events.finish();
+    ended = -1;
+    foreach (u_events.taken_edge[i])
+      if (u_events.taken_beat[i][32] && ended < 0)
+        ended = u_events.taken_edge[i] - u_pixels.start_cycle[0] - FRAME_CYCLES;
+    if (ended < 0)
+      fail($sformatf("case frame %0d sent clean has no evt_last beat", case_frame));
+    else
+      note($sformatf("case frame %0d sent clean ended %0d edges after its last pixel beat", case_frame, ended));
+  endtask
 
-    // the frame with the stray compared outside the stripe, the others exact
+  task automatic test_stray(input string name, input int kind, input int stripe, input int row, input int beat,
+                            input int beats, input int order [$], input int stray_at, input int gap);
+    logic [2:0] controls;
+    logic [STRIPE_COUNT-1:0] expected = '0;
+    logic [STRIPE_COUNT-1:0] seen;
+    bit common = stripe == ALL_STRIPES;
+    string place = common ? "all four stripes" : $sformatf("stripe %0d", stripe);
+    string beat_list = beats == 1 ? $sformatf("beat %0d", beat)
+                                  : $sformatf("beats %0d to %0d", beat, beat + beats - 1);
+    int first_column = common ? 0 : stripe * STRIPE_COLUMNS - 2;
+    int last_column = common ? TILE_COLUMNS - 1 : stripe * STRIPE_COLUMNS + STRIPE_COLUMNS + 1;
+    int ends [$];
+    int reference = -1;
+    int clean = -1;
+    int deadline;
+    int full_drops;
+    int ahead_drops;
+    int queue_drops;
+    bit ends_late = common && kind == BEAT_LOST && row == FRAME_ROWS - 1;
+    if (first_column < 0)
+      first_column = 0;
+    if (last_column > TILE_COLUMNS - 1)
+      last_column = TILE_COLUMNS - 1;
+    begin_case(name, $sformatf("%s in %s, %s of row %0d of frame %0d, %0d frames", STRAY_NAME[kind], place, beat_list,
+                               row, stray_at, order.size()));
+    load_case("stray");
+    if (gap != CASE_GAP) begin
+      u_pixels.frame_gap = gap;
+      note($sformatf("%0d idle cycles between frames", gap));
+    end
+    watchdog_cycles = cycle + 80 * meta[2] + (order.size() + 1) * (FRAME_CYCLES + u_pixels.frame_gap)
+                    + 2 * STRAY_WAIT + 20000;
+
+    // find a clean copy of the frame, or send one alone
+    foreach (order[f])
+      if (f != stray_at && order[f] == order[stray_at] && reference < 0)
+        reference = f;
+    if (reference < 0)
+      clean_end(order[stray_at], clean);
+    if (ends_late)
+      note($sformatf("frame %0d stays open in every stripe until frame %0d starts, so it may end late", stray_at,
+                     stray_at + 1));
+
+    reset_all();
+    run_setup();
+    u_events.restart();
+    u_events.ready_mode = u_events.READY_HIGH;
+    u_pixels.row_gaps = 0;
+    u_pixels.frames_started = 0;
+    u_pixels.start_cycle.delete();
+
+    // change one control of the beats in one stripe or in all four
+    u_pixels.clear_stray_beats();
+    for (int b = beat; b < beat + beats; b++) begin
+      controls = {row == 0 && b == 0, b == 0, 1'b1};
+      case (kind)
+        FRAME_START_STRAY: controls[2] = 1;
+        ROW_START_STRAY: controls[1] = 1;
+        BEAT_LOST: controls[0] = 0;
+        ROW_START_LOST: controls[1] = 0;
+        BOTH_STARTS_STRAY: controls[2:1] = 2'b11;
+        default: controls[2] = 0;
+      endcase
+      for (int k = 0; k < STRIPE_COUNT; k++)
+        if (common || k == stripe)
+          u_pixels.stray_beat(stray_at, row, b, k, controls);
+    end
+
+    // the frame with the stray compared outside the columns left out, the others exact
     foreach (order[f]) begin
       if (f == stray_at)
         u_events.expect_frame_except(order[f], first_column, last_column);
       else
         u_events.expect_frame(order[f]);
-      if (f != stray_at && order[f] == order[stray_at] && reference < 0)
-        reference = f;
       u_pixels.send(order[f]);
     end
 
-    // STATUS.misaligned in the stripe and its neighbours, cleared by a write of 1
-    if (row + 2 < FRAME_ROWS)
+    // STATUS.misaligned in the stripe and its neighbours, or in none, cleared by a write of 1
+    if (row + 2 < FRAME_ROWS) begin
       wait_pixels(stray_at, row + 2);
-    else
+    end else if (stray_at + 1 < order.size()) begin
       wait_pixels(stray_at + 1, 1);
+    end else begin
+      while (u_pixels.busy())
+        @(posedge clk);
+      repeat (8) @(posedge clk);
+      #1;
+    end
     for (int k = stripe - 1; k <= stripe + 1; k++)
-      if (k >= 0 && k < STRIPE_COUNT)
+      if (!common && k >= 0 && k < STRIPE_COUNT)
         expected[k] = 1;
-    check_misaligned(expected, $sformatf("%s in stripe %0d", STRAY_NAME[kind], stripe), seen);
+    check_misaligned(expected, $sformatf("%s in %s", STRAY_NAME[kind], place), seen);
     for (int k = 0; k < STRIPE_COUNT; k++)
       if (seen[k])
         write_ok(stripe_address(k, STATUS), 32'h1);
@@ -2867,13 +2937,13 @@ module gundi_ecp_tb;
       else
         note($sformatf("frame %0d (case frame %0d) ended %0d edges after its last pixel beat", f, order[f], ends[f]));
     end
-    if (reference < 0)
-      fail($sformatf("case frame %0d is not also sent clean", order[stray_at]));
-    else if (ends_late)
-      check_late_end(stray_at, ends[stray_at], ends[reference]);
-    else if (ends[stray_at] >= 0 && ends[reference] >= 0 && ends[stray_at] > ends[reference])
+    if (reference >= 0)
+      clean = ends[reference];
+    if (ends_late)
+      check_late_end(stray_at, ends[stray_at], clean);
+    else if (ends[stray_at] >= 0 && clean >= 0 && ends[stray_at] > clean)
       fail($sformatf("frame %0d with the stray ended %0d edges after its last pixel beat, the same frame sent clean %0d",
-                     stray_at, ends[stray_at], ends[reference]));
+                     stray_at, ends[stray_at], clean));
     check_counters(full_drops, ahead_drops, queue_drops);
     u_pixels.clear_stray_beats();
     end_case();
@@ -2892,7 +2962,7 @@ module gundi_ecp_tb;
     int stray_at;
   } stray_case_t;
 
-  stray_case_t stray_cases [10] = '{
+  stray_case_t stray_cases [19] = '{
     '{"basic", "stray_row_start", ROW_START_STRAY, 1, 30, 3, '{0, 0}, 0},
     '{"edges", "lost_beat", BEAT_LOST, 1, 30, 5, '{1, 1}, 0},
     '{"edges", "lost_beat_last_row", BEAT_LOST, 3, FRAME_ROWS - 1, GROUPS / 2, '{2, 2, 3}, 0},
@@ -2902,8 +2972,53 @@ module gundi_ecp_tb;
     '{"axi_reset", "lost_row_start", ROW_START_LOST, 1, 30, 0, '{0, 0}, 0},
     '{"overflow", "stray_row_start_last_beat", ROW_START_STRAY, 2, 30, GROUPS - 1, '{1, 1}, 1},
     '{"overflow", "lost_first_beat", BEAT_LOST, 0, 64, 0, '{2, 2}, 0},
-    '{"overflow", "lost_last_beat", BEAT_LOST, 3, 100, GROUPS - 1, '{3, 3}, 0}
+    '{"overflow", "lost_last_beat", BEAT_LOST, 3, 100, GROUPS - 1, '{3, 3}, 0},
+    '{"axi_reset", "lost_beat_last_row_last_frame", BEAT_LOST, 2, FRAME_ROWS - 1, 3, '{0}, 0},
+    '{"basic", "stray_frame_start_last_row_last_frame", BOTH_STARTS_STRAY, 1, FRAME_ROWS - 1, 2, '{0}, 0},
+    '{"core_reset", "stray_frame_start_last_row", BOTH_STARTS_STRAY, 1, FRAME_ROWS - 1, 2, '{0, 1, 2, 3, 0}, 0},
+    '{"empty", "common_stray_frame_start", FRAME_START_STRAY, ALL_STRIPES, 30, 2, '{0, 0, 1}, 0},
+    '{"basic", "common_stray_row_start", ROW_START_STRAY, ALL_STRIPES, 30, 3, '{0, 0}, 0},
+    '{"edges", "common_lost_beat", BEAT_LOST, ALL_STRIPES, 30, 5, '{1, 1}, 0},
+    '{"axi_reset", "common_lost_row_start", ROW_START_LOST, ALL_STRIPES, 30, 0, '{0, 0}, 0},
+    '{"registers", "common_stray_frame_start_first_beat", FRAME_START_STRAY, ALL_STRIPES, 64, 0, '{3, 3}, 0},
+    '{"edges", "common_lost_beat_last_row", BEAT_LOST, ALL_STRIPES, FRAME_ROWS - 1, GROUPS / 2, '{2, 2, 3}, 0}
   };
+
+  // Cases with a run of beats or with idle cycles between frames of their own
+  typedef struct {
+    string run;
+    string name;
+    int kind;
+    int stripe;
+    int row;
+    int beat;
+    int beats;
+    int order [$];
+    int stray_at;
+    int gap;
+  } stray_run_case_t;
+
+  stray_run_case_t stray_run_cases [4] = '{
+    '{"backlog", "lost_frame_start_last_frame", FRAME_START_LOST, 1, 0, 0, 1, '{0, 0}, 1, 40},
+    '{"ties", "lost_frame_start", FRAME_START_LOST, 1, 0, 0, 1, '{3, 0, 1, 2, 3, 0}, 1, 40},
+    '{"overflow", "lost_row_last_frame", BEAT_LOST, 1, 30, 0, GROUPS, '{0}, 0, CASE_GAP},
+    '{"stall", "lost_row", BEAT_LOST, 1, 30, 0, GROUPS, '{0, 1, 2, 3, 0}, 0, CASE_GAP}
+  };
+
+  // Run the stray cases of this run in table order
+  task automatic run_stray_cases();
+    stray_run_case_t cases [$];
+    foreach (stray_cases[i])
+      cases.push_back('{stray_cases[i].run, stray_cases[i].name, stray_cases[i].kind, stray_cases[i].stripe,
+                        stray_cases[i].row, stray_cases[i].beat, 1, stray_cases[i].order, stray_cases[i].stray_at,
+                        CASE_GAP});
+    foreach (stray_run_cases[i])
+      cases.push_back(stray_run_cases[i]);
+    foreach (cases[i])
+      if (cases[i].run == test)
+        test_stray(cases[i].name, cases[i].kind, cases[i].stripe, cases[i].row, cases[i].beat, cases[i].beats,
+                   cases[i].order, cases[i].stray_at, cases[i].gap);
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -2944,10 +3059,7 @@ module gundi_ecp_tb;
       end
       default: fail($sformatf("no test named %s", test));
     endcase
-    foreach (stray_cases[i])
-      if (stray_cases[i].run == test)
-        test_stray(stray_cases[i].name, stray_cases[i].kind, stray_cases[i].stripe, stray_cases[i].row,
-                   stray_cases[i].beat, stray_cases[i].order, stray_cases[i].stray_at);
+    run_stray_cases();
     if (total_errors() == 0) begin
       note("passed");
       $display("BENCH PASS");
