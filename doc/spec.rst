@@ -221,7 +221,8 @@ time for these figures. The rule allows no cycles for it.
 Configuration bus
 ~~~~~~~~~~~~~~~~~
 
-The request lane runs east and the response lane west, with one register per stripe each way. A station serves a
+The request lane runs east and the response lane west, with one register per stripe each way. A station's request
+register loads its fields only with a valid request, so they hold between requests. A station serves a
 request whose incoming hop count is zero and passes any other on with the count decremented. Stripe k is hop k and
 ``status_block`` is hop 4. A request reaches stripe k in k+1 cycles. A station registers its own response once
 before the response register, so its answer leaves it two cycles after the cycle in which it is ready, and a

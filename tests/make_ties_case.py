@@ -126,6 +126,15 @@ def edge_shoulder(value, stripe):
     return pattern(f"edge shoulder {edge}|{edge + 1} at {value}", cells, (2, edge))
 
 
+# Shoulder right of a stripe edge, whose equal neighbour left of the edge lies above a pixel higher by one. The
+# east stripe judges that neighbour from its halo, and the higher pixel is odd so that the low bit of that
+# compare decides the shoulder.
+def east_edge_shoulder(value, stripe):
+    edge = 32 * stripe + 31
+    cells = {(0, edge + 1): value, (1, edge): value, (2, edge): value + 1}
+    return pattern(f"east edge shoulder {edge}|{edge + 1} at {value}", cells, (0, edge + 1))
+
+
 class Packer:
     def __init__(self, reserved):
         self.frames = []
@@ -212,6 +221,10 @@ def build_frames():
         for stripe in range(model.STRIPES - 1):
             shape = edge_shoulder(value, stripe)
             packer.place(shape, [32 * stripe + 31])
+            count += 1
+    for value in EVEN_VALUES[:3]:
+        for stripe in range(model.STRIPES - 1):
+            packer.place(east_edge_shoulder(value, stripe), [32 * stripe + 31])
             count += 1
 
     # a lone peak in the first row of each stripe
