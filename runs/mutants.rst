@@ -148,3 +148,78 @@ bit of the insert branch inverted), and control mutants 98 (``line_buffer.sv:128
 ``cfg_w_req_valid`` stuck at 1), 107 (``halo_link.sv:98``, the east candidate load stuck at 1) and 113
 (``peak_resolve.sv:208``, a link chain advance stuck at 1). Whether each can be seen at the stripe's ports, and
 through the top, has not been worked out for main's RTL, and no test has been added for them yet.
+
+The control vote's RTL
+----------------------
+
+On the RTL of commit ``e0145d5`` (the pixel-control vote) a run of
+``signoff run signoff/ecp_stripe.toml --only lock,design,bench,mutants,coverage`` passed the stripe's bars with 27 of
+30 general and 16 of 20 control mutants caught, and left these survivors. The answers below were tested in a scratch
+build of the mutated bench with each mutant switched on, on the testbench of commit ``fa6df8d``; the checks at the
+stripe's ports run only in the stripe's own bench (``STRIPE_PORT_CHECKS`` in ``designs/ecp_stripe.json``), because
+the top's mutant build flattens the stripes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Answer
+   * - 7
+     - ``lane_station.sv:21``, ``out_frontier_tag`` never reset
+     - Caught by the port check of the core reset in core_reset and nine other runs. The lane tag holds its value
+       for one cycle after the stripe's reset begins, while the top's lane padding is already in reset, so only
+       the stripe's port shows it.
+   * - 9
+     - ``peak_detect.sv:90``, compare of halo column -1 against the pixel below it, low bit stuck at 0
+     - Caught by the ties run, whose new edge shoulders put an odd pixel below the halo column. The shoulder right
+       of the edge then gives an extra event.
+   * - 22
+     - ``line_buffer.sv:80``, insert at position 30
+     - Not reachable. It needs an idle flush cycle after exactly 30 beats of the next frame, and rows of 16
+       uninterrupted beats put that boundary only at 0, 16, 32, 48 or 64. Only a fault on all four stripes
+       interrupts a row, and the frame that holds it is unreliable. This was reasoned, not simulated.
+   * - 95 (control)
+     - ``line_buffer.sv:122``, ``valid_q`` of position 53 never reset
+     - Not visible. It differs only in the first cycle of the reset, when every port register of the stripe is
+       held in reset and no other register loads.
+   * - 98 (control)
+     - ``line_buffer.sv:128``, insert value of ``first_q`` at position 62
+     - Not reachable, for the reason given for mutant 22: an insert at position 62 needs a boundary after 62 beats.
+   * - 103 (control)
+     - ``cfg_station.sv:81``, hop field loaded without valid
+     - Caught in all twelve runs by the port check that the request fields change only at an edge that took a
+       request from the west.
+   * - 108 (control)
+     - ``halo_link.sv:112``, east candidate loaded every cycle
+     - Caught by the port check that a halo candidate port changes at most once in 16 cycles, since a row's flags
+       are sent once.
+
+The whole mutant check has not been run again on ``fa6df8d`` outside the sign-off runs recorded in
+``control_vote.rst``.
+
+At the top, ``signoff run signoff/gundi_ecp.toml --only mutants`` on ``e0145d5`` failed its general bar with 25 of
+30 caught (26 needed). Survivors 3, 5, 26 and 92 (control) are the mutants 3, 5, 25 and 92 of the first table, at
+the lines they now stand on. The two new ones are answered on the testbench of the commit after ``fa6df8d``, in a
+scratch build of the mutated bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Answer
+   * - 0
+     - ``centroid.sv:125``, stripe 1, ``table_need`` stuck at 1 in the stall term
+     - Caught by the backlog run. Frame 7, sent again with ``table_en`` = 0, now has its table writes aimed at
+       each stripe while its centroid holds events of the middle columns, which leave as soon as they reach the
+       merger. The extra stall moves beat 148 by one cycle.
+   * - 7
+     - ``peak_queue.sv:190``, stripe 2, tag bit 0 of queue entry 9 stuck at 0
+     - Caught by the backlog run. Frame 8 is sent a third time, with frame tag 3, and a table write is forced into
+       each dense row, so every entry of every stripe's candidate queue is read back from storage. Entry 9's event
+       carries tag 2 and frame 11 loses it.
+
+The aim of frame 7's writes has no self-check, so a change of latency would weaken that test without failing it.
+Frame 8's writes check that each one waited the full table wait, which catches a write that arrives early but not
+one that arrives late.

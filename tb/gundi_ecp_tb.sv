@@ -2343,6 +2343,13 @@ module gundi_ecp_tb;
   localparam int TIMING_FRAME = 7;
   localparam int STALL_FRAME = 8;
 
+  // Table write starts in cycles after a frame start beat. A low and high half started at TIMING_WRITE_OFFSET
+  // reach stripe 0 as its centroid reads the table for column 16 of row 0, and a high half started at
+  // STALL_WRITE_OFFSET as it reads it for column 0 or 2. Stripe k takes k cycles more for one write and 3k for
+  // a pair, one for each request and one for the low half's response.
+  localparam int TIMING_WRITE_OFFSET = 80;
+  localparam int STALL_WRITE_OFFSET = 82;
+
   // Events of the given rows of one output frame must leave on consecutive edges. A few single idle cycles are
   // allowed, because the merger pauses while a FIFO's next word is still on its way to the head.
   task automatic check_saturated(input int out_frame, input int first_row, input int last_row, output int idle);
@@ -2376,7 +2383,7 @@ module gundi_ecp_tb;
   // Frame ends, saturated segments and table writes, with stray controls between frames. Frame k of the
   // frontier case (k = 0 to 3) ends with one event in the last column of stripe k, frames 4 to 6 have one idle
   // stripe in each row segment, frame 7 is sent twice, the second time under table writes that must not delay
-  // it, and frame 8 is sent twice under table writes that stall the centroid.
+  // it, and frame 8 is sent three times under table writes that stall the centroid.
 
   task automatic test_frontier();
     int quiet [$];
@@ -2389,6 +2396,7 @@ module gundi_ecp_tb;
     watchdog_cycles = cycle + 40 * meta[2] + 16 * FRAME_CYCLES + 60000;
     reset_all();
     run_setup();
+    measure_register_latency();
     u_events.restart();
     u_events.ready_mode = u_events.READY_HIGH;
     u_pixels.row_gaps = 0;
@@ -2396,6 +2404,7 @@ module gundi_ecp_tb;
     for (int f = 0; f <= TIMING_FRAME; f++)
       u_events.expect_frame(f);
     u_events.expect_frame(TIMING_FRAME);
+    u_events.expect_frame(STALL_FRAME);
     u_events.expect_frame(STALL_FRAME);
     u_events.expect_frame(STALL_FRAME);
 
@@ -2433,13 +2442,23 @@ module gundi_ecp_tb;
     while (u_pixels.start_cycle.size() < 9)
       @(posedge clk);
     #2;
-    while (u_events.out_frame < 9) begin
-      int stripe = table_writes % STRIPE_COUNT;
+
+    // Aim a pair of writes at every third row pair, at the pair's own stripe while its centroid holds the events
+    // of the middle columns of the first row. They leave as soon as they reach the merger, so a write that
+    // stalled the centroid would move them.
+    for (int pair = 0; pair < FRAME_ROWS / 2; pair += 3) begin
+      int stripe = pair % STRIPE_COUNT;
       int word = (table_writes / STRIPE_COUNT) % TABLE_WORDS;
+      int start = u_pixels.start_cycle[8] + 2 * GROUPS * pair + TIMING_WRITE_OFFSET - 3 * stripe;
+      while (cycle < start)
+        @(posedge clk);
+      #2;
       write_ok(word_address(stripe, TABLE, word, 0), 32'h0101_0101 * word);
       write_ok(word_address(stripe, TABLE, word, 1), ~(32'h0101_0101 * word));
       table_writes++;
     end
+    while (u_events.out_frame < 9)
+      @(posedge clk);
     frame_timing(7, u_pixels.start_cycle[7], quiet);
     frame_timing(8, u_pixels.start_cycle[8], busy);
     note($sformatf("frame 7 sent again under %0d table writes", table_writes));
@@ -2463,6 +2482,7 @@ module gundi_ecp_tb;
     begin
       int cells [STRIPE_COUNT][$];
       int stalls = 0;
+      int forced;
       for (int i = 0; i < u_events.frame_beats[STALL_FRAME]; i++) begin
         logic [32:0] beat = u_events.case_beat(STALL_FRAME, i);
         int stripe = beat[24:18] / STRIPE_COLUMNS;
@@ -2502,6 +2522,35 @@ module gundi_ecp_tb;
       end
       note($sformatf("frame %0d sent twice with table_en = 1 under %0d table writes into the busy stripe", STALL_FRAME,
                      stalls));
+
+      // Send the frame a third time, with frame tag 3, and force one write into every dense row at its first
+      // candidate. The stall holds the last candidates of the row in the queue, which reads them back from its
+      // entries. A row moves the pointers by one slot, so every entry of every stripe is read back.
+      u_pixels.send(STALL_FRAME);
+      while (u_pixels.start_cycle.size() < 12)
+        @(posedge clk);
+      #2;
+      forced = 0;
+      for (int row = 0; row < FRAME_ROWS; row += 2) begin
+        int stripe = (row / 8) % STRIPE_COUNT;
+        int start = u_pixels.start_cycle[11] + GROUPS * row + STALL_WRITE_OFFSET - stripe;
+        int waited;
+        if (cycle > start)
+          fail($sformatf("the table write for row %0d of frame %0d started %0d cycles late", row, STALL_FRAME,
+                         cycle - start));
+        while (cycle < start)
+          @(posedge clk);
+        #2;
+        write_ok(word_address(stripe, TABLE, cells[stripe][(row / 2) % cells[stripe].size()], 1), 0);
+        waited = u_axi.response_edge - u_axi.address_edge - register_latency[stripe];
+        if (waited < TABLE_WAIT_CYCLES)
+          fail($sformatf("the table write for row %0d of frame %0d found the table free after %0d cycles", row,
+                         STALL_FRAME, waited));
+        else
+          forced++;
+      end
+      note($sformatf("frame %0d sent a third time with a table write forced into each of its %0d dense rows",
+                     STALL_FRAME, forced));
     end
     wait_output("frontier");
     u_events.finish();
