@@ -70,9 +70,6 @@
       "+test=backlog",
       "+test=workload",
       "+test=registers +verilator+rand+reset+2 +verilator+seed+24"
-    ],
-    "defines": [
-      "STRIPE_PORT_CHECKS"
     ]
   },
   "spec": "doc/spec.rst",

@@ -154,10 +154,14 @@ The control vote's RTL
 
 On the RTL of commit ``e0145d5`` (the pixel-control vote) a run of
 ``signoff run signoff/ecp_stripe.toml --only lock,design,bench,mutants,coverage`` passed the stripe's bars with 27 of
-30 general and 16 of 20 control mutants caught, and left these survivors. The answers below were tested in a scratch
-build of the mutated bench with each mutant switched on, on the testbench of commit ``fa6df8d``; the checks at the
-stripe's ports run only in the stripe's own bench (``STRIPE_PORT_CHECKS`` in ``designs/ecp_stripe.json``), because
-the top's mutant build flattens the stripes.
+30 general and 16 of 20 control mutants caught, and left these survivors. The answers were tested in a scratch build
+of the mutated bench with each mutant switched on.
+
+Mutants 7, 103 and 108 change only the stripe's own ports, in cycles where the top does not read them. A set of
+checks on the stripe's ports, named from the top's bench as ``dut.u_stripeK``, caught all three in that scratch build,
+but sign-off's ``design`` check fails a bench that reaches inside the design (56 places), so the checks were taken
+out again (commit ``fa6df8d`` added them, the commit after ``dfaa413`` removed them). They stay survivors. A bench of
+the stripe's own ports, listed as an extra bench of the stripe, would be the test for them, and none is written.
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +171,8 @@ the top's mutant build flattens the stripes.
      - Answer
    * - 7
      - ``lane_station.sv:21``, ``out_frontier_tag`` never reset
-     - Caught by the port check of the core reset in core_reset and nine other runs. The lane tag holds its value
-       for one cycle after the stripe's reset begins, while the top's lane padding is already in reset, so only
-       the stripe's port shows it.
+     - Survives. The lane tag holds its value for one cycle after the stripe's reset begins, while the top's lane
+       padding is already in reset, so only the stripe's port shows it.
    * - 9
      - ``peak_detect.sv:90``, compare of halo column -1 against the pixel below it, low bit stuck at 0
      - Caught by the ties run, whose new edge shoulders put an odd pixel below the halo column. The shoulder right
@@ -188,12 +191,12 @@ the top's mutant build flattens the stripes.
      - Not reachable, for the reason given for mutant 22: an insert at position 62 needs a boundary after 62 beats.
    * - 103 (control)
      - ``cfg_station.sv:81``, hop field loaded without valid
-     - Caught in all twelve runs by the port check that the request fields change only at an edge that took a
-       request from the west.
+     - Survives. The request fields change without a request, which only the stripe's port shows: the next
+       station and the status block read them only with valid.
    * - 108 (control)
      - ``halo_link.sv:112``, east candidate loaded every cycle
-     - Caught by the port check that a halo candidate port changes at most once in 16 cycles, since a row's flags
-       are sent once.
+     - Survives. Interior columns' flags appear on the port for one cycle each, and the neighbour samples the port
+       one edge after the real load, so only the stripe's port shows it.
 
 The whole mutant check has not been run again on ``fa6df8d`` outside the sign-off runs recorded in
 ``control_vote.rst``.

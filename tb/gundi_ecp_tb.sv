@@ -1,9 +1,5 @@
 // gundi-ecp top-level testbench
 
-`ifdef STRIPE_PORT_CHECKS
-`include "stripe_port_checker.sv"
-`endif
-
 module gundi_ecp_tb;
   import ecp_pkg::*;
 
@@ -180,44 +176,6 @@ module gundi_ecp_tb;
     .rready(s_axi_rready)
   );
 
-  // Check the ports of each stripe where it stands
-  // Only the stripe's own runs define STRIPE_PORT_CHECKS. The top's mutant runs flatten the stripes, so their
-  // ports cannot be named there.
-  bit halo_spacing_enable = 1;
-  int stripe_port_errors [STRIPE_COUNT] = '{default: 0};
-
-`ifdef STRIPE_PORT_CHECKS
-`define STRIPE_PORT_CHECKER(k) \
-  stripe_port_checker u_stripe``k``_ports ( \
-    .clk(clk), \
-    .rst_n(rst_n), \
-    .cycle(cycle), \
-    .stripe(k), \
-    .spacing_enable(halo_spacing_enable), \
-    .lane_e_valid(dut.u_stripe``k``.lane_e_valid), \
-    .lane_e_frontier_tag(dut.u_stripe``k``.lane_e_frontier_tag), \
-    .lane_e_frontier_row(dut.u_stripe``k``.lane_e_frontier_row), \
-    .cfg_w_req_valid(dut.u_stripe``k``.cfg_w_req_valid), \
-    .cfg_e_req_valid(dut.u_stripe``k``.cfg_e_req_valid), \
-    .cfg_e_req_write(dut.u_stripe``k``.cfg_e_req_write), \
-    .cfg_e_req_hop(dut.u_stripe``k``.cfg_e_req_hop), \
-    .cfg_e_req_addr(dut.u_stripe``k``.cfg_e_req_addr), \
-    .cfg_e_req_wdata(dut.u_stripe``k``.cfg_e_req_wdata), \
-    .cfg_e_req_strb(dut.u_stripe``k``.cfg_e_req_strb), \
-    .halo_w_out_live(dut.u_stripe``k``.halo_w_out_live), \
-    .halo_e_out_live(dut.u_stripe``k``.halo_e_out_live), \
-    .halo_w_out_candidate(dut.u_stripe``k``.halo_w_out_candidate), \
-    .halo_e_out_candidate(dut.u_stripe``k``.halo_e_out_candidate), \
-    .errors(stripe_port_errors[k]) \
-  );
-
-  `STRIPE_PORT_CHECKER(0)
-  `STRIPE_PORT_CHECKER(1)
-  `STRIPE_PORT_CHECKER(2)
-  `STRIPE_PORT_CHECKER(3)
-`undef STRIPE_PORT_CHECKER
-`endif
-
   // clock and cycle count
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -272,7 +230,7 @@ module gundi_ecp_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + u_events.errors + u_axi.errors + stripe_port_errors.sum();
+    return errors + u_events.errors + u_axi.errors;
   endfunction
 
   // register access
@@ -3115,9 +3073,6 @@ module gundi_ecp_tb;
     if (!$value$plusargs("test=%s", test))
       test = "basic";
     note($sformatf("P = %0d, clock period %0.3f ns", PIXELS_PER_CYCLE, period_ns));
-`ifdef STRIPE_PORT_CHECKS
-    note("stripe port checks on");
-`endif
     case (test)
       "basic": run_case("basic", u_events.READY_RANDOM, 1);
       "edges": run_case("edges", u_events.READY_RANDOM);
@@ -3153,8 +3108,6 @@ module gundi_ecp_tb;
       end
       default: fail($sformatf("no test named %s", test));
     endcase
-    // Allow closer halo loads in the stray cases, whose faults on all four stripes can shorten a row
-    halo_spacing_enable = 0;
     run_stray_cases();
     if (total_errors() == 0) begin
       note("passed");
