@@ -639,6 +639,24 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 0
      - 0
      - 8,133,950
+   * - ``stripe-29``: the control vote of ``a2a9a1c``, outline at 52.9%, second ECO pass at 0.12 ns of hold
+     - ecp_stripe
+     - synthesis to GDS, two ECO passes, views, whole sign-off: SIGNOFF FAIL (``goals``, a stale pending row)
+     - -0.304 (global route), +0.416 (final report), +0.355 (sign-off)
+     - -9.42 (global route), 0.00 (sign-off)
+     - +0.114 (sign-off)
+     - 0
+     - 0
+     - 1,078,619 (cells 685,234 and SRAMs 393,385)
+   * - ``top-34``: the control vote's top on ``stripe-29``'s views
+     - gundi_ecp
+     - synthesis to GDS, five ECO passes, views; sign-off running when recorded
+     - -1.893 (global route), +0.34 (last ECO pass, sign-off's extraction)
+     - -22.70 (global route)
+     - -2.579 (global route), +0.11 (last ECO pass)
+     - 0
+     - 0
+     - 8,124,720
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
@@ -654,7 +672,8 @@ runs ``stripe-23`` and ``stripe-24``), ``top_antenna_strict.rst`` (the strict an
 ``stripe-26`` and ``top-29`` to ``top-31``, and the release run). Release 1.2: ``top_idle_stripe.rst`` (the lost
 output cycles with one stripe idle, their cause and the trial fixes) and ``top_eco_12.rst`` (runs ``eco-1`` to
 ``eco-4`` and the trials of ``eco-4``). Main's RTL after release 1.2: ``stripe_input_mend.rst`` (runs ``stripe-27``,
-``stripe-28``, ``top-early-32``, ``top-32`` and ``top-33``).
+``stripe-28``, ``top-early-32``, ``top-32`` and ``top-33``), and ``control_vote.rst`` (runs ``stripe-29`` and
+``top-34``, the pixel-control vote).
 The release run is one ``make -j3 -k signoff`` from a clean checkout of ``d7f3567`` (runs ``stripe-22`` and
 ``top-25``); ``top_ir.rst`` records the static IR drop and the run before it (``stripe-21`` and ``top-24``, commit
 ``fa9cc2b``). A make signoff writes its sign-off figures to the out folders ``build/signoff/ecp_stripe`` and

@@ -1,21 +1,21 @@
 name,figure,value
 ecp_stripe,bench_idle_stripe_lost_cycles,0
-ecp_stripe,bench_measure_from_ns,27473.9
-ecp_stripe,bench_measure_to_ns,78680.2
+ecp_stripe,bench_measure_from_ns,27515.6
+ecp_stripe,bench_measure_to_ns,78721.9
 ecp_stripe,bench_output_events_per_cycle,1
-ecp_stripe,cell_area_um2,671491
-ecp_stripe,core_area_um2,1.8285e+06
-ecp_stripe,die_area_um2,1.8752e+06
+ecp_stripe,cell_area_um2,685234
+ecp_stripe,core_area_um2,1.8259e+06
+ecp_stripe,die_area_um2,1.87257e+06
 ecp_stripe,excepted_endpoints,8
 ecp_stripe,exceptions,6
-ecp_stripe,hold_slack_ns,0.099481
+ecp_stripe,hold_slack_ns,0.113723
 ecp_stripe,max_delays_ns,2
 ecp_stripe,period_ns,8.333
-ecp_stripe,power_mw,51.7295
-ecp_stripe,setup_slack_ns,0.310671
-ecp_stripe,synth_cells,24181
-ecp_stripe,timed_endpoints,25337
-ecp_stripe,wire_length_um,2.64309e+06
+ecp_stripe,power_mw,51.775
+ecp_stripe,setup_slack_ns,0.354666
+ecp_stripe,synth_cells,24398
+ecp_stripe,timed_endpoints,26302
+ecp_stripe,wire_length_um,2.50432e+06
 gundi_ecp,bench_idle_stripe_lost_cycles,0
 gundi_ecp,bench_measure_from_ns,27473.9
 gundi_ecp,bench_measure_to_ns,78680.2

@@ -11,48 +11,45 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 ![Routed top (run top-33): the four stripes in a row, the AXI slave and reset logic in the west region, the merger and the column of four FIFOs in the east region](runs/pictures/gundi_ecp_routed_33.png)
 
 **Status: release 1.1 is the signed-off release (SIGNOFF PASS at `ecp_stripe` and at `gundi_ecp`, commit
-`aaec222`).** Main's RTL (commit `38cf418`: the merger's head-queue change of release 1.2 and the stripe input's
-recovery from stray or missing pixel controls) is laid out in runs stripe-28 and top-33, on the flow of commit
-`7b05516`, and was run through `make -j3 -k signoff` on commit `beaa199`. The stripe's ECO passes were finished by
-hand from the Makefile's recipe after a stop (`runs/stripe_input_mend.rst`). The top, both sign-off runs and the
-project's checks ran under make, and the figures below come from that run. It is not signed off. The stripe's
-sign-off fails its own goal of hold (release 1.1's +0.094 ns, missed by 1.1 ps) and the record of its figures
-(renewed afterwards). The top's `ir` check stopped on a power file written for release 1.1's die and passes alone on
-the file written again, and its `levels` check fails because the stripe's report does. Every other check of both
-levels passes, and of the project's checks only `make check-clock-tree` fails, on release 1.1's insertion-delay
-target. The testbench change of `439edd0`, which cuts its build from about 17 minutes to about 2, came after that
-run. Both levels' bench checks passed with it in the record runs.
+`aaec222`).** Main's RTL now votes on the pixel controls across the stripes (commit `a2a9a1c`), so that a fault in
+one stripe's controls no longer leaves it out of step. It is laid out in runs stripe-29 and top-34 by the Makefile's
+recipes on commit `a2a9a1c` (`runs/control_vote.rst`). The stripe's sign-off on the testbench of commit `c6d12a1`
+passed every check but `goals`, which failed only because `signoff/pending` still held the row of the old hold
+miss: the stripe's hold is now +0.114 ns against the goal of 0.094 ns, and the row is removed. A second whole run
+of the stripe and the top's sign-off were running when this README was written, and their results are not in it.
+Flat timing on each corner's extraction passes, and of the project's checks `make check-clock-tree` fails on two of
+release 1.1's targets and `make check-utilization` fails on the requirements' 52% starting utilization (see Open).
 
 ## Targets and results
 
-| Target | Limit | Measured (runs stripe-28, top-33) | Source |
+| Target | Limit | Measured (runs stripe-29, top-34) | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner | WNS 0 | stripe +0.319 ns, top +0.578 ns | sign-off `slack` |
-| Hold, every corner | 0 | stripe +0.093 ns, top +0.057 ns (fast corner) | sign-off `slack` |
-| Flat timing, both levels, both corners, both modes, each corner's own extraction | WNS 0 | setup +0.532 ns (func, slow); hold +0.133 ns (func, slow), +0.132 ns (shift, slow), +0.057 ns (fast) | `make flat-timing` |
-| Clock insertion delay | at most 5.1 ns | 4.581 ns slow, 2.083 ns fast over 25,129 registers of both levels | `make check-clock-tree` |
-| Clock skew | at most 0.7 ns | 0.289 ns slow, 0.318 ns fast | `make check-clock-tree` |
-| Clock slew | 150 ps | stripe 122.4 ps, top 121.9 ps | sign-off `clocks` |
-| Routing | no marker, no open or short | none at either level | sign-off `routing` |
-| Antenna | no violation | none at either level | sign-off `antenna` |
-| Slew and capacitance | Liberty limits | met at both levels | sign-off `electrical` |
-| DRC | no violation | stripe none (main and extra decks); top none (main deck, with the stripe and the kit's SRAMs as black boxes; the kit's extra rules and density are not run for a design of over 10,000 cells) | sign-off `drc` |
-| LVS | clean | stripe and top clean | sign-off `lvs` |
-| Static IR drop | 1.5% per level | stripe 0.099% (1.19 mV); top 0.597% on VSS (7.16 mV) and 0.573% on VDD, each stripe at 50.99 mW, fed at the die's edges (run alone after the power file was written again) | sign-off `ir` |
-| Power | estimate | stripe 50.99 mW, top 224.3 mW with each stripe at its own run's figure | sign-off `power` |
+| Core clock, setup, slow corner | WNS 0 | stripe +0.355 ns, top not yet signed off | sign-off `slack` |
+| Hold, every corner | 0 | stripe +0.114 ns (fast corner), top not yet signed off | sign-off `slack` |
+| Flat timing, both levels, both corners, both modes, each corner's own extraction | WNS 0 | setup +0.338 ns (func, slow); hold +0.155 ns (func, slow), +0.143 ns (shift, slow), +0.080 ns (fast, both modes) | `make flat-timing` |
+| Clock insertion delay | at most 5.1 ns | 4.530 ns slow, 2.064 ns fast over 26,045 registers of both levels | `make check-clock-tree` |
+| Clock skew | at most 0.7 ns | 0.439 ns slow, 0.295 ns fast; 0.354 ns inside each stripe at the slow corner | `make check-clock-tree` |
+| Clock slew | 150 ps | stripe 131.8 ps; top in progress | sign-off `clocks` |
+| Routing | no marker, no open or short | stripe none; top in progress | sign-off `routing` |
+| Antenna | no violation | stripe none; top in progress | sign-off `antenna` |
+| Slew and capacitance | Liberty limits | stripe met; top in progress | sign-off `electrical` |
+| DRC | no violation | stripe none (main and extra decks); top in progress | sign-off `drc` |
+| LVS | clean | stripe clean; top in progress | sign-off `lvs` |
+| Static IR drop | 1.5% per level | stripe 0.134% (1.61 mV); top in progress | sign-off `ir` |
+| Power | estimate | stripe 51.77 mW; top in progress | sign-off `power` |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Output cycles lost with one stripe idle | 0 | 0 | testbench workload run (`FIGURE idle_stripe_lost_cycles`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
 | Halo between neighbours | at most 3 cycles | 2 cycles on all six links | `make check-latency` |
-| Stripe starting utilization | 52% | 51.97% in each instance (core 1,827,848 um2, cells 556,556 um2, SRAMs 393,385 um2) | `make check-utilization` |
-| Channels | at most 30 um | 20.16 um between stripes, 14.88 and 10.08 um to the regions, 30.24 um under the stripes | `make check-utilization` |
-| Scan | 8 chains, both levels | 8 chains of 719 or 720 flops a stripe, 3,137 to 3,143 flops through the top, flushed on the final netlists | `make check-scan` |
+| Stripe starting utilization | 52% | 52.87% in each instance (core 1,825,900 um2, cells 571,939 um2, SRAMs 393,385 um2): not met | `make check-utilization` |
+| Channels | at most 30 um | 20.16 um between stripes, 15.36 and 10.08 um to the regions, 30.24 um under the stripes | `make check-utilization` |
+| Scan | 8 chains, both levels | 8 chains of 748 flops a stripe, 3,253 to 3,255 flops through the top, flushed on the final netlists | `make check-scan` |
 | Unknown control outputs after reset | none | none in 6,006 samples (Icarus, four-state) | `make check-x` |
-| Gate-level simulation | every run from every start | stripe and top pass, synthesised and final netlists | sign-off `gatesim` |
-| Mutants caught | 85% of 30, 70% of 20 control | stripe 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | stripe 99.75% and 99.68%, top 99.83% and 99.57% | sign-off `coverage` |
-| Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1369.92 um x 1368.36 um (1,874,544 um2), top 6692.64 um x 1436.40 um (9,613,308 um2) | sign-off `goals` |
-| Sign-off, two modes, two corners | SIGNOFF PASS | ecp_stripe SIGNOFF FAIL (28 passed; `goals`: hold +0.0929 ns against release 1.1's goal of 0.094 ns; `record`); gundi_ecp SIGNOFF FAIL (29 passed; `ir`: two feed points of a power file written for release 1.1's die, passed alone on the file written again; `levels`: the stripe's FAIL; `record`) | `signoff run` |
+| Gate-level simulation | every run from every start | stripe passes, synthesised and final netlists; top in progress | sign-off `gatesim` |
+| Mutants caught | 85% of 30, 70% of 20 control | stripe 28 of 30 and 16 of 20; top in progress | sign-off `mutants` |
+| Coverage | 90% lines and branches | stripe 99.76% and 99.69%; top in progress | sign-off `coverage` |
+| Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1368.48 um x 1368.36 um (1,872,573 um2), top 9,605,030 um2 | sign-off `goals` |
+| Sign-off, two modes, two corners | SIGNOFF PASS | ecp_stripe SIGNOFF FAIL (28 passed; `goals`: a stale pending row of the old hold miss, since removed; a second run in progress); gundi_ecp in progress | `signoff run` |
 
 ## What is closed and what is open
 
@@ -63,49 +60,55 @@ Closed:
   its self-check, and the generated test cases (`tests/cases/`).
 * RTL of both levels at `PIXELS_PER_CYCLE` = 2, frozen at `f2c2b50`. Its later changes register the configuration
   station's local response (`b056041`, after the setup report of run stripe-13), keep one event per cycle with
-  stripes idle, and bring a stripe back in step after a stray pixel control (`38cf418`).
+  stripes idle, bring a stripe back in step after a stray pixel control (`38cf418`), and make every stripe follow
+  the pixel controls that two of three stripes agree on (`a2a9a1c`), which adds 5 edges to the pixel path.
 * Self-checking testbench: every run passes, seven from random or all-ones register values, with named cases for
-  requests that meet, for each reset in mid-traffic, for one stripe idle (no lost output cycle) and for stray or
-  missing pixel controls, and seven faults that plant the old rules back (`tests/faults/`, all caught in run
-  top-33's sign-off). Mutants and coverage pass at both levels on main's RTL (run of `beaa199`).
+  requests that meet, for each reset in mid-traffic, for one stripe idle (no lost output cycle), and 23 cases of
+  stray, missing or lost pixel controls on one stripe or on all four (`e0145d5`), and seven faults that plant the
+  old rules of `stripe_input` back (`tests/faults/`, each caught by a case with the fault on all four stripes, in a
+  scratch run on `e0145d5`). Mutants and coverage pass at the stripe on `c6d12a1` (run stripe-29's sign-off).
 * Constraints by mode (func, shift), the flow of both levels to GDS with its ECO stage (`flow/scripts/eco.tcl`), the
   floorplan and scan target script, `make signoff` and `make handoff` (22 views, after `make check-feedthroughs`).
-* Layout of main's RTL (runs stripe-28 and top-33, `runs/stripe_input_mend.rst`): every sign-off check of both levels
-  except those under Open, flat timing on each corner's own extraction, and every project check except
-  `make check-clock-tree`'s insertion-delay target. Views, flat timing and the clock-tree check read each corner's
-  extraction of each level.
+* Layout of main's RTL (runs stripe-29 and top-34, `runs/control_vote.rst`): the stripe's sign-off passes every
+  check but `goals` (a stale pending row), flat timing on each corner's own extraction passes, and the project's
+  checks pass except those under Open. Views, flat timing and the clock-tree check read each corner's extraction of
+  each level.
 * Release 1.1 (commit `aaec222`) stays the signed-off release, with SIGNOFF PASS at both levels. CI (`.ci/run`)
-  passed on `aaec222` in 26 minutes in a fresh clone. `signoff run --release` was not run on release 1.1.
+  passed on `695e5e9` in 1,397 s. `signoff run --release` was not run on release 1.1.
 
 Open:
 
-* Sign-off of main's layout. The stripe misses release 1.1's goal of hold (+0.094 ns, no worse than release 1.0) by
-  1.1 ps at +0.0929 ns, which stands in `signoff/pending`. Its second ECO pass repaired hold to +0.10 ns, and the
-  reroute after it took 7 ps. The record check of both levels failed because the figures moved with the new RTL
-  (wire length, cell counts) and the idle-stripe figure is new. `runs/signoff.csv` was renewed afterwards with
-  `--record` (`--only bench,routing` for the stripe, `--only bench,size,placement,routing` for the top), and no
-  whole sign-off has run on it. The top's `ir` check stopped because two of its feed points lay on no strap:
-  `signoff/gundi_ecp.power.toml` was written for release 1.1's die, 1.92 um wider, and `make power-sources`
-  rewrote it for this one. `ir` alone then passed at 0.597% on VSS. The top's `levels` check fails while the stripe's report says FAIL.
+* Sign-off of main's layout. The stripe's first whole run (on `c6d12a1`, with `--record`) failed `goals` only
+  because `signoff/pending` still listed the hold miss of run stripe-28; hold is now +0.114 ns against the goal of
+  0.094 ns and the row is removed. A second whole run of the stripe and the top's sign-off were running when this
+  was written.
+* The stripe's outline is sized at 52.9% of its cells and SRAMs, against the requirements' starting utilization of
+  52%, so `make check-utilization` fails at 52.87% (row in `signoff/pending`). At 52% the die would be 1380.48 um x
+  1379.70 um, over the stripe's die-area goal of 1,876,000 um2. A layout at 52%, with the die-area goal listed as
+  pending instead, has not been run.
+* `make check-clock-tree` fails on two of release 1.1's targets, both in `signoff/pending`: 4.530 ns of insertion
+  delay at the slow corner against 4.44 ns (the requirements' 5.1 ns is met), and 0.354 ns of skew inside each
+  stripe against 0.25 ns (the 0.7 ns over both levels is met at 0.439 ns).
+* At the fast corner the clock reaches the four stripes' `clk` pins 0.118 ns apart (0.898 to 1.016 ns), against the
+  specification's share of 0.1 ns (`doc/spec.rst`, Partition budgets), while skew over both levels is 0.295 ns at
+  that corner. At the slow corner they lie 0.085 ns apart.
 * Release 1.2's functional ECO on release 1.1's routed top (`eco/`, runs eco-1 to eco-4, `runs/top_eco_12.rst`)
   missed setup by 3.776 ns at sign-off and is no longer built. Its scripts, patches and sign-off configuration stay
   in `eco/` and run at commit `4aea491` (`make eco`), where the configuration stood in `signoff/` and `designs/`.
   Its change is now in `rtl/event_fifo.sv`.
-* Stray pixel controls that a stripe does not recover from are listed in `doc/interface.rst` (Pixel stream). A beat
-  lost from row 127 has a test (`lost_beat_last_row`), a whole lost row and a lost `frame_start` have none.
-* Release 1.1's target of 4.44 ns of clock insertion delay stands in `signoff/pending` at 4.581 ns (slow corner), so
-  `make check-clock-tree` and `make signoff` end with an error. The requirements' 5.1 ns is met. The figure is timed
-  on sign-off's max-RC extraction, where release 1.1's 4.475 ns was timed on the nominal one. Its two skew targets
-  now pass (0.289 ns over both levels, 0.202 ns inside each stripe).
-* Two of the specification's clock shares are missed by a hair while the chip's limits hold (`doc/spec.rst`,
-  Partition budgets): the stripe's latest registers lie 2.6005 ns after its `clk` pin (share 2.6 ns), and at the
-  fast corner the four stripe pins lie 0.102 ns apart (share 0.1 ns).
+* A fault in the pixel controls of all four stripes at once is read by the rules of `doc/interface.rst` (Pixel
+  stream), and a beat lost from row 127 of all four leaves that frame open until the next frame starts. Faults in
+  two stripes' controls in the same cycle can outvote the third.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it (`doc/spec.rst`).
-* Four general and four control mutants of the stripe survive, and three and one of the top (`runs/mutants.rst`).
+* Mutants 7, 22, 95, 98, 103 and 108 of the stripe's draw survive (`runs/mutants.rst`). Three of them change only the
+  stripe's ports, where a bench of the stripe's own ports would see them; none is written. The top's survivors on
+  the final testbench are those of its sign-off run, which was in progress.
 * The top's IR analysis counts each stripe's current at one node, and no analysis of both levels together exists, so
   each level keeps its own share of 1.5% (`runs/top_ir.rst`).
 * The strict antenna deck (`make check-antenna-strict`, outside `make signoff`) passed on run top-31's GDS at 200.6
-  on one repeater input inside the stripe, against the 220 that it accepts. It was not run on top-33.
+  on one repeater input inside the stripe, against the 220 that it accepts. It was not run on top-34.
+* `doc/integration.rst` and parts of `doc/spec.rst` and `doc/bus_plan.rst` still give figures of runs stripe-28 and
+  top-33 where they have not been brought to the new runs.
 
 Known weaknesses:
 
