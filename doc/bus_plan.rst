@@ -12,11 +12,11 @@ Routes
 
 The side pins of the stripe (lanes, configuration bus, halo and scan) lie on Metal3 in the band that no SRAM covers,
 and each west pin has its east partner at the same height. A top net that joins two neighbours is therefore a
-straight Metal3 run across the channel. In run ``top-33`` 832 of the 843 top nets that join two neighbouring
-stripes lie on Metal3 alone, and the other 11 also use Metal4 and Metal5. The bottom pins (``clk``, ``rst_n``,
+straight Metal3 run across the channel. In run ``top-34`` 839 of the 861 top nets that join two neighbouring
+stripes lie on Metal3 alone, and the other 22 also use Metal4 and Metal5. The bottom pins (``clk``, ``rst_n``,
 ``scan_en``) are on Metal2 at the foot of the stripe's logic column, the same place in every instance. The top
 routes signals on Metal1 to Metal5, and its global router keeps clock nets on Metal3 to Metal5. The repeaters below
-are the buffers and delay cells of the top on the worst setup path of each hop in run ``top-33``, repair buffers
+are the buffers and delay cells of the top on the worst setup path of each hop in run ``top-34``, repair buffers
 inside the regions included.
 
 .. list-table::
@@ -32,7 +32,7 @@ inside the regions included.
      - From stripe k's ``event_out`` register east through stripes k+1 to 3, lane i into lane i+1, then into
        ``lane_align`` and the FIFO input register of ``u_fifo{k}``
      - Metal3 pins, straight across each channel
-     - One ``lane_station`` register per stripe crossed, k padding registers in ``lane_align``. 10 buffers from
+     - One ``lane_station`` register per stripe crossed, k padding registers in ``lane_align``. 11 buffers from
        ``u_stripe3`` into ``u_fifo0``, none on the other hops.
      - 4 for every stripe
    * - Configuration request
@@ -43,7 +43,7 @@ inside the regions included.
    * - Configuration response
      - ``status_block`` west through the four stations to ``cfg_master``
      - Metal3 pins
-     - One register per stripe, 3 buffers into ``cfg_master``
+     - One register per stripe, 2 buffers into ``cfg_master``
      - One per stripe crossed
    * - Halo
      - ``halo_link`` of one stripe to the ``halo_link`` of its neighbour, across one channel, both ways
@@ -59,7 +59,7 @@ inside the regions included.
    * - Clock
      - Port ``clk`` at the bottom-left corner, a spine along the bottom channel, a branch up to the ``clk`` pin of
        each stripe and into each region
-     - Metal2 pins, spine on Metal3 (Metal4 on 4 of its 11 nets)
+     - Metal2 pins, spine on Metal3 (Metal4 on 3 of its 11 nets)
      - Clock buffers only
      -
    * - Core reset
@@ -75,8 +75,8 @@ inside the regions included.
      - Repeaters only: 4, 6, 9 and 11 buffers to stripes 0 to 3
      - Static in both modes
 
-The plan put the bottom channel on Metal5 and Metal3. In run ``top-33`` the router kept the clock spine on Metal3,
-with Metal4 on 4 of its 11 nets, and the nets of the core reset and ``scan_en`` that run along the bottom channel to
+The plan put the bottom channel on Metal5 and Metal3. In run ``top-34`` the router kept the clock spine on Metal3,
+with Metal4 on 3 of its 11 nets, and the nets of the core reset and ``scan_en`` that run along the bottom channel to
 the stripes on Metal3 and below. The Metal1 and Metal2 pieces are the connections to cell pins.
 
 Slack
@@ -88,13 +88,19 @@ sign-off extracts them (max RC at the slow corner, min RC at the fast one, from 
 ``top-parasitics``), prints which files it read at each corner, and applies the top's constraints of one mode. It
 times setup and hold at the slow and the fast corner in both modes, with the 5% derates of the SDC. Sign-off writes
 each corner's file from one extraction with the kit's nominal rules, with the capacitance scaled by 1.12 at the slow
-corner and by 0.88 at the fast one. The figures below come from runs ``stripe-28`` (the stripe) and ``top-33`` (the
-top on the views of ``stripe-28``), built from the RTL of commit ``38cf418``. They were timed on the final databases
+corner and by 0.88 at the fast one. The figures below come from runs ``stripe-29`` (the stripe) and ``top-34`` (the
+top on the views of ``stripe-29``), built from the RTL of commit ``a2a9a1c``. They were timed on the final databases
 of both levels, each corner on its own sign-off extraction of each level.
 
 Each row gives, for func mode, the hop with the least setup slack and the hop with the least hold slack over both
 corners. On every bus the worst setup hop is at the slow corner and the worst hold hop at the fast corner. Registers
 are named without the synthesis suffix. Slacks are in ns.
+
+``make flat-timing`` times the far controls as part of the halo, because both leave through the ``halo_*_out_*``
+ports. The rows Halo and Far controls below were timed apart in one STA session outside ``make``, with the same
+netlists, parasitics and func-mode constraints, splitting those ports into the far controls (``halo_*_out_far_*``)
+and the rest. That session's script is not in the repository. The worst setup hop of the halo
+and the worst hold hop of the far controls are also the halo's figures in ``make flat-timing``.
 
 .. list-table::
    :header-rows: 1
@@ -107,66 +113,74 @@ are named without the synthesis suffix. Slacks are in ns.
      - Worst hold hop
      - Hold
    * - Event lane, stripe 0 (through three stripes)
-     - ``u_stripe3`` lane 3 into ``u_fifo0``: ``u_stripe3/g_lane[2].u_lane_station/out_frontier_tag[1]`` to
+     - ``u_stripe3`` lane 3 into ``u_fifo0``: ``u_stripe3/g_lane[2].u_lane_station/out_frontier_tag[0]`` to
        ``u_fifo0/lead_equals[2]``
-     - 0.555
-     - 10
-     - ``u_stripe3`` lane 3 into ``u_fifo0``: ``u_stripe3/g_lane[2].u_lane_station/out_valid`` to
-       ``u_fifo0/input_valid``
-     - 0.260
+     - 0.429
+     - 11
+     - ``u_stripe0`` lane 0 out: ``u_stripe0/u_event_out/lane_e_word[1]`` to
+       ``u_stripe1/g_lane[0].u_lane_station/out_word[1]``
+     - 0.337
    * - Event lane, stripe 1
-     - ``u_stripe2`` lane 1 out: ``u_stripe2/g_lane[0].u_lane_station/out_word[24]`` to
-       ``u_stripe3/g_lane[1].u_lane_station/out_word[24]``
-     - 4.340
+     - ``u_stripe2`` lane 1 out: ``u_stripe2/g_lane[0].u_lane_station/out_word[12]`` to
+       ``u_stripe3/g_lane[1].u_lane_station/out_word[12]``
+     - 4.196
      - 0
-     - ``lane_align`` into ``u_fifo1``: ``u_lane_align/g_stripe[1].g_delay.word_stage[0][1]`` to
-       ``u_fifo1/input_word[1]``
-     - 0.157
+     - ``lane_align`` into ``u_fifo1``: ``u_lane_align/g_stripe[1].g_delay.word_stage[0][9]`` to the scan data
+       input of ``u_fifo1/input_word[15]``
+     - 0.153
    * - Event lane, stripe 2
-     - ``u_stripe3`` lane 1 into ``lane_align``: ``u_stripe3/g_lane[0].u_lane_station/out_word[19]`` to
-       ``u_lane_align/g_stripe[2].g_delay.word_stage[0][19]``
-     - 4.866
+     - ``u_stripe2`` lane 0 out: ``u_stripe2/u_event_out/lane_e_word[16]`` to
+       ``u_stripe3/g_lane[0].u_lane_station/out_word[16]``
+     - 4.752
      - 0
-     - ``lane_align`` into ``u_fifo2``: ``u_lane_align/g_stripe[2].g_delay.word_stage[0][59]`` to
-       ``u_fifo2/input_word[27]``
+     - ``lane_align`` into ``u_fifo2``: ``u_lane_align/g_stripe[2].g_delay.valid_stage[1]`` to
+       ``u_fifo2/input_valid``
      - 0.146
    * - Event lane, stripe 3
-     - ``u_stripe3`` lane 0 out: ``u_stripe3/u_event_out/lane_e_word[12]`` to
-       ``u_lane_align/g_stripe[3].g_delay.word_stage[0][12]``
-     - 5.430
+     - ``u_stripe3`` lane 0 out: ``u_stripe3/u_event_out/lane_e_word[15]`` to
+       ``u_lane_align/g_stripe[3].g_delay.word_stage[0][15]``
+     - 5.041
      - 0
-     - ``lane_align`` into ``u_fifo3``: ``u_lane_align/g_stripe[3].g_delay.valid_stage[2]`` to
-       ``u_fifo3/input_valid``
-     - 0.136
+     - ``lane_align`` into ``u_fifo3``: ``u_lane_align/g_stripe[3].g_delay.word_stage[0][65]`` to
+       ``u_fifo3/input_word[1]``
+     - 0.145
    * - Configuration request
-     - into ``u_stripe2``: ``u_stripe1/u_cfg_station/cfg_e_req_wdata[21]`` to
-       ``u_stripe2/u_cfg_station/cfg_e_req_wdata[21]``
-     - 3.024
+     - into ``u_stripe2``: ``u_stripe1/u_cfg_station/cfg_e_req_wdata[15]`` to
+       ``u_stripe2/u_cfg_station/cfg_e_req_wdata[15]``
+     - 2.872
      - 0
-     - into ``u_stripe0``: ``u_cfg_master/cfg_req_valid`` to ``u_stripe0/u_cfg_station/cfg_e_req_hop[2]``
-     - 0.262
+     - into ``u_stripe0``: ``u_cfg_master/cfg_req_valid`` to ``u_stripe0/u_cfg_station/cfg_e_req_hop[1]``
+     - 0.184
    * - Configuration response
-     - ``u_stripe0`` out into ``cfg_master``: ``u_stripe0/u_cfg_station/cfg_w_rsp_valid`` to
-       ``u_cfg_master/response_error``
-     - 4.127
-     - 3
-     - ``u_stripe0`` out into ``cfg_master``: ``u_stripe0/u_cfg_station/cfg_w_rsp_rdata[1]`` to
-       ``u_cfg_master/response_rdata[1]``
-     - 0.235
-   * - Halo
-     - ``u_stripe1`` to ``u_stripe0``: ``u_stripe1/u_halo_link/halo_w_out_value[10]`` to
-       ``u_stripe0/u_halo_link/received_east_value[10]``
-     - 4.215
+     - into ``u_stripe0``: ``u_stripe1/u_cfg_station/cfg_w_rsp_rdata[30]`` to
+       ``u_stripe0/u_cfg_station/cfg_w_rsp_rdata[30]``
+     - 4.667
      - 0
-     - ``u_stripe0`` to ``u_stripe1``: ``u_stripe0/u_halo_link/halo_e_out_value[6]`` to
-       ``u_stripe1/u_halo_link/received_west_value[6]``
-     - 0.315
+     - ``u_stripe0`` out into ``cfg_master``: ``u_stripe0/u_cfg_station/cfg_w_rsp_rdata[2]`` to
+       ``u_cfg_master/response_rdata[2]``
+     - 0.311
+   * - Halo
+     - ``u_stripe1`` to ``u_stripe2``: ``u_stripe1/u_halo_link/halo_e_out_live`` to
+       ``u_stripe2/u_halo_link/west_live``
+     - 4.388
+     - 0
+     - ``u_stripe0`` to ``u_stripe1``: ``u_stripe0/u_halo_link/halo_e_out_value[9]`` to
+       ``u_stripe1/u_halo_link/received_west_value[9]``
+     - 0.389
+   * - Far controls
+     - ``u_stripe1`` to ``u_stripe0``: ``u_stripe1/u_halo_link/halo_w_out_far_row_start`` to
+       ``u_stripe0/u_halo_link/east_far_control[1]``
+     - 5.630
+     - 0
+     - ``u_stripe0`` to ``u_stripe1``: ``u_stripe0/u_halo_link/halo_e_out_far_row_start`` to
+       ``u_stripe1/u_halo_link/west_far_control[1]``
+     - 0.320
    * - Core reset
-     - ``rst_n`` of ``u_stripe3``: ``u_core_reset_sync/reset_n`` to ``u_stripe3/u_reset_release/release_first``
-     - 5.228
+     - East release flops: ``u_core_reset_sync/reset_n`` to ``u_east_reset_release/release_first``
+     - 5.014
      - 5
      - West release flops: ``u_core_reset_sync/reset_n`` to ``u_west_reset_release/release_first``
-     - 0.149
+     - 0.146
    * - scan_en
      - no timed path in func mode (case analysis), see shift mode below
      -
@@ -180,12 +194,13 @@ are named without the synthesis suffix. Slacks are in ns.
      -
      -
 
-Every hop meets setup and hold. The flat run as a whole meets setup by 0.532 ns (func, slow corner, from the read
-data of the offset map to ``u_pixel_correct/offset_word[27]``, the same in all four stripes) and hold by 0.057 ns
-(fast corner, both modes, from ``u_cfg_master/response_valid`` to the scan data input of
-``u_axi_slave/request_wdata[2]``, inside the west region). In ``u_stripe0`` the offset map's clock pin is clocked
-0.212 ns after ``offset_word[27]`` at the slow corner (4.589 ns against 4.377 ns), which shortens that path's cycle.
-Both figures also meet the limits of ``make flat-timing``, 0.25 ns of setup slack and 0.045 ns of hold slack.
+Every hop meets setup and hold. The flat run as a whole meets setup by 0.338 ns (func, slow corner, from
+``u_fifo0/read_word_valid`` to ``u_fifo0/queue_word[1][18]``, inside the east region) and hold by 0.080 ns (fast
+corner, both modes, from ``u_fifo3/write_word[2]`` to the data input of the SRAM of ``u_fifo3``). After the FIFO
+paths, the least setup slack is on the read data of the offset map into ``u_pixel_correct/offset_word[50]``,
+0.355 ns in all four stripes. In ``u_stripe0`` the offset map's clock pin is clocked 0.281 ns after
+``offset_word[50]`` at the slow corner (4.662 ns against 4.381 ns), which shortens that path's cycle. Both figures
+also meet the limits of ``make flat-timing``, 0.25 ns of setup slack and 0.045 ns of hold slack.
 
 The clock arrives at the launch and capture registers of these hops as below, from the register latencies that
 ``make check-clock-tree`` writes for the same databases and parasitics (``build/timing/clock_tree/latency_slow.tsv``
@@ -201,83 +216,91 @@ corner. Figures are in ns.
      - Hold hop: launch
      - Capture
    * - Event lane, stripe 0
-     - 4.473
-     - 4.445
-     - 1.923
-     - 1.989
+     - 4.436
+     - 4.359
+     - 1.907
+     - 1.957
    * - Event lane, stripe 1
-     - 4.481
-     - 4.477
-     - 1.982
-     - 1.988
+     - 4.455
+     - 4.443
+     - 1.966
+     - 1.977
    * - Event lane, stripe 2
-     - 4.451
-     - 4.471
-     - 1.985
-     - 1.998
+     - 4.429
+     - 4.353
+     - 1.964
+     - 1.995
    * - Event lane, stripe 3
-     - 4.412
-     - 4.461
-     - 1.979
-     - 1.999
+     - 4.455
+     - 4.374
+     - 1.990
+     - 1.995
    * - Configuration request
-     - 4.473
-     - 4.463
-     - 1.795
-     - 1.851
+     - 4.354
+     - 4.331
+     - 1.781
+     - 1.891
    * - Configuration response
-     - 4.419
-     - 4.350
-     - 1.859
-     - 1.804
+     - 4.463
+     - 4.378
+     - 1.885
+     - 1.782
    * - Halo
-     - 4.484
-     - 4.418
-     - 1.848
-     - 1.918
-   * - Core reset
+     - 4.479
+     - 4.407
+     - 1.888
+     - 1.954
+   * - Far controls
+     - 4.475
      - 4.346
-     - 4.508
-     - 1.796
-     - 1.792
+     - 1.886
+     - 1.954
+   * - Core reset
+     - 4.306
+     - 4.380
+     - 1.782
+     - 1.783
 
-On the data buses launch and capture lie within 0.070 ns of each other, so the skew between the regions and the
-stripes takes little of any hop's slack. The largest difference is on the core reset into ``u_stripe3``, whose
-release flop is clocked 0.162 ns after the reset synchroniser, which adds to its setup slack. The capture registers
-of the hold hops into ``u_fifo1`` to ``u_fifo3`` are clocked 0.006 to 0.020 ns after their launch registers in
+On the data buses launch and capture lie within 0.129 ns of each other. The largest differences are on the far
+controls into ``u_stripe0``, whose capture register is clocked 0.129 ns before its launch register in ``u_stripe1``
+and so loses that much setup slack, and on the configuration request into ``u_stripe0``, whose capture register is
+clocked 0.110 ns after ``cfg_master`` and loses that much hold slack. The core reset's release flops in the east
+region are clocked 0.074 ns after the reset synchroniser, which adds to its setup slack. The capture registers of
+the hold hops into ``u_fifo1`` to ``u_fifo3`` are clocked 0.005 to 0.031 ns after their launch registers in
 ``lane_align``, so the clock takes little of those hops' hold slack.
 
 The tightest setup hop is the far stripe's lane on its last hop, the only hop with less than 1 ns of setup slack.
 It leaves ``u_stripe3``'s east edge, crosses the east region's routing strip to ``u_fifo0``, the lowest FIFO of the
-column, through 10 buffers, and ends in the lead flags of ``u_fifo0`` (``lead_equals``), which take the tag
-difference, the sum with the stored lead and a compare in one cycle. Its capture register is also clocked 0.028 ns
+column, through 11 buffers, and ends in the lead flags of ``u_fifo0`` (``lead_equals``), which take the tag
+difference, the sum with the stored lead and a compare in one cycle. Its capture register is also clocked 0.077 ns
 before its launch register. The configuration response into ``cfg_master`` is the other data hop with repeaters. It
-runs from ``u_stripe0``'s west edge to ``cfg_master`` in the west region through 3 buffers. The core reset to
-``u_stripe3`` runs the length of the bottom channel through 5 buffers. Every other worst setup hop runs without
-buffers from a stripe's port register across one channel, into the next stripe or into ``lane_align``, so its slack
-rests mainly on the port paths inside the stripes, which the stripe's port budgets bound.
+runs from ``u_stripe0``'s west edge to ``cfg_master`` in the west region through 2 buffers and keeps 4.686 ns of
+setup slack. The core reset runs the length of the bottom channel through 5 buffers, to ``u_stripe3`` and to the
+east region. Every other worst setup hop runs without buffers from a stripe's port register across one channel,
+into the next stripe or into ``lane_align``, so its slack rests mainly on the port paths inside the stripes, which
+the stripe's port budgets bound.
 
-The tightest hold hops are the padding registers of ``lane_align`` into the FIFO input registers (0.136 to 0.157 ns),
-the core reset into the west release flops (0.149 ns) and, at 0.136 ns, the lane of ``u_stripe3`` into
-``lane_align``. None of them has a repeater, and each runs between registers of one region or of a region and its
-neighbouring stripe. The hops between two stripes keep 0.309 ns and more (the lane of ``u_stripe0`` into
-``u_stripe1``).
+The tightest hold hops are the padding registers of ``lane_align`` into the FIFO input registers (0.145 to
+0.153 ns), the core reset into the west release flops (0.146 ns) and the configuration request from ``cfg_master``
+into ``u_stripe0`` (0.184 ns). None of them has a repeater, and each runs between registers of one region or of a
+region and its neighbouring stripe. The hops between two stripes keep 0.320 ns and more (the far controls of
+``u_stripe0`` into ``u_stripe1``).
 
-In shift mode every hop of these buses meets hold with the figures of func mode, to within 0.0002 ns. Setup against
-the 40 ns shift period is met by at least 32.222 ns on the data buses (the same lane hop into ``u_fifo0``).
-``scan_en`` is held by case analysis in both modes, so the shift run lifts the case analysis and gives the port a
-0 ns input delay on ``scan_clk``. ``scan_en`` then reaches the input buffer of ``u_stripe3`` 5.682 ns after the clock
-edge at the slow corner (1.999 ns at the fast corner), with a slew of 0.455 ns, and its worst setup slack is
-25.746 ns, into ``u_stripe3`` through 11 buffers. Its slowest edge is at the input buffer of ``u_stripe0``, with a
-slew of 1.149 ns at the slow corner and 0.383 ns at the fast corner. The whole flat run in shift mode meets setup by
-3.663 ns (``axi_rst_n`` into its synchroniser, a bounded asynchronous input) and hold by 0.132 ns at the slow corner
-and 0.057 ns at the fast corner.
+In shift mode every hop that ``make flat-timing`` reports meets hold with the figures of func mode, to within
+0.0001 ns. Setup against the 40 ns shift period is met by at least 32.096 ns on the data buses (the same lane hop
+into ``u_fifo0``). ``scan_en`` is held by case analysis in both modes, so the shift run lifts the case analysis and
+gives the port a 0 ns input delay on ``scan_clk``. ``scan_en`` then reaches the input buffer of ``u_stripe3``
+6.297 ns after the clock edge at the slow corner (2.232 ns at the fast corner), with a slew of 0.500 ns, and its
+worst setup slack is 26.385 ns, into ``u_stripe3`` through 11 buffers. Its slowest edge is at the input buffer of
+``u_stripe0``, with a slew of 1.146 ns at the slow corner and 0.383 ns at the fast corner. The whole flat run in
+shift mode meets setup by 3.621 ns (``rst_n`` into its synchroniser, a bounded asynchronous input) and hold by
+0.143 ns at the slow corner and 0.080 ns at the fast corner.
 
 Clock
 -----
 
 ``make check-clock-tree`` (``scripts/check_clock_tree.py``) times the clock flat on the same databases and
-parasitics, runs ``stripe-28`` and ``top-33``, each corner on its own sign-off extraction. Latency is counted from
+parasitics, runs ``stripe-29`` and ``top-34``, each corner on its own sign-off extraction. Latency is counted from
 the ``clk`` port to each register's clock pin, midway between the early and late arrival. The SRAM clock pins are
 listed in the run output but are not counted in the skew.
 
@@ -291,17 +314,17 @@ listed in the run output but are not counted in the skew.
      - Earliest register
      - Latest register
    * - slow
-     - 25,129
-     - 4.581 ns (limit 5.1)
-     - 0.289 ns (limit 0.7)
-     - ``u_stripe0/u_peak_detect/maximum_chain[11]``, 4.292 ns
-     - ``u_stripe1/u_pixel_correct/difference_gain[5]``, 4.581 ns
+     - 26,045
+     - 4.530 ns (limit 5.1)
+     - 0.439 ns (limit 0.7)
+     - ``u_stripe0/u_cfg_station/cfg_e_req_wdata[29]``, 4.092 ns
+     - ``u_stripe1/u_line_buffer/g_position[37].valid_q``, 4.530 ns
    * - fast
-     - 25,129
-     - 2.083 ns (limit 5.1)
-     - 0.318 ns (limit 0.7)
-     - ``u_stripe0/u_peak_detect/maximum_chain[11]``, 1.765 ns
-     - ``u_fifo0/write_word[31]``, 2.083 ns
+     - 26,045
+     - 2.064 ns (limit 5.1)
+     - 0.295 ns (limit 0.7)
+     - ``u_stripe0/u_cfg_station/cfg_e_req_wdata[29]``, 1.769 ns
+     - ``u_stripe3/u_pixel_correct/corrected_data[9]``, 2.064 ns
 
 .. list-table::
    :header-rows: 1
@@ -312,39 +335,41 @@ listed in the run output but are not counted in the skew.
      - ``u_stripe2``
      - ``u_stripe3``
    * - Stripe ``clk`` pin (``port_diode_88``)
-     - 1.894 ns
-     - 1.981 ns
-     - 1.974 ns
-     - 1.944 ns
-   * - Delay chain on the pin's net (``delaybuf_92_core_clk``)
-     - 1.923 ns
-     - 2.010 ns
-     - 2.003 ns
-     - 1.973 ns
-   * - Stripe clock root buffer (``clkbuf_0_clk``)
-     - 1.945 ns
-     - 2.032 ns
-     - 2.025 ns
-     - 1.995 ns
+     - 2.066 ns
+     - 2.151 ns
+     - 2.128 ns
+     - 2.149 ns
+   * - Buffer ``clkbuf_regs_0_core_clk`` on the pin's net
+     - 2.131 ns
+     - 2.216 ns
+     - 2.193 ns
+     - 2.214 ns
+   * - Buffer ``clkbuf_0_clk`` on the pin's net
+     - 2.129 ns
+     - 2.214 ns
+     - 2.191 ns
+     - 2.213 ns
    * - Registers of the stripe
-     - 4.292 to 4.494 ns
-     - 4.379 to 4.581 ns
-     - 4.370 to 4.572 ns
-     - 4.342 to 4.544 ns
+     - 4.092 to 4.446 ns
+     - 4.176 to 4.530 ns
+     - 4.154 to 4.508 ns
+     - 4.175 to 4.529 ns
 
-The east region's registers lie between 4.361 and 4.564 ns and the west region's between 4.299 and 4.373 ns at the
-slow corner. Inside one stripe the registers spread over 0.202 ns at the slow corner and 0.208 ns at the fast
-corner. The top's tree reaches the four stripe pins within 0.087 ns of each other at the slow corner (0.797 to
-0.899 ns at the fast corner). At the slow corner the earliest register lies in ``u_stripe0`` and the latest in
-``u_stripe1``, so the skew over both levels is the stripe's own spread of 0.202 ns plus the 0.087 ns by which the
-clock reaches the pin of ``u_stripe1`` after that of ``u_stripe0``. At the fast corner the latest register is in the
-east region. Both corners meet the specification's limits, the slow one with 0.519 ns of insertion delay and
-0.411 ns of skew to spare.
+The east region's registers lie between 4.289 and 4.480 ns and the west region's between 4.296 and 4.332 ns at the
+slow corner. Inside one stripe the registers spread over 0.354 ns at the slow corner and 0.177 ns at the fast
+corner. The top's tree reaches the four stripe pins within 0.085 ns of each other at the slow corner (0.898 to
+1.016 ns at the fast corner, 0.118 ns apart). At the slow corner the earliest register lies in ``u_stripe0`` and the
+latest in ``u_stripe1``, so the skew over both levels is the stripe's own spread of 0.354 ns plus the 0.085 ns by
+which the clock reaches the pin of ``u_stripe1`` after that of ``u_stripe0``. At the fast corner the latest register
+lies in ``u_stripe3``, whose pin the clock reaches 0.118 ns after that of ``u_stripe0``, which with the spread of
+0.177 ns gives 0.295 ns. Both corners meet the specification's limits, the slow one with 0.570 ns of insertion delay
+and 0.261 ns of skew to spare.
 
 ``make check-clock-tree`` also holds the tree to release 1.1's own targets, which are an insertion delay of at most
 4.44 ns, a skew over both levels of at most 0.55 ns at the slow corner and 0.45 ns at the fast one, and at most
-0.25 ns inside each stripe. In this run the three skew targets are met and the insertion delay target is missed by
-0.141 ns at the slow corner, so the check reports ``FAIL check_clock_tree``.
+0.25 ns inside each stripe. In this run the two skew targets over both levels are met. The insertion delay target is
+missed by 0.090 ns and the target inside each stripe by 0.104 ns (0.354 ns in every instance), both at the slow
+corner, so the check reports ``FAIL check_clock_tree``.
 
 Running the checks
 ------------------

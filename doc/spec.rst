@@ -337,8 +337,10 @@ The outline is derived from the synthesised netlist at P = 2 by ``flow/scripts/s
 synthesis the cells took 431,500 um2, and scan flip-flops and tie cells added 83,100 um2 and 39,500 um2, so the
 standard cells needed 554,000 um2. With the SRAMs this was 947,400 um2, and at the starting utilization of 52% the
 core had to be 1,822,000 um2. The script makes the core about square in whole rows and sites, and adds 9.60 um on
-each side and 7.56 um at the top and bottom. Sized from the netlist of the built stripe (run ``stripe-28``), the core is
-1350.72 by 1353.24 um (1,827,848 um2) and the stripe 1369.92 um wide and 1368.36 um high (1,874,544 um2).
+each side and 7.56 um at the top and bottom. The built stripe (run ``stripe-29``) needs 572,454 um2 of cells with
+scan and ties, and its outline is sized for 52.9% rather than 52%, because at 52% the stripe would measure
+1380.48 um by 1379.70 um (1,904,648 um2), over the stripe's die-area goal of 1,876,000 um2. The core is
+1349.28 by 1353.24 um (1,825,900 um2) and the stripe 1368.48 um wide and 1368.36 um high (1,872,573 um2).
 
 Top
 ~~~
@@ -349,8 +351,9 @@ write side, read side and SRAM ties in a placement region, so that every net to 
 the band's west mouth. A routing strip of 250 um on the column's west side takes the lanes from stripe 3 and holds
 the head stages, the merger and the output stage. The event pins are centred on the band between the second and
 third FIFO. The region is 973 um wide and the west region 120 um. With the four stripes and channels of 20.16 um
-the die is 6692.64 um by 1436.40 um (9.61 mm2, run ``top-33``), 4.7 to 1. A strip of rows 21 um high above the stripes holds the
-buffers of the pixel inputs, so that they stay above their stripe, and the bottom channel is 30.24 um high.
+the die is 6686.88 um by 1436.40 um (9.61 mm2, run ``top-34``), 4.7 to 1. A strip of rows 21 um high above the
+stripes holds the buffers of the pixel inputs, so that they stay above their stripe, and the bottom channel is
+30.24 um high.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -369,8 +372,8 @@ such path is one register, a pin, at most one channel and a register. The stripe
 the chip's figures are shared out here between the stripe and the top. The stripe's constraints
 (``flow/ecp_stripe/func.sdc`` and ``shift.sdc``) carry its port budgets, each counted from the register nearest the
 stripe's mean clock arrival. Every budget was checked against the flat run of both levels (``make flat-timing`` and
-``make check-clock-tree``) on the final databases of runs ``stripe-28`` (the stripe) and ``top-33`` (the top on the
-views of ``stripe-28``), built from the RTL of commit ``38cf418``. The flat run times setup and hold at the slow and
+``make check-clock-tree``) on the final databases of runs ``stripe-29`` (the stripe) and ``top-34`` (the top on the
+views of ``stripe-29``), built from the RTL of commit ``a2a9a1c``. The flat run times setup and hold at the slow and
 the fast corner in both modes, each corner on its own sign-off extraction of each level (max RC at the slow corner,
 min RC at the fast one).
 
@@ -398,28 +401,30 @@ The flat run below gives slacks, setup at the slow corner and hold at the fast c
 
    * - Ports
      - Stripe budget
-     - Flat run (``stripe-28`` with ``top-33``)
+     - Flat run (``stripe-29`` with ``top-34``)
      - Binding
    * - ``pix_*``
      - 3.7 ns in, 0 ns for hold
-     - Setup has no pixel path among the worst paths reported, and the whole design meets setup by 0.532 ns.
-       Hold of the pixel inputs was not reported in this run. No pixel path is among the worst hold paths
-       reported at either corner, and the whole design meets hold by 0.057 ns.
-     - budget for setup, not reported for hold
+     - Setup has no pixel path among the worst paths reported, and the whole design meets setup by 0.338 ns.
+       Hold 0.099 ns at the fast corner (``pix3_data[5]`` into ``u_stripe3/u_control_vote/pin_data[5]``), the
+       least of any pixel input.
+     - budget for setup, flat run for hold
    * - ``lane_*``, ``cfg_*``, ``halo_*``
      - 4.5 ns in and out, 0 ns for hold
-     - Between stripes, setup 3.024 ns and more (configuration request into ``u_stripe2``) and hold 0.309 ns and
-       more (event lane of stripe 0 into ``u_stripe1``). Between a stripe and a region, setup 0.555 ns (lane 3 of
-       ``u_stripe3`` into ``u_fifo0``) and hold 0.136 ns (lane 0 of ``u_stripe3`` into ``lane_align``).
+     - Between stripes, setup 2.872 ns and more (configuration request into ``u_stripe2``) and hold 0.320 ns and
+       more (far controls of ``u_stripe0`` into ``u_stripe1``). Between a stripe and a region, setup 0.429 ns
+       (lane 3 of ``u_stripe3`` into ``u_fifo0``) and hold 0.184 ns (configuration request from ``cfg_master``
+       into ``u_stripe0``).
      - budget for setup, flat run for hold
    * - ``scan_in``, ``scan_out``
      - 4.5 ns in and out in both modes
-     - No figure of their own. In shift mode setup is met by 3.663 ns over the whole design (27.777 ns on the
-       worst path at a scan port of the chip, into ``scan_out[1]``), and hold by 0.057 ns in both modes.
+     - No figure of their own. In shift mode setup is met by 3.621 ns over the whole design, and no path at a
+       scan port of the chip is among the 20 worst of ``scan_clk`` at the slow corner, which meet setup by
+       27.137 ns and more. Hold is met by 0.080 ns in both modes.
      - budget
    * - ``rst_n``
      - 2.0 ns from the pin to the release flops
-     - Setup 5.228 ns (``u_stripe3``) to 6.315 ns (``u_stripe0``) from the synchroniser to the release flops, hold
+     - Setup 5.037 ns (``u_stripe3``) to 6.084 ns (``u_stripe0``) from the synchroniser to the release flops, hold
        0.197 ns and more.
      - budget
 
@@ -427,19 +432,20 @@ At the pixel inputs the hold budget and the flat run count from different regist
 own mean clock arrival, but the chip's 0 ns counts from the register nearest the mean clock arrival of the whole
 design. A stripe input register that is clocked later than that register therefore has less hold slack in the flat run
 than in the stripe's own run. The flat run reports the 20 worst hold paths of ``core_clk`` in func mode at each
-corner, and no pixel path is among them. At the fast corner the last of them holds by 0.100 ns, so every pixel input
-meets hold in the flat run by at least that much, but its own figure is not known. The link budgets leave the skew
+corner. At the fast corner four of them are pixel inputs of ``u_stripe3``, the stripe whose ``clk`` pin the clock
+reaches last, and the worst of them, ``pix3_data[5]`` into ``u_control_vote/pin_data[5]``, holds by 0.099 ns. At
+the slow corner none of them is a pixel path, and the last of them holds by 0.273 ns. The link budgets leave the skew
 between neighbours out of hold, since both sides count 0 ns from their own clocks, so there the flat run binds. It
-meets hold between stripes by 0.309 ns and more, because the sending register's clock-to-output delay and the
+meets hold between stripes by 0.320 ns and more, because the sending register's clock-to-output delay and the
 receiving stripe's input buffers outlast the skew between neighbours.
 
 Clock
 ~~~~~
 
 The chip allows 5.1 ns of insertion delay and 0.7 ns of skew over every register of both levels. The stripe's share
-is counted from its ``clk`` pin (Metal2, on the bottom edge at x = 1081.44 um, the same place in every instance). The
+is counted from its ``clk`` pin (Metal2, on the bottom edge at x = 1080.96 um, the same place in every instance). The
 top's tree has to reach the farthest stripe pin, about 5.4 mm along the bottom channel from the clock entry, and the
-stripe's tree has to reach 5,761 registers around three SRAMs in a 1.37 mm square behind its pin. The skew over both
+stripe's tree has to reach 5,986 registers around three SRAMs in a 1.37 mm square behind its pin. The skew over both
 levels is at most the spread of the four pin arrivals plus the spread inside a stripe, with the regions' registers
 inside that window. The stripe's tree gets the larger part, because the top's branches end at the same place in
 every stripe and can be balanced closely.
@@ -450,36 +456,36 @@ every stripe and can be balanced closely.
    * - Budget
      - Top, ``clk`` to each stripe's ``clk`` pin
      - Stripe, ``clk`` pin to its registers
-     - Flat run (``stripe-28`` with ``top-33``), slow corner
+     - Flat run (``stripe-29`` with ``top-34``), slow corner
    * - Insertion delay
      - at most 2.5 ns
      - at most 2.6 ns
-     - pins 1.894 to 1.981 ns, inside a stripe 2.396 to 2.601 ns, 4.581 ns in all
+     - pins 2.066 to 2.151 ns, inside a stripe 2.025 to 2.380 ns, 4.530 ns in all
    * - Skew
      - pins within 0.1 ns of each other
      - at most 0.6 ns
-     - pins 0.087 ns apart, 0.202 ns inside a stripe, 0.289 ns in all (0.318 ns at the fast corner)
+     - pins 0.085 ns apart, 0.354 ns inside a stripe, 0.439 ns in all (0.295 ns at the fast corner)
 
-The top's share of the insertion delay holds. The stripe's share is exceeded by less than 0.001 ns, because the
-latest registers of ``u_stripe0``, ``u_stripe1`` and ``u_stripe3`` are clocked up to 2.6005 ns after their
-stripe's ``clk`` pin. The flat insertion delay of 4.581 ns meets the chip's 5.1 ns with 0.519 ns to spare. Both skew
-budgets hold at the slow corner. At the fast corner the pins lie 0.102 ns apart (0.797 to 0.899 ns), 0.002 ns over
-the top's share, and the registers inside a stripe spread over 0.208 ns.
+Both shares of the insertion delay hold. The latest registers of each stripe are clocked 2.380 ns after their
+stripe's ``clk`` pin, 0.220 ns inside the stripe's share. The flat insertion delay of 4.530 ns meets the chip's
+5.1 ns with 0.570 ns to spare. Both skew budgets hold at the slow corner. At the fast corner the pins lie 0.118 ns
+apart (0.898 to 1.016 ns), 0.018 ns over the top's share, and the registers inside a stripe spread over 0.177 ns.
 
-The budgets also assume that the regions' registers lie inside the stripes' window. At the slow corner they do, with
-the east region's registers between 4.361 and 4.564 ns and the west region's between 4.299 and 4.373 ns. The
-earliest register is then ``u_stripe0/u_peak_detect/maximum_chain[11]`` (4.292 ns) and the latest
-``u_stripe1/u_pixel_correct/difference_gain[5]`` (4.581 ns). The flat skew of 0.289 ns is therefore the stripe's own
-spread of 0.202 ns plus the 0.087 ns by which the clock reaches the pin of ``u_stripe1`` after that of
-``u_stripe0``. At the fast corner the east region's latest register, ``u_fifo0/write_word[31]`` (2.083 ns), is
-clocked after every stripe register (2.075 ns and earlier), and with the same earliest register (1.765 ns) it sets
-the flat skew of 0.318 ns. The chip's 0.7 ns is measured flat and holds with 0.411 ns to spare at the slow corner
-and 0.382 ns at the fast corner. The shares are therefore the tightest clock budgets in this run, and their two
-small misses above leave the chip's limits met.
+The budgets also assume that the regions' registers lie inside the stripes' window, and they do at both corners. At
+the slow corner the east region's registers lie between 4.289 and 4.480 ns and the west region's between 4.296 and
+4.332 ns (1.938 to 2.058 ns and 1.780 to 1.801 ns at the fast corner). The earliest register is
+``u_stripe0/u_cfg_station/cfg_e_req_wdata[29]`` at both corners (4.092 ns and 1.769 ns). At the slow corner the
+latest is ``u_stripe1/u_line_buffer/g_position[37].valid_q`` (4.530 ns), so the flat skew of 0.439 ns is the
+stripe's own spread of 0.354 ns plus the 0.085 ns by which the clock reaches the pin of ``u_stripe1`` after that of
+``u_stripe0``. At the fast corner the latest is ``u_stripe3/u_pixel_correct/corrected_data[9]`` (2.064 ns), and the
+flat skew of 0.295 ns is the spread of 0.177 ns plus the 0.118 ns between the pins of ``u_stripe0`` and
+``u_stripe3``. The chip's 0.7 ns is measured flat and holds with 0.261 ns to spare at the slow corner and 0.405 ns
+at the fast corner. The top's share of the pin spread is therefore the tightest clock budget in this run, and its
+small miss at the fast corner leaves the chip's limits met.
 
-The stripe's own sign-off run (``stripe-28``), counted from its own ``clk`` port, measures a skew of 0.214 ns and a
-mean clock arrival of 2.734 ns at the slow corner. It also holds its port registers within 0.5 ns of that mean
-(0.065 ns at most), which the port budgets above rely on.
+The stripe's own sign-off run (``stripe-29``), counted from its own ``clk`` port, measures a skew of 0.355 ns and a
+mean clock arrival of 2.553 ns at the slow corner. It also holds its port registers within 0.5 ns of that mean
+(0.282 ns at most, ``u_cfg_station/cfg_e_req_wdata[29]``), which the port budgets above rely on.
 
 IR drop
 ~~~~~~~
@@ -515,7 +521,7 @@ Area and utilization
 The chip asks for a starting utilization of 52% in each partition and channels of at most 30 um. The first
 floorplan estimate was a stripe about 1.15 mm square (1.33 mm2), with 300,000 um2 of standard cells including
 scan, in a die about 5.7 mm by 1.2 mm, 4.8 to 1. ``make check-utilization`` measures the floorplan of run
-``stripe-28`` in each of its four positions in run ``top-33``, and the stripe's sign-off run measures the final
+``stripe-29`` in each of its four positions in run ``top-34``, and the stripe's sign-off run measures the final
 database.
 
 .. list-table::
@@ -526,22 +532,24 @@ database.
      - Run
    * - Starting utilization of each stripe
      - 52%
-     - 51.97% in all four instances (cells 556,556 um2 and SRAMs 393,385 um2 in a core of 1,827,848 um2)
+     - 52.87% in all four instances (cells 571,939 um2 and SRAMs 393,385 um2 in a core of 1,825,900 um2)
    * - Channels between stripes
      - 30 um
      - 20.16 um
    * - Channels from the west region to ``u_stripe0`` and from ``u_stripe3`` to the east region
      - 30 um
-     - 14.88 um and 10.08 um
+     - 15.36 um and 10.08 um
    * - Utilization of the stripe at sign-off
      -
-     - 58.8% (cells 681,939 um2 and SRAMs 393,385 um2)
+     - 59.1% (cells 685,234 um2 and SRAMs 393,385 um2)
 
-The 52% starting utilization binds. Placement, the clock tree, repair and the ECO passes take the cells from
-556,556 um2 to 681,939 um2. The four stripes and their three channels take 5,540.16 um of the die's width. Because
-the cells needed about 556,000 um2 against the estimate's 300,000 um2, the stripe (1369.92 um by 1368.36 um) came
-out 19% wider and higher than that estimate, and the die is less elongated. Most of that growth is flip-flops,
-because the line buffer holds about five rows and the kit has no D flip-flop without a reset pin.
+The 52% starting utilization is not met. The outline is sized for 52.9% to keep the stripe within its die-area goal
+(see Floorplan), so ``make check-utilization`` fails at 52.87%. Placement, the clock tree, repair and the ECO passes
+take the cells from 571,939 um2 to 685,234 um2. The four stripes and their three channels take 5,534.40 um of the
+die's width. Because the cells needed about 572,000 um2 against the estimate's 300,000 um2, the stripe (1368.48 um
+by 1368.36 um) came out 19% wider and higher than that estimate, and the die is less elongated. Most of that
+growth is flip-flops, because the line buffer holds about five rows and the kit has no D flip-flop without a reset
+pin.
 
 From run ``stripe-19`` on, the stripe's floorplan leaves two strips of the core without rows, for the wires that
 leave the gap between the two maps: 80 um along the gap's floor (834.48 um long) and 40 um down the offset map's
