@@ -107,8 +107,7 @@ Open:
   each level keeps its own share of 1.5% (`runs/top_ir.rst`).
 * The strict antenna deck (`make check-antenna-strict`, outside `make signoff`) passed on run top-31's GDS at 200.6
   on one repeater input inside the stripe, against the 220 that it accepts. It was not run on top-34.
-* `doc/integration.rst` and parts of `doc/spec.rst` and `doc/bus_plan.rst` still give figures of runs stripe-28 and
-  top-33 where they have not been brought to the new runs.
+* `doc/integration.rst` still gives figures of runs stripe-28 and top-33.
 
 Known weaknesses:
 
