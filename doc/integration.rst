@@ -1,22 +1,22 @@
 Integration notes
 =================
 
-gundi-ecp is delivered as one hard macro, ``gundi_ecp``, 6692.64 um wide and 1436.40 um high, with its four stripe
+gundi-ecp is delivered as one hard macro, ``gundi_ecp``, 6686.88 um wide and 1436.40 um high, with its four stripe
 partitions inside. This document tells you what the chip around it must provide and what you receive. The ports,
 registers and the behaviour at the ports are specified in ``interface.rst``.
 
 Release 1.1 (commit ``aaec222``) is the last signed-off release, with SIGNOFF PASS at ``ecp_stripe`` and at
-``gundi_ecp``. The RTL of this checkout adds the merger's change that keeps one event per cycle with stripes idle and
-the stripe input's recovery from stray pixel controls (``interface.rst``, Pixel stream). It is laid out in runs
-``stripe-28`` (the stripe) and ``top-33`` (the top, on the views of ``stripe-28``), which ``make -j3 -k signoff``
-signed off on commit ``beaa199`` with the project's checks. Every check of both levels passed except the stripe's
-own goal of hold (release 1.1's +0.094 ns, missed at +0.0929 ns), the record of figures, the top's IR check, whose
-power file still had release 1.1's die (it passes on the file written again for this die), and the top's check of its
-levels, which follows the stripe's verdict. So these
-views are not signed off yet, and the README lists what is open.
+``gundi_ecp``. The RTL of this checkout adds the merger's change that keeps one event per cycle with stripes idle, the
+stripe input's recovery from stray pixel controls and the stripes' vote on the pixel controls (``interface.rst``,
+Pixel stream). It is laid out in runs ``stripe-29`` (the stripe) and ``top-34`` (the top, on the views of
+``stripe-29``), which the Makefile's recipes built from commit ``a2a9a1c``. The stripe's sign-off, on the testbench
+of commit ``c6d12a1``, passed every check except ``goals``, which failed only on a row of ``signoff/pending`` that no
+longer had a miss under it. That row is now removed. The top's sign-off of run ``top-34`` has not finished, so its
+figures are not given here. These views are therefore not signed off yet, and the README lists what is open.
 
-Every figure here comes from that run. Views, flat timing and the clock-tree check read each corner's own extraction
-of each level (max RC at the slow corner, min RC at the fast one). The limits that stand are under Known limits.
+Every figure here comes from those runs, and the stripe's sign-off figures come from that sign-off run. Views, flat
+timing and the clock-tree check read each corner's own extraction of each level (max RC at the slow corner, min RC at
+the fast one). The limits that stand are under Known limits.
 
 Views
 -----
@@ -85,21 +85,25 @@ Results
      - Hold
      - Other figures
    * - ``ecp_stripe`` sign-off
-     - ``stripe-28``
-     - +0.319 ns (func, slow)
-     - +0.093 ns (fast)
-     - clock latency 2.734 ns and skew 0.214 ns at the slow corner, port registers within 0.065 ns of the mean
-       arrival, die 1369.92 x 1368.36 um, 58.8% of the core used
+     - ``stripe-29``
+     - +0.355 ns (func, slow)
+     - +0.114 ns (fast)
+     - clock latency 2.553 ns and skew 0.355 ns at the slow corner, port registers within 0.282 ns of the mean
+       arrival, die 1368.48 x 1368.36 um, 59.1% of the core used
    * - ``gundi_ecp`` sign-off, stripes timed through their Liberty view
-     - ``top-33``
-     - +0.578 ns (func, slow)
-     - +0.057 ns (fast)
-     - die 6692.64 x 1436.40 um
+     - ``top-34``
+     - not available, sign-off not finished
+
+       .. TODO top-34 sign-off
+     - not available, sign-off not finished
+
+       .. TODO top-34 sign-off
+     - die 6686.88 x 1436.40 um
    * - flat timing of both levels (``make flat-timing``)
-     - ``stripe-28`` with ``top-33``
-     - +0.532 ns (func, slow)
-     - +0.133 ns (func, slow), +0.132 ns (shift, slow), +0.057 ns (fast, both modes)
-     - setup met in shift mode by 3.663 ns
+     - ``stripe-29`` with ``top-34``
+     - +0.338 ns (func, slow)
+     - +0.155 ns (func, slow), +0.143 ns (shift, slow), +0.080 ns (fast, both modes)
+     - setup met in shift mode by 3.621 ns
 
 Use the flat figures for timing across the macro. The top's own sign-off times each stripe through its abstract
 (``ecp_stripe_*.lib``), as do the top's Liberty views.
@@ -109,9 +113,11 @@ Estimates
 
 These figures rest on the typical corner alone, so treat them as estimates:
 
-* Power, 50.99 mW for each stripe (run ``stripe-28``) and 224.3 mW for the whole macro with each stripe counted at
-  that figure (run ``top-33``), from the workload run at the typical corner with the kit's typical SRAM models. The
-  activity comes from a simulation without cell delays, so glitch power is left out.
+* Power, 51.77 mW for each stripe (run ``stripe-29``), from the workload run at the typical corner with the kit's
+  typical SRAM models. The activity comes from a simulation without cell delays, so glitch power is left out. The
+  power of the whole macro comes from the top's sign-off of run ``top-34``, which has not finished.
+
+  .. TODO top-34 sign-off
 * Static IR drop, from that typical-corner power (see Power).
 
 Clocks
@@ -122,7 +128,7 @@ along the bottom channel and balances the registers of both levels. It was timed
 driven as by ``sg13g2_buf_4`` and every output loaded with 10 fF.
 
 Your clock must allow for this insertion delay from the ``clk`` pin, measured flat over every register of both levels
-(``make check-clock-tree``, runs ``stripe-28`` and ``top-33``):
+(``make check-clock-tree``, runs ``stripe-29`` and ``top-34``):
 
 .. list-table::
    :header-rows: 1
@@ -133,21 +139,23 @@ Your clock must allow for this insertion delay from the ``clk`` pin, measured fl
      - Latest
      - Skew
    * - slow (1.08 V, 125 C)
-     - 25,129
-     - 4.292 ns
-     - 4.581 ns
-     - 0.289 ns
+     - 26,045
+     - 4.092 ns
+     - 4.530 ns
+     - 0.439 ns
    * - fast (1.32 V, -40 C)
-     - 25,129
-     - 1.765 ns
-     - 2.083 ns
-     - 0.318 ns
+     - 26,045
+     - 1.769 ns
+     - 2.064 ns
+     - 0.295 ns
 
-The port budgets count from the register nearest the mean clock arrival of the port registers. In the top's sign-off
-run (``top-33``) that mean lies 4.444 ns after ``clk`` at the slow corner, 2.862 ns at the typical and 1.980 ns at
-the fast corner, and the AXI clock's 4.304, 2.667 and 1.793 ns. For the budgets to hold as stated, the chip's
-registers that launch into the macro and capture from it must be clocked that much later than the macro's ``clk``
-pin, or their own budgets must absorb the difference.
+The port budgets count from the register nearest the mean clock arrival of the port registers. The top's sign-off
+reports that mean for the core and the AXI clock at each corner, and for run ``top-34`` it has not finished.
+
+.. TODO top-34 sign-off
+
+For the budgets to hold as stated, the chip's registers that launch into the macro and capture from it must be
+clocked that much later than the macro's ``clk`` pin, or their own budgets must absorb the difference.
 
 The AXI4-Lite master must take its clock from the same chip clock that drives ``clk`` and use ``axi_phase`` to find
 the AXI edges, as ``interface.rst`` describes.
@@ -236,11 +244,11 @@ inside the macro from the top's TopMetal2 straps, so you connect nothing to them
    * - 18 VSS and 18 VDD, alternating
      - 20 um
      - VSS from 12.26 um and VDD from 50.06 um, each net at a pitch of 75.6 um
-     - 9.6 to 6684.96 um
+     - 9.6 to 6677.28 um
    * - last pair, VSS and VDD
      - 4 um
      - 1373.06 um (VSS) and 1410.86 um (VDD)
-     - 9.6 to 6684.96 um
+     - 9.6 to 6677.28 um
    * - VDD in the bottom margin
      - 5 um
      - 27.5 to 32.5 um
@@ -248,17 +256,17 @@ inside the macro from the top's TopMetal2 straps, so you connect nothing to them
    * - VSS in the top margin
      - 5 um
      - 1419.5 to 1424.5 um
-     - 97.7 to 5769.9 um
+     - 97.7 to 5694.3 um
 
 The 20 um straps cover about half of the layer, so that the stripes' current reaches their middle with little drop. The last
 pair is 4 um wide so that the VSS strap which the grid adds in the top margin keeps the 5 um of rule TM2.bR from the
 VDD strap below it.
 
 The chip's grid must meet the macro at both ends of each of the 38 full-width TopMetal2 straps, on the west and east
-edges. The two margin straps stop short of the side edges and are not fed. Sign-off analysed the top's IR drop with
-feeds at those 76 strap ends and at both ends of each of the top's TopMetal1 straps near the bottom and top edges,
-214 feed points on VDD and 216 on VSS in all. The abstract shows TopMetal1 only as obstruction. If your grid cannot
-reach the TopMetal1 ends, the drop inside is larger than the figures below.
+edges. The two margin straps stop short of the side edges and are not fed. The top's sign-off analyses its IR drop
+with feeds at those 76 strap ends and at both ends of each of the top's TopMetal1 straps near the bottom and top
+edges, 214 feed points on VDD and 216 on VSS in all. The abstract shows TopMetal1 only as obstruction. If your grid
+cannot reach the TopMetal1 ends, the drop inside is larger than the figures below.
 
 The static IR-drop limit of 3% of the supply is shared as 1.5% for the top and 1.5% for each stripe, because their
 drops add. Sign-off analyses the drop at the typical corner (1.2 V) from the workload's power.
@@ -272,26 +280,35 @@ drops add. Sign-off analyses the drop at the typical corner (1.2 V) from the wor
      - VDD
      - VSS
    * - stripe, fed at the crossings of the top's TopMetal2 straps
-     - ``stripe-28``
-     - 50.99 mW
-     - 1.18 mV (0.099%)
-     - 1.13 mV (0.094%)
+     - ``stripe-29``
+     - 51.77 mW
+     - 1.61 mV (0.134%)
+     - 1.21 mV (0.101%)
    * - top
-     - ``top-33``
-     - 224.3 mW, each stripe at 50.99 mW
-     - 6.87 mV (0.573%)
-     - 7.16 mV (0.597%)
+     - ``top-34``
+     - not available, sign-off not finished
+
+       .. TODO top-34 sign-off
+     - not available
+
+       .. TODO top-34 sign-off
+     - not available
+
+       .. TODO top-34 sign-off
 
 The top's analysis counts each stripe's current at one node in the middle of the instance and does not spread it
-over the stripe's TopMetal1 pins, so its figure is an upper bound. The worst drop lies at that node of
-``u_stripe2``. The drop in the chip's grid up to the macro's straps is outside these shares and must fit your own
-budget.
+over the stripe's TopMetal1 pins, so its figure is an upper bound. Where the top's worst drop lies in run ``top-34``
+is not known until its sign-off has finished.
+
+.. TODO top-34 sign-off
+
+The drop in the chip's grid up to the macro's straps is outside these shares and must fit your own budget.
 
 Pins by edge
 ------------
 
-The signal pins of run ``top-33`` (the pin plan of release 1.0). Each stripe is 0.48 um narrower than in release 1.1,
-so the pixel pins of stripe k lie (k + 1) x 0.48 um further west than there:
+The signal pins of run ``top-34`` (the pin plan of release 1.0). Each stripe is 1.92 um narrower than in release 1.1,
+so the pixel pins of stripe k lie (2k + 1) x 0.96 um further west than there:
 
 .. list-table::
    :header-rows: 1
@@ -311,19 +328,19 @@ so the pixel pins of stripe k lie (k + 1) x 0.48 um further west than there:
    * - top
      - ``pix0_*``
      - Metal2
-     - x = 1205.76 to 1255.68 um
+     - x = 1205.28 to 1255.20 um
    * - top
      - ``pix1_*``
      - Metal2
-     - x = 2595.84 to 2645.76 um
+     - x = 2593.92 to 2643.84 um
    * - top
      - ``pix2_*``
      - Metal2
-     - x = 3985.92 to 4035.84 um
+     - x = 3982.56 to 4032.48 um
    * - top
      - ``pix3_*``
      - Metal2
-     - x = 5376.00 to 5425.92 um
+     - x = 5371.20 to 5421.12 um
    * - right
      - ``evt_data[31:0]``, ``evt_last``, ``evt_ready``, ``evt_valid``, ``scan_out[7:0]``, in that order upwards
      - Metal3
@@ -336,7 +353,7 @@ pitch is 0.84 um on the side edges and 1.92 um on the top edge.
 ``make check-feedthroughs`` confirms on the top's database that the four stripes share one master and orientation,
 that their bus, scan, clock and reset pins sit at the same place and on the same layer in each instance, and that
 every pin on a stripe's west edge meets its west neighbour's pin at the same height and layer. ``make handoff`` runs
-it first. It runs in ``make signoff`` after sign-off, and on ``top-33`` it found no difference over the four
+it first. It runs in ``make signoff`` after sign-off, and on ``top-34`` it found no difference over the four
 instances.
 
 Scan
@@ -353,18 +370,18 @@ through the east region to ``scan_out[i]`` on the right edge.
    * - Segment
      - Flip-flops in each chain
    * - each stripe
-     - 719 or 720
+     - 748
    * - west and east regions together
      - 261 to 263
    * - whole chain
-     - 3,137 to 3,143
+     - 3,253 to 3,255
 
-``make check-scan`` flushed every chain on the final netlists of both levels (runs ``stripe-28`` and ``top-33``).
+``make check-scan`` flushed every chain on the final netlists of both levels (runs ``stripe-29`` and ``top-34``).
 
 Known limits
 ------------
 
-These limits stand for runs ``stripe-28`` and ``top-33``:
+These limits stand for runs ``stripe-29`` and ``top-34``:
 
 * Sign-off's DRC checks no density at either level and leaves out the kit's extra rules at the top. DRC and LVS
   treat the kit's SRAMs as black boxes, and the top's runs also treat the stripe as a black box, which passes its own
@@ -402,9 +419,13 @@ These limits stand for runs ``stripe-28`` and ``top-33``:
 
   In release 1.1 no link output of the stripe is driven by a hold cell (23 were in release 1.0), so the lane bits
   leave the stripe from its output buffers beside the pins. No gate of release 1.1 is over 220, and none is fixed.
-* Release 1.1's target of 4.44 ns for the clock insertion delay is missed at 4.581 ns (slow corner, on the max-RC
-  extraction). The requirements' limits, 5.1 ns and 0.7 ns of skew, are met. Flat hold has 0.057 ns to spare at the
-  fast corner.
+  The strict deck was not run on the GDS of run ``top-34``.
+* Release 1.1's target of 4.44 ns for the clock insertion delay is missed at 4.530 ns, and its target of 0.25 ns of
+  skew inside each stripe at 0.354 ns (slow corner, on the max-RC extraction). The requirements' limits, 5.1 ns and
+  0.7 ns of skew, are met at 4.530 ns and 0.439 ns. At the fast corner the clock reaches the four stripes' ``clk``
+  pins 0.118 ns apart, over the specification's share of 0.1 ns. Flat hold has 0.080 ns to spare at the fast corner.
+* Each stripe starts at 52.87% utilization against the requirements' 52%, because its outline is sized at 52.9% to
+  keep the stripe within its die-area goal of 1,876,000 um2.
 * Power and IR drop are typical-corner estimates, and the top's IR figure counts each stripe at one node (see Power).
 * At P = 2 a frame takes 2,048 cycles, so the macro runs 58,600 frames per second, half the planned rate.
 * ``THRESHOLD`` must be equal in all four stripes, and the pixel controls of the four stripes must be identical in
@@ -412,8 +433,16 @@ These limits stand for runs ``stripe-28`` and ``top-33``:
 * In release 1.1, with one stripe idle and the others saturated, the merger loses about one output cycle in 600
   while a FIFO's next word is still on its way to its head stage. The RTL of this checkout removes the loss (no lost
   cycle in the workload run).
-* Stray pixel controls that the stripes do not recover from are listed in ``interface.rst`` (Pixel stream).
-* The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no test reaches it. Line coverage is 99.75% at
-  the stripe and 99.83% at the top (runs ``stripe-28`` and ``top-33``). Which lines those runs miss was not read.
-* 4 of 30 general and 4 of 20 control mutants of the stripe, and 3 and 1 of the top, survive the testbench, and
-  both levels pass sign-off's mutant check. The sign-off reports list the survivors.
+* A stray control on one stripe is outvoted, but the events of that frame within two columns of that stripe's edges
+  are unreliable. Stray controls on two stripes in the same cycle can outvote the others, and ``interface.rst``
+  (Pixel stream) states what a fault on all four stripes does.
+* The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no test reaches it. Line coverage
+  is 99.76% at the stripe (run ``stripe-29``), and its sign-off report lists the lines missed. The top's figure comes
+  from its sign-off of run ``top-34``, which has not finished.
+
+  .. TODO top-34 sign-off
+* 2 of 30 general and 4 of 20 control mutants of the stripe survive the testbench (run ``stripe-29``), and the
+  stripe passes sign-off's mutant check. The sign-off report lists the survivors. The top's survivors on this
+  testbench come from its sign-off of run ``top-34``, which has not finished.
+
+  .. TODO top-34 sign-off
