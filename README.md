@@ -107,7 +107,8 @@ Open:
   each level keeps its own share of 1.5% (`runs/top_ir.rst`).
 * The strict antenna deck (`make check-antenna-strict`, outside `make signoff`) passed on run top-31's GDS at 200.6
   on one repeater input inside the stripe, against the 220 that it accepts. It was not run on top-34.
-* `doc/integration.rst` still gives figures of runs stripe-28 and top-33.
+* `doc/integration.rst` gives the new runs' figures, with a TODO comment in the ten places that wait for the top's
+  sign-off.
 
 Known weaknesses:
 
