@@ -209,18 +209,32 @@ if {!$hold_only && !$setup_only && [info exists ::env(ECO_REMOVE_LOCAL_CHAINS)] 
   eco_remove_local_chains [expr {[info exists ::env(ECO_CHAIN_SPAN)] ? $::env(ECO_CHAIN_SPAN) : 100}]
 }
 
-# Size up every driver that still carries more than its capacitance limit on the routed parasitics
+# Size up every driver that still carries more than its capacitance or slew limit on the routed parasitics
 # repair_design buffers a net by its Steiner tree, not its route, so a routed detour can stay over the limit after
 # it: in run stripe-19 the ECO found 3 capacitance misses, inserted one buffer, and sign-off still read 356.2 fF
 # on u_peak_detect/place11493/X (sg13g2_buf_1) and 354.3 fF on u_centroid/_09401_/X against 300 fF. Each such
 # driver takes the next drive of its own function (sg13g2_buf_1, _2, _4 ...) until its limit covers the load.
+# A slew miss at a load pin, such as an SRAM input with its own tighter limit, sizes up the driver of its net. In
+# run top-34 sign-off read 0.797 ns against 0.595 ns at u_fifo3/u_sram/u_macro/A_DIN[28], behind a sg13g2_buf_1
+# 290 um away.
 proc eco_violating_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set text [sta::redirect_string_end]
   set pins {}
-  foreach line [split $text "\n"] {
-    if {[string match "*(VIOLATED)*" $line]} { lappend pins [lindex $line 0] }
+  foreach check {-max_capacitance -max_slew} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![string match "*(VIOLATED)*" $line]} continue
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {![llength $pin]} { error "eco: $check miss on [lindex $line 0], which is not an instance pin" }
+      if {[get_property $pin direction] ne "output"} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} { error "eco: $check miss on [get_full_name $pin] without one driver" }
+        set pin $driver
+      }
+      set name [get_full_name $pin]
+      if {[lsearch -exact $pins $name] < 0} { lappend pins $name }
+    }
   }
   return $pins
 }
@@ -242,16 +256,16 @@ proc eco_drive_up {} {
         if {$next > $drive && [$db findMaster $stem$next] ne "NULL"} { set bigger $stem$next; break }
       }
       if {$bigger eq ""} {
-        puts "eco: $name of $master is over its capacitance limit and has no larger drive"
+        puts "eco: $name of $master is over its capacitance or slew limit and has no larger drive"
         continue
       }
       $inst swapMaster [$db findMaster $bigger]
-      puts "eco: [$inst getName] sized up from $master to $bigger for the capacitance on $name"
+      puts "eco: [$inst getName] sized up from $master to $bigger for the load on $name"
       incr sized
     }
   }
   set left [llength [eco_violating_drivers]]
-  puts "eco: $sized drivers sized up for capacitance, $left pins still over their limit"
+  puts "eco: $sized drivers sized up for capacitance or slew, $left pins still over their limit"
 }
 
 # Strengthen the slow stages of the worst setup paths, where the level asks for it (ECO_STRENGTHEN: a slack below
@@ -342,6 +356,9 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # Pass a pass's own setup repair options, such as -skip_buffer_removal where buffer removal crashes
 set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
 if {$setup_only} {
+  # Size up the drivers of capacitance and slew misses, which the first pass's repair_design leaves where it timed
+  # a rebuilt net on estimates; this pass reads the extraction of every net
+  eco_drive_up
   if {[info exists ::env(ECO_STRENGTHEN)] && $::env(ECO_STRENGTHEN) ne ""} {
     eco_strengthen_paths {*}$::env(ECO_STRENGTHEN)
     report_worst_slack -max
