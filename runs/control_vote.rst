@@ -161,3 +161,35 @@ corner. The clock-tree and utilization misses stand in ``signoff/pending`` with 
 
 What the next run needs: an outline at 52%, with the stripe's die-area goal of 1,876,000 um2 listed as pending, and
 a clock-leaf balance inside the stripe that meets 0.25 ns again.
+
+Second sign-off of the stripe
+-----------------------------
+
+``make build/signoff/ecp_stripe.status`` ran again on the same databases and testbench, without ``--record``, with
+the hold row gone from ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ecp_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/gundi_ecp.toml --record`` started about 20 minutes after the stripe's second run, which
+emptied ``build/signoff/ecp_stripe`` first. The top's ``lvs`` looked for the stripe's report in that time and
+stopped (``error inside/ecp_stripe: nothing shows that this macro is clean``). ``electrical`` failed at the slow
+corner in both modes:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_fifo3/u_sram/u_macro/A_DIN[28] 0.7971 ns (at most 0.5952)
+
+The net is driven by ``u_fifo3/u_sram/wire9728``, a ``sg13g2_buf_1`` 290 um from the pin. Three trials of the ECO
+on a scratch copy of the final database, with sign-off's extraction, showed the cause: the first pass's
+``repair_design`` times the nets it rebuilds on wire-load estimates and rebuilt this one with another
+``sg13g2_buf_1`` 542 um away, so the drive-up after it saw no miss; sizing before it was undone by the same rebuild;
+the setup-only pass, which reads every net's extraction, sized the buffer to ``sg13g2_buf_2`` and left no pin over its
+limit, and routed again with no marker. That pass now sizes up the drivers of slew misses (commit ``a47474f``); no
+run has used it yet.

@@ -13,12 +13,12 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 **Status: release 1.1 is the signed-off release (SIGNOFF PASS at `ecp_stripe` and at `gundi_ecp`, commit
 `aaec222`).** Main's RTL now votes on the pixel controls across the stripes (commit `a2a9a1c`), so that a fault in
 one stripe's controls no longer leaves it out of step. It is laid out in runs stripe-29 and top-34 by the Makefile's
-recipes on commit `a2a9a1c` (`runs/control_vote.rst`). The stripe's sign-off on the testbench of commit `c6d12a1`
-passed every check but `goals`, which failed only because `signoff/pending` still held the row of the old hold
-miss: the stripe's hold is now +0.114 ns against the goal of 0.094 ns, and the row is removed. A second whole run
-of the stripe and the top's sign-off were running when this README was written, and their results are not in it.
-Flat timing on each corner's extraction passes, and of the project's checks `make check-clock-tree` fails on two of
-release 1.1's targets and `make check-utilization` fails on the requirements' 52% starting utilization (see Open).
+recipes on commit `a2a9a1c` (`runs/control_vote.rst`). **The stripe of run stripe-29 is SIGNOFF PASS** (second whole
+run, testbench of commit `c6d12a1`). The top's sign-off of run top-34 was still running when this README was
+written; it has already failed `electrical` on one SRAM input's slew and stopped `lvs` because the stripe's report
+was being rewritten at the time (see Open). Flat timing on each corner's extraction passes, and of the project's
+checks `make check-clock-tree` fails on two of release 1.1's targets and `make check-utilization` fails on the
+requirements' 52% starting utilization.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ release 1.1's targets and `make check-utilization` fails on the requirements' 52
 | Mutants caught | 85% of 30, 70% of 20 control | stripe 28 of 30 and 16 of 20; top in progress | sign-off `mutants` |
 | Coverage | 90% lines and branches | stripe 99.76% and 99.69%; top in progress | sign-off `coverage` |
 | Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1368.48 um x 1368.36 um (1,872,573 um2), top 9,605,030 um2 | sign-off `goals` |
-| Sign-off, two modes, two corners | SIGNOFF PASS | ecp_stripe SIGNOFF FAIL (28 passed; `goals`: a stale pending row of the old hold miss, since removed; a second run in progress); gundi_ecp in progress | `signoff run` |
+| Sign-off, two modes, two corners | SIGNOFF PASS | ecp_stripe SIGNOFF PASS (30 passed); gundi_ecp: `electrical` failed on one pin's slew and `lvs` stopped, the rest still running | `signoff run` |
 
 ## What is closed and what is open
 
@@ -69,8 +69,7 @@ Closed:
   scratch run on `e0145d5`). Mutants and coverage pass at the stripe on `c6d12a1` (run stripe-29's sign-off).
 * Constraints by mode (func, shift), the flow of both levels to GDS with its ECO stage (`flow/scripts/eco.tcl`), the
   floorplan and scan target script, `make signoff` and `make handoff` (22 views, after `make check-feedthroughs`).
-* Layout of main's RTL (runs stripe-29 and top-34, `runs/control_vote.rst`): the stripe's sign-off passes every
-  check but `goals` (a stale pending row), flat timing on each corner's own extraction passes, and the project's
+* Layout of main's RTL (runs stripe-29 and top-34, `runs/control_vote.rst`): the stripe is SIGNOFF PASS, flat timing on each corner's own extraction passes, and the project's
   checks pass except those under Open. Views, flat timing and the clock-tree check read each corner's extraction of
   each level.
 * Release 1.1 (commit `aaec222`) stays the signed-off release, with SIGNOFF PASS at both levels. CI (`.ci/run`)
@@ -78,10 +77,12 @@ Closed:
 
 Open:
 
-* Sign-off of main's layout. The stripe's first whole run (on `c6d12a1`, with `--record`) failed `goals` only
-  because `signoff/pending` still listed the hold miss of run stripe-28; hold is now +0.114 ns against the goal of
-  0.094 ns and the row is removed. A second whole run of the stripe and the top's sign-off were running when this
-  was written.
+* Sign-off of the top (run top-34). `electrical` fails at the slow corner in both modes on one pin: 0.797 ns of slew
+  against 0.595 ns at `u_fifo3/u_sram/u_macro/A_DIN[28]`, behind a `sg13g2_buf_1` 290 um away. The ECO's last pass
+  now sizes such drivers up (`a47474f`, tried on a scratch copy of the database, where it gave that buffer
+  `sg13g2_buf_2` and left no pin over its limit), but no run has used it yet. `lvs` stopped because the stripe's
+  second sign-off run had emptied its report when the top's check looked for it; the stripe is now SIGNOFF PASS.
+  The stripe's first whole run had failed `goals` only on a stale pending row of the old hold miss.
 * The stripe's outline is sized at 52.9% of its cells and SRAMs, against the requirements' starting utilization of
   52%, so `make check-utilization` fails at 52.87% (row in `signoff/pending`). At 52% the die would be 1380.48 um x
   1379.70 um, over the stripe's die-area goal of 1,876,000 um2. A layout at 52%, with the die-area goal listed as
