@@ -226,3 +226,7 @@ scratch build of the mutated bench:
 The aim of frame 7's writes has no self-check, so a change of latency would weaken that test without failing it.
 Frame 8's writes check that each one waited the full table wait, which catches a write that arrives early but not
 one that arrives late.
+
+In run top-34's sign-off (testbench of ``c6d12a1``) the top's mutant check passed with 27 of 30 general and 19 of 20
+control mutants caught. Mutants 0 and 7 are caught; the survivors are 3, 5, 26 and 92 (control), answered in the
+first table.

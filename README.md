@@ -15,8 +15,8 @@ hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 one stripe's controls no longer leaves it out of step. It is laid out in runs stripe-29 and top-34 by the Makefile's
 recipes on commit `a2a9a1c` (`runs/control_vote.rst`). **The stripe of run stripe-29 is SIGNOFF PASS** (second whole
 run, testbench of commit `c6d12a1`). The top's sign-off of run top-34 was still running when this README was
-written; it has already failed `electrical` on one SRAM input's slew and stopped `lvs` because the stripe's report
-was being rewritten at the time (see Open). Flat timing on each corner's extraction passes, and of the project's
+written; it had failed `electrical` on one SRAM input's slew and stopped `lvs` because the stripe's report was being
+rewritten at the time, and passed every other check it had finished (see Open). Flat timing on each corner's extraction passes, and of the project's
 checks `make check-clock-tree` fails on two of release 1.1's targets and `make check-utilization` fails on the
 requirements' 52% starting utilization.
 
@@ -46,10 +46,10 @@ requirements' 52% starting utilization.
 | Scan | 8 chains, both levels | 8 chains of 748 flops a stripe, 3,253 to 3,255 flops through the top, flushed on the final netlists | `make check-scan` |
 | Unknown control outputs after reset | none | none in 6,006 samples (Icarus, four-state) | `make check-x` |
 | Gate-level simulation | every run from every start | stripe passes, synthesised and final netlists; top in progress | sign-off `gatesim` |
-| Mutants caught | 85% of 30, 70% of 20 control | stripe 28 of 30 and 16 of 20; top in progress | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 control | stripe 28 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | stripe 99.76% and 99.69%; top in progress | sign-off `coverage` |
 | Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1368.48 um x 1368.36 um (1,872,573 um2), top 9,605,030 um2 | sign-off `goals` |
-| Sign-off, two modes, two corners | SIGNOFF PASS | ecp_stripe SIGNOFF PASS (30 passed); gundi_ecp: `electrical` failed on one pin's slew and `lvs` stopped, the rest still running | `signoff run` |
+| Sign-off, two modes, two corners | SIGNOFF PASS | ecp_stripe SIGNOFF PASS (30 passed); gundi_ecp not signed off: `electrical` fails on one pin's slew, `lvs` stopped (clean when run alone afterwards), `drc` and `faults` still running at this commit, every other check passed | `signoff run` |
 
 ## What is closed and what is open
 
@@ -81,7 +81,10 @@ Open:
   against 0.595 ns at `u_fifo3/u_sram/u_macro/A_DIN[28]`, behind a `sg13g2_buf_1` 290 um away. The ECO's last pass
   now sizes such drivers up (`a47474f`, tried on a scratch copy of the database, where it gave that buffer
   `sg13g2_buf_2` and left no pin over its limit), but no run has used it yet. `lvs` stopped because the stripe's
-  second sign-off run had emptied its report when the top's check looked for it; the stripe is now SIGNOFF PASS.
+  second sign-off run had emptied its report when the top's check looked for it; the stripe is now SIGNOFF PASS, and
+  `lvs` alone on the top then passed (12 of 12 items). The top's `drc` and `faults` checks were still running when
+  this was committed, and no verdict of that run is recorded here. The other checks of that run passed, `mutants`
+  with 27 of 30 and 19 of 20 caught.
   The stripe's first whole run had failed `goals` only on a stale pending row of the old hold miss.
 * The stripe's outline is sized at 52.9% of its cells and SRAMs, against the requirements' starting utilization of
   52%, so `make check-utilization` fails at 52.87% (row in `signoff/pending`). At 52% the die would be 1380.48 um x
@@ -102,8 +105,8 @@ Open:
   two stripes' controls in the same cycle can outvote the third.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no run reaches it (`doc/spec.rst`).
 * Mutants 7, 22, 95, 98, 103 and 108 of the stripe's draw survive (`runs/mutants.rst`). Three of them change only the
-  stripe's ports, where a bench of the stripe's own ports would see them; none is written. The top's survivors on
-  the final testbench are those of its sign-off run, which was in progress.
+  stripe's ports, where a bench of the stripe's own ports would see them; none is written. The top's survivors 3, 5,
+  26 and 92 are those of the first table of `runs/mutants.rst`.
 * The top's IR analysis counts each stripe's current at one node, and no analysis of both levels together exists, so
   each level keeps its own share of 1.5% (`runs/top_ir.rst`).
 * The strict antenna deck (`make check-antenna-strict`, outside `make signoff`) passed on run top-31's GDS at 200.6
