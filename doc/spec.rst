@@ -583,3 +583,21 @@ Changes since the freeze:
        access answers one cycle later.
      - Sign-off setup report of run stripe-13: -3.108 ns at the slow corner from ``read_from_table`` to
        ``cfg_w_rsp_rdata``, a path that gathers the maps' and the table's read words and crosses the stripe twice.
+   * - ``event_fifo``'s head stage takes a word past the SRAM whenever no stored word waits for its read, with its
+       slot count kept as a thermometer and the SRAM write decision and word count found ahead of the pop (commit
+       ``38cf418``, release 1.2's change).
+     - Failing test: with one stripe idle and the other three saturated, the workload run of the idle-stripe case
+       lost 16 output cycles (``FIGURE idle_stripe_lost_cycles 16``), against the output guarantee of one event per
+       cycle (Merger); the change brings the figure to 0.
+   * - ``stripe_input`` follows the stream again after a stray or missing pixel control: a frame start opens row 0
+       only outside a frame or inside row 127, a row start within rows 0 to 126 opens the next row even while a row
+       is open, and a beat outside a row of an open frame opens the next row (commit ``38cf418``).
+     - Failing tests of the stray case on one stripe: a stray ``frame_start`` moved that stripe's frame tag for
+       good, and a stray ``row_start``, a beat lost from a row or a lost ``row_start`` left the frame open until
+       the next frame started.
+   * - Each stripe follows the pixel controls that two of three stripes agree on (``control_vote``, with the
+       controls passed on over ``halo_link``); the pixel data, ``CTRL`` and ``THRESHOLD`` are delayed to match, which
+       adds 5 edges to the pixel path (commit ``a2a9a1c``).
+     - Failing tests of the stray case: a stray or lost pixel control on one stripe still left that stripe out of
+       step with the others, so that its frame ended late or the frames after it were not exact (seven single-stripe
+       cases and the stricter beat lost from row 127, each failing on the RTL before the change).
