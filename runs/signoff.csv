@@ -17,22 +17,22 @@ ecp_stripe,synth_cells,24398
 ecp_stripe,timed_endpoints,26302
 ecp_stripe,wire_length_um,2.50432e+06
 gundi_ecp,bench_idle_stripe_lost_cycles,0
-gundi_ecp,bench_measure_from_ns,27473.9
-gundi_ecp,bench_measure_to_ns,78680.2
+gundi_ecp,bench_measure_from_ns,27515.6
+gundi_ecp,bench_measure_to_ns,78721.9
 gundi_ecp,bench_output_events_per_cycle,1
-gundi_ecp,cell_area_um2,250707
-gundi_ecp,core_area_um2,9.48483e+06
-gundi_ecp,die_area_um2,9.61331e+06
+gundi_ecp,cell_area_um2,249366
+gundi_ecp,core_area_um2,9.47664e+06
+gundi_ecp,die_area_um2,9.60503e+06
 gundi_ecp,excepted_endpoints,8
 gundi_ecp,exceptions,6
-gundi_ecp,hold_slack_ns,0.089504
+gundi_ecp,hold_slack_ns,0.078918
 gundi_ecp,max_delays_ns,4
 gundi_ecp,period_ns,8.333
-gundi_ecp,power_mw,227.473
-gundi_ecp,setup_slack_ns,0.699206
+gundi_ecp,power_mw,226.689
+gundi_ecp,setup_slack_ns,0.337907
 gundi_ecp,synth_cells,10152
-gundi_ecp,timed_endpoints,11775
-gundi_ecp,wire_length_um,897434
+gundi_ecp,timed_endpoints,11811
+gundi_ecp,wire_length_um,895941
 gundi_ecp_eco,bench_idle_stripe_lost_cycles,0
 gundi_ecp_eco,bench_measure_from_ns,27473.9
 gundi_ecp_eco,bench_measure_to_ns,78680.2
