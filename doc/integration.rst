@@ -5,18 +5,16 @@ gundi-ecp is delivered as one hard macro, ``gundi_ecp``, 6686.88 um wide and 143
 partitions inside. This document tells you what the chip around it must provide and what you receive. The ports,
 registers and the behaviour at the ports are specified in ``interface.rst``.
 
-Release 1.1 (commit ``aaec222``) is the last signed-off release, with SIGNOFF PASS at ``ecp_stripe`` and at
-``gundi_ecp``. The RTL of this checkout adds the merger's change that keeps one event per cycle with stripes idle, the
-stripe input's recovery from stray pixel controls and the stripes' vote on the pixel controls (``interface.rst``,
-Pixel stream). It is laid out in runs ``stripe-29`` (the stripe) and ``top-34`` (the top, on the views of
-``stripe-29``), which the Makefile's recipes built from commit ``a2a9a1c``. The stripe's sign-off, on the testbench
-of commit ``c6d12a1``, passed every check except ``goals``, which failed only on a row of ``signoff/pending`` that no
-longer had a miss under it. That row is now removed. The top's sign-off of run ``top-34`` has not finished, so its
-figures are not given here. These views are therefore not signed off yet, and the README lists what is open.
+The RTL of this checkout adds three changes to release 1.1 (commit ``aaec222``): the merger keeps one event per
+cycle with stripes idle, the stripe input recovers from stray pixel controls, and the stripes vote on the pixel
+controls (``interface.rst``, Pixel stream). It is laid out in runs ``stripe-29`` (the stripe) and ``top-35`` (the
+top, on the views of ``stripe-29``), which the Makefile's recipes built from the RTL of commit ``a2a9a1c``. One
+``make -j3 -k signoff`` on commit ``46b0ddc`` signed off both levels, with SIGNOFF PASS at ``ecp_stripe`` and at
+``gundi_ecp``, and then ran the project's checks. Those checks miss three targets, given under Known limits and
+listed in ``signoff/pending``, so the macro is not signed off against every requirement.
 
-Every figure here comes from those runs, and the stripe's sign-off figures come from that sign-off run. Views, flat
-timing and the clock-tree check read each corner's own extraction of each level (max RC at the slow corner, min RC at
-the fast one). The limits that stand are under Known limits.
+Every figure here comes from those runs and that sign-off. Views, flat timing and the clock-tree check read each
+corner's own extraction of each level (max RC at the slow corner, min RC at the fast one).
 
 Views
 -----
@@ -91,18 +89,15 @@ Results
      - clock latency 2.553 ns and skew 0.355 ns at the slow corner, port registers within 0.282 ns of the mean
        arrival, die 1368.48 x 1368.36 um, 59.1% of the core used
    * - ``gundi_ecp`` sign-off, stripes timed through their Liberty view
-     - ``top-34``
-     - not available, sign-off not finished
-
-       .. TODO top-34 sign-off
-     - not available, sign-off not finished
-
-       .. TODO top-34 sign-off
-     - die 6686.88 x 1436.40 um
-   * - flat timing of both levels (``make flat-timing``)
-     - ``stripe-29`` with ``top-34``
+     - ``top-35``
      - +0.338 ns (func, slow)
-     - +0.155 ns (func, slow), +0.143 ns (shift, slow), +0.080 ns (fast, both modes)
+     - +0.079 ns (fast)
+     - clock latency 4.379 ns at the slow corner, port registers within 0.195 ns of the mean arrival, clock slew
+       118.1 ps, die 6686.88 x 1436.40 um
+   * - flat timing of both levels (``make flat-timing``)
+     - ``stripe-29`` with ``top-35``
+     - +0.338 ns (func, slow)
+     - +0.155 ns (func, slow), +0.143 ns (shift, slow), +0.079 ns (fast, both modes)
      - setup met in shift mode by 3.621 ns
 
 Use the flat figures for timing across the macro. The top's own sign-off times each stripe through its abstract
@@ -115,9 +110,7 @@ These figures rest on the typical corner alone, so treat them as estimates:
 
 * Power, 51.77 mW for each stripe (run ``stripe-29``), from the workload run at the typical corner with the kit's
   typical SRAM models. The activity comes from a simulation without cell delays, so glitch power is left out. The
-  power of the whole macro comes from the top's sign-off of run ``top-34``, which has not finished.
-
-  .. TODO top-34 sign-off
+  whole macro draws 226.69 mW (run ``top-35``), with each stripe counted at its own 51.77 mW.
 * Static IR drop, from that typical-corner power (see Power).
 
 Clocks
@@ -128,7 +121,7 @@ along the bottom channel and balances the registers of both levels. It was timed
 driven as by ``sg13g2_buf_4`` and every output loaded with 10 fF.
 
 Your clock must allow for this insertion delay from the ``clk`` pin, measured flat over every register of both levels
-(``make check-clock-tree``, runs ``stripe-29`` and ``top-34``):
+(``make check-clock-tree``, runs ``stripe-29`` and ``top-35``):
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +143,23 @@ Your clock must allow for this insertion delay from the ``clk`` pin, measured fl
      - 0.295 ns
 
 The port budgets count from the register nearest the mean clock arrival of the port registers. The top's sign-off
-reports that mean for the core and the AXI clock at each corner, and for run ``top-34`` it has not finished.
+of run ``top-35`` reports that mean for each clock and corner:
 
-.. TODO top-34 sign-off
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 4.379 ns
+     - 2.841 ns
+     - 1.976 ns
+   * - ``axi_clk``
+     - 4.326 ns
+     - 2.675 ns
+     - 1.797 ns
 
 For the budgets to hold as stated, the chip's registers that launch into the macro and capture from it must be
 clocked that much later than the macro's ``clk`` pin, or their own budgets must absorb the difference.
@@ -284,30 +291,22 @@ drops add. Sign-off analyses the drop at the typical corner (1.2 V) from the wor
      - 51.77 mW
      - 1.61 mV (0.134%)
      - 1.21 mV (0.101%)
-   * - top
-     - ``top-34``
-     - not available, sign-off not finished
-
-       .. TODO top-34 sign-off
-     - not available
-
-       .. TODO top-34 sign-off
-     - not available
-
-       .. TODO top-34 sign-off
+   * - top, each stripe drawing 51.77 mW
+     - ``top-35``
+     - 226.69 mW
+     - 6.99 mV (0.583%)
+     - 7.35 mV (0.612%)
 
 The top's analysis counts each stripe's current at one node in the middle of the instance and does not spread it
-over the stripe's TopMetal1 pins, so its figure is an upper bound. Where the top's worst drop lies in run ``top-34``
-is not known until its sign-off has finished.
-
-.. TODO top-34 sign-off
+over the stripe's TopMetal1 pins, so its figure is an upper bound. The worst drop on both rails lies at that node
+of ``u_stripe2``. Added rail by rail, the two levels drop at most 0.72% on VDD and 0.71% on VSS.
 
 The drop in the chip's grid up to the macro's straps is outside these shares and must fit your own budget.
 
 Pins by edge
 ------------
 
-The signal pins of run ``top-34`` (the pin plan of release 1.0). Each stripe is 1.92 um narrower than in release 1.1,
+The signal pins of run ``top-35`` (the pin plan of release 1.0). Each stripe is 1.92 um narrower than in release 1.1,
 so the pixel pins of stripe k lie (2k + 1) x 0.96 um further west than there:
 
 .. list-table::
@@ -353,7 +352,7 @@ pitch is 0.84 um on the side edges and 1.92 um on the top edge.
 ``make check-feedthroughs`` confirms on the top's database that the four stripes share one master and orientation,
 that their bus, scan, clock and reset pins sit at the same place and on the same layer in each instance, and that
 every pin on a stripe's west edge meets its west neighbour's pin at the same height and layer. ``make handoff`` runs
-it first. It runs in ``make signoff`` after sign-off, and on ``top-34`` it found no difference over the four
+it first. It runs in ``make signoff`` after sign-off, and on ``top-35`` it found no difference over the four
 instances.
 
 Scan
@@ -376,12 +375,12 @@ through the east region to ``scan_out[i]`` on the right edge.
    * - whole chain
      - 3,253 to 3,255
 
-``make check-scan`` flushed every chain on the final netlists of both levels (runs ``stripe-29`` and ``top-34``).
+``make check-scan`` flushed every chain on the final netlists of both levels (runs ``stripe-29`` and ``top-35``).
 
 Known limits
 ------------
 
-These limits stand for runs ``stripe-29`` and ``top-34``:
+These limits stand for runs ``stripe-29`` and ``top-35``:
 
 * Sign-off's DRC checks no density at either level and leaves out the kit's extra rules at the top. DRC and LVS
   treat the kit's SRAMs as black boxes, and the top's runs also treat the stripe as a black box, which passes its own
@@ -419,11 +418,11 @@ These limits stand for runs ``stripe-29`` and ``top-34``:
 
   In release 1.1 no link output of the stripe is driven by a hold cell (23 were in release 1.0), so the lane bits
   leave the stripe from its output buffers beside the pins. No gate of release 1.1 is over 220, and none is fixed.
-  The strict deck was not run on the GDS of run ``top-34``.
+  The strict deck was not run on the GDS of run ``top-35``.
 * Release 1.1's target of 4.44 ns for the clock insertion delay is missed at 4.530 ns, and its target of 0.25 ns of
   skew inside each stripe at 0.354 ns (slow corner, on the max-RC extraction). The requirements' limits, 5.1 ns and
   0.7 ns of skew, are met at 4.530 ns and 0.439 ns. At the fast corner the clock reaches the four stripes' ``clk``
-  pins 0.118 ns apart, over the specification's share of 0.1 ns. Flat hold has 0.080 ns to spare at the fast corner.
+  pins 0.118 ns apart, over the specification's share of 0.1 ns. Flat hold has 0.079 ns to spare at the fast corner.
 * Each stripe starts at 52.87% utilization against the requirements' 52%, because its outline is sized at 52.9% to
   keep the stripe within its die-area goal of 1,876,000 um2.
 * Power and IR drop are typical-corner estimates, and the top's IR figure counts each stripe at one node (see Power).
@@ -437,12 +436,8 @@ These limits stand for runs ``stripe-29`` and ``top-34``:
   are unreliable. Stray controls on two stripes in the same cycle can outvote the others, and ``interface.rst``
   (Pixel stream) states what a fault on all four stripes does.
 * The SLVERR time-out of a map access cannot occur at P = 2 while pixels stream, so no test reaches it. Line coverage
-  is 99.76% at the stripe (run ``stripe-29``), and its sign-off report lists the lines missed. The top's figure comes
-  from its sign-off of run ``top-34``, which has not finished.
-
-  .. TODO top-34 sign-off
+  is 99.76% at the stripe (run ``stripe-29``) and 99.84% at the top (run ``top-35``), and each sign-off report lists
+  the lines missed.
 * 2 of 30 general and 4 of 20 control mutants of the stripe survive the testbench (run ``stripe-29``), and the
-  stripe passes sign-off's mutant check. The sign-off report lists the survivors. The top's survivors on this
-  testbench come from its sign-off of run ``top-34``, which has not finished.
-
-  .. TODO top-34 sign-off
+  stripe passes sign-off's mutant check. At the top 3 of 30 general and 1 of 20 control mutants survive (run
+  ``top-35``), and the top passes it too. Each sign-off report lists its survivors.

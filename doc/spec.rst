@@ -351,7 +351,7 @@ write side, read side and SRAM ties in a placement region, so that every net to 
 the band's west mouth. A routing strip of 250 um on the column's west side takes the lanes from stripe 3 and holds
 the head stages, the merger and the output stage. The event pins are centred on the band between the second and
 third FIFO. The region is 973 um wide and the west region 120 um. With the four stripes and channels of 20.16 um
-the die is 6686.88 um by 1436.40 um (9.61 mm2, run ``top-34``), 4.7 to 1. A strip of rows 21 um high above the
+the die is 6686.88 um by 1436.40 um (9.61 mm2, run ``top-35``), 4.7 to 1. A strip of rows 21 um high above the
 stripes holds the buffers of the pixel inputs, so that they stay above their stripe, and the bottom channel is
 30.24 um high.
 
@@ -372,7 +372,7 @@ such path is one register, a pin, at most one channel and a register. The stripe
 the chip's figures are shared out here between the stripe and the top. The stripe's constraints
 (``flow/ecp_stripe/func.sdc`` and ``shift.sdc``) carry its port budgets, each counted from the register nearest the
 stripe's mean clock arrival. Every budget was checked against the flat run of both levels (``make flat-timing`` and
-``make check-clock-tree``) on the final databases of runs ``stripe-29`` (the stripe) and ``top-34`` (the top on the
+``make check-clock-tree``) on the final databases of runs ``stripe-29`` (the stripe) and ``top-35`` (the top on the
 views of ``stripe-29``), built from the RTL of commit ``a2a9a1c``. The flat run times setup and hold at the slow and
 the fast corner in both modes, each corner on its own sign-off extraction of each level (max RC at the slow corner,
 min RC at the fast one).
@@ -401,7 +401,7 @@ The flat run below gives slacks, setup at the slow corner and hold at the fast c
 
    * - Ports
      - Stripe budget
-     - Flat run (``stripe-29`` with ``top-34``)
+     - Flat run (``stripe-29`` with ``top-35``)
      - Binding
    * - ``pix_*``
      - 3.7 ns in, 0 ns for hold
@@ -412,7 +412,7 @@ The flat run below gives slacks, setup at the slow corner and hold at the fast c
    * - ``lane_*``, ``cfg_*``, ``halo_*``
      - 4.5 ns in and out, 0 ns for hold
      - Between stripes, setup 2.872 ns and more (configuration request into ``u_stripe2``) and hold 0.320 ns and
-       more (far controls of ``u_stripe0`` into ``u_stripe1``). Between a stripe and a region, setup 0.429 ns
+       more (far controls of ``u_stripe0`` into ``u_stripe1``). Between a stripe and a region, setup 0.428 ns
        (lane 3 of ``u_stripe3`` into ``u_fifo0``) and hold 0.184 ns (configuration request from ``cfg_master``
        into ``u_stripe0``).
      - budget for setup, flat run for hold
@@ -420,7 +420,7 @@ The flat run below gives slacks, setup at the slow corner and hold at the fast c
      - 4.5 ns in and out in both modes
      - No figure of their own. In shift mode setup is met by 3.621 ns over the whole design, and no path at a
        scan port of the chip is among the 20 worst of ``scan_clk`` at the slow corner, which meet setup by
-       27.137 ns and more. Hold is met by 0.080 ns in both modes.
+       27.137 ns and more. Hold is met by 0.079 ns in both modes.
      - budget
    * - ``rst_n``
      - 2.0 ns from the pin to the release flops
@@ -434,7 +434,7 @@ design. A stripe input register that is clocked later than that register therefo
 than in the stripe's own run. The flat run reports the 20 worst hold paths of ``core_clk`` in func mode at each
 corner. At the fast corner four of them are pixel inputs of ``u_stripe3``, the stripe whose ``clk`` pin the clock
 reaches last, and the worst of them, ``pix3_data[5]`` into ``u_control_vote/pin_data[5]``, holds by 0.099 ns. At
-the slow corner none of them is a pixel path, and the last of them holds by 0.273 ns. The link budgets leave the skew
+the slow corner none of them is a pixel path, and the last of them holds by 0.272 ns. The link budgets leave the skew
 between neighbours out of hold, since both sides count 0 ns from their own clocks, so there the flat run binds. It
 meets hold between stripes by 0.320 ns and more, because the sending register's clock-to-output delay and the
 receiving stripe's input buffers outlast the skew between neighbours.
@@ -456,7 +456,7 @@ every stripe and can be balanced closely.
    * - Budget
      - Top, ``clk`` to each stripe's ``clk`` pin
      - Stripe, ``clk`` pin to its registers
-     - Flat run (``stripe-29`` with ``top-34``), slow corner
+     - Flat run (``stripe-29`` with ``top-35``), slow corner
    * - Insertion delay
      - at most 2.5 ns
      - at most 2.6 ns
@@ -472,8 +472,8 @@ stripe's ``clk`` pin, 0.220 ns inside the stripe's share. The flat insertion del
 apart (0.898 to 1.016 ns), 0.018 ns over the top's share, and the registers inside a stripe spread over 0.177 ns.
 
 The budgets also assume that the regions' registers lie inside the stripes' window, and they do at both corners. At
-the slow corner the east region's registers lie between 4.289 and 4.480 ns and the west region's between 4.296 and
-4.332 ns (1.938 to 2.058 ns and 1.780 to 1.801 ns at the fast corner). The earliest register is
+the slow corner the east region's registers lie between 4.288 and 4.479 ns and the west region's between 4.296 and
+4.333 ns (1.938 to 2.057 ns and 1.780 to 1.801 ns at the fast corner). The earliest register is
 ``u_stripe0/u_cfg_station/cfg_e_req_wdata[29]`` at both corners (4.092 ns and 1.769 ns). At the slow corner the
 latest is ``u_stripe1/u_line_buffer/g_position[37].valid_q`` (4.530 ns), so the flat skew of 0.439 ns is the
 stripe's own spread of 0.354 ns plus the 0.085 ns by which the clock reaches the pin of ``u_stripe1`` after that of
@@ -502,15 +502,15 @@ the drop.
      - VDD
      - VSS
    * - stripe, fed at the crossings of the top's TopMetal2 straps
-     - ``stripe-22``
-     - 1.95 mV (0.163%)
-     - 1.34 mV (0.112%)
-   * - top, each stripe drawing 67.86 mW
-     - ``top-25``
-     - 9.20 mV (0.767%)
-     - 9.57 mV (0.797%)
+     - ``stripe-29``
+     - 1.61 mV (0.134%)
+     - 1.21 mV (0.101%)
+   * - top, each stripe drawing 51.77 mW
+     - ``top-35``
+     - 6.99 mV (0.583%)
+     - 7.35 mV (0.612%)
 
-Both shares hold. Added rail by rail, the two levels drop at most 0.93% on VDD and 0.91% on VSS. No analysis of both
+Both shares hold. Added rail by rail, the two levels drop at most 0.72% on VDD and 0.71% on VSS. No analysis of both
 levels together exists, so each level's share binds on its own. The top's analysis counts each stripe's current at
 one node in the middle of the instance, where its worst drop lies (in ``u_stripe2``), so its figure is an upper
 bound. Both figures rest on the power of the workload run at the typical corner and are estimates.
@@ -521,7 +521,7 @@ Area and utilization
 The chip asks for a starting utilization of 52% in each partition and channels of at most 30 um. The first
 floorplan estimate was a stripe about 1.15 mm square (1.33 mm2), with 300,000 um2 of standard cells including
 scan, in a die about 5.7 mm by 1.2 mm, 4.8 to 1. ``make check-utilization`` measures the floorplan of run
-``stripe-29`` in each of its four positions in run ``top-34``, and the stripe's sign-off run measures the final
+``stripe-29`` in each of its four positions in run ``top-35``, and the stripe's sign-off run measures the final
 database.
 
 .. list-table::

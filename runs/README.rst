@@ -641,7 +641,8 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 8,133,950
    * - ``stripe-29``: the control vote of ``a2a9a1c``, outline at 52.9%, second ECO pass at 0.12 ns of hold
      - ecp_stripe
-     - synthesis to GDS, two ECO passes, views, whole sign-off: SIGNOFF FAIL (``goals``, a stale pending row)
+     - synthesis to GDS, two ECO passes, views, whole sign-off: SIGNOFF FAIL (``goals``, a stale pending row); second
+       whole run, and the run in ``make signoff`` with ``top-35``: SIGNOFF PASS
      - -0.304 (global route), +0.416 (final report), +0.355 (sign-off)
      - -9.42 (global route), 0.00 (sign-off)
      - +0.114 (sign-off)
@@ -650,13 +651,26 @@ routing parasitics), not from sign-off. Overflow is the global router's total. A
      - 1,078,619 (cells 685,234 and SRAMs 393,385)
    * - ``top-34``: the control vote's top on ``stripe-29``'s views
      - gundi_ecp
-     - synthesis to GDS, five ECO passes, views; sign-off running when recorded
+     - synthesis to GDS, five ECO passes, views, whole sign-off, not finished: ``electrical`` FAIL (one SRAM
+       input's slew, 0.797 ns against 0.595 ns), ``lvs`` stopped while the stripe's report was rewritten, ``drc``
+       and ``faults`` without a verdict
      - -1.893 (global route), +0.34 (last ECO pass, sign-off's extraction)
      - -22.70 (global route)
      - -2.579 (global route), +0.11 (last ECO pass)
      - 0
      - 0
      - 8,124,720
+   * - ``top-35``: ``top-34`` again with the last ECO pass sizing up the drivers of slew misses (``a47474f``), in
+       ``make -j3 -k signoff`` on ``46b0ddc``
+     - gundi_ecp
+     - synthesis to GDS, five ECO passes, views, whole sign-off: SIGNOFF PASS (31 checks); project checks fail on
+       the clock-tree and utilization targets listed in ``signoff/pending``
+     - -1.893 (global route), +0.34 (last ECO pass), +0.338 (sign-off)
+     - -22.70 (global route), 0.00 (sign-off)
+     - -2.579 (global route), +0.079 (sign-off)
+     - 0
+     - 0
+     - 8,124,730
 
 Records of the routed levels: ``stripe_routed.rst`` and ``top_routed.rst`` (runs ``stripe-12`` and ``top-17``),
 ``stripe_rebuild.rst`` and ``top_rebuild.rst`` (runs ``stripe-13`` and ``top-18``), ``stripe_margins.rst`` and
@@ -672,8 +686,8 @@ runs ``stripe-23`` and ``stripe-24``), ``top_antenna_strict.rst`` (the strict an
 ``stripe-26`` and ``top-29`` to ``top-31``, and the release run). Release 1.2: ``top_idle_stripe.rst`` (the lost
 output cycles with one stripe idle, their cause and the trial fixes) and ``top_eco_12.rst`` (runs ``eco-1`` to
 ``eco-4`` and the trials of ``eco-4``). Main's RTL after release 1.2: ``stripe_input_mend.rst`` (runs ``stripe-27``,
-``stripe-28``, ``top-early-32``, ``top-32`` and ``top-33``), and ``control_vote.rst`` (runs ``stripe-29`` and
-``top-34``, the pixel-control vote).
+``stripe-28``, ``top-early-32``, ``top-32`` and ``top-33``), and ``control_vote.rst`` (runs ``stripe-29``,
+``top-34`` and ``top-35``, the pixel-control vote and its sign-off).
 The release run is one ``make -j3 -k signoff`` from a clean checkout of ``d7f3567`` (runs ``stripe-22`` and
 ``top-25``); ``top_ir.rst`` records the static IR drop and the run before it (``stripe-21`` and ``top-24``, commit
 ``fa9cc2b``). A make signoff writes its sign-off figures to the out folders ``build/signoff/ecp_stripe`` and
@@ -682,4 +696,6 @@ came from separate runs of each level. Whole runs of ``stripe-15`` and ``top-20`
 The pictures in ``pictures/`` show the routed stripe (``ecp_stripe_routed.png``, run ``stripe-15``;
 ``ecp_stripe_routed_16.png``, run ``stripe-16``; ``ecp_stripe_routed_19.png``, run ``stripe-19``;
 ``ecp_stripe_routed_20.png``, run ``stripe-20``) and the routed top (``gundi_ecp_routed.png``, run ``top-20``;
-``gundi_ecp_routed_25.png``, run ``top-25``) by unit, without fill.
+``gundi_ecp_routed_25.png``, run ``top-25``) by unit, without fill. Later pictures carry their run's number in the
+name, the last being ``ecp_stripe_routed_29.png`` (run ``stripe-29``) and ``gundi_ecp_routed_35.png`` (run
+``top-35``).

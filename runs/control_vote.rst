@@ -1,5 +1,5 @@
-Layout of the pixel-control vote: runs stripe-29 and top-34
-=============================================================
+Layout of the pixel-control vote: runs stripe-29, top-34 and top-35
+====================================================================
 
 Commit ``a2a9a1c`` makes each stripe follow the pixel controls that two of three stripes agree on
 (``rtl/control_vote.sv``, with the controls passed on over ``halo_link``), so that a fault in one stripe's
@@ -193,3 +193,81 @@ on a scratch copy of the final database, with sign-off's extraction, showed the 
 the setup-only pass, which reads every net's extraction, sized the buffer to ``sg13g2_buf_2`` and left no pin over its
 limit, and routed again with no marker. That pass now sizes up the drivers of slew misses (commit ``a47474f``); no
 run has used it yet.
+
+The top's ``drc`` of that run was still running at landing. Its back-end deck had reported 12,288
+``metal1_pin_Offgrid`` markers on the kit's SRAM subcells inside the stripes, because with the stripe's report
+emptied it checked inside the stripe, as in ``release_1_1_candidate.rst``. Its ``faults`` check had not started.
+
+Top, run top-35, and one make signoff
+-------------------------------------
+
+``make -j3 -k signoff SIGNOFF_ARGS=--record`` ran on commit ``46b0ddc`` with the top's flow folders and both
+levels' sign-off status files removed first. It rebuilt the top from synthesis on ``stripe-29``'s views beside the
+stripe's sign-off, then signed off the top and ran the project's checks. The stripe's databases are those of
+``stripe-29``.
+
+The top's flow repeated ``top-34`` up to its last ECO pass: global routing at -1.893 ns of setup (TNS -22.70 ns) and
+-2.579 ns of hold, no router marker, and the same figures and cell counts in each of the first four ECO passes. The
+last pass (func, slow corner, setup only) found setup at +0.34 ns and hold at +0.11 ns on the extraction of the
+passes before it, and sized the one slew miss:
+
+.. code-block:: text
+
+   eco: u_fifo3/u_sram/wire9728 sized up from sg13g2_buf_1 to sg13g2_buf_2 for the load on u_fifo3/u_sram/wire9728/X
+   eco: 1 drivers sized up for capacitance or slew, 0 pins still over their limit
+   eco: 1 cells added or changed
+   eco: 2 nets routed again
+
+Its detailed routing ended with no marker. The final top has 8,124,730 um2 of cells and macros
+(``pictures/gundi_ecp_routed_35.png``).
+
+Sign-off, both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS ecp_stripe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  electrical   19 of 19 items passed, 578 s
+   PASS  lvs          11 of 11 items passed, 1164 s
+   PASS  drc          3 of 3 items passed, 1416 s
+   PASS  mutants      2 of 2 items passed, 2266 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 856 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gundi_ecp: 31 passed; not applicable: frozen, rebuilt, record
+
+The stripe's figures are those of its earlier runs (``record`` wrote the same 17 figures). The top's worst slew is
+now 0.420 ns at ``u_fifo2/u_sram/u_macro/A_DIN[15]`` against 0.595 ns at the slow corner. Its ``drc`` ran the main
+decks with the stripe as a black box that passed its own run (the kit's extra rules are left out in a design of
+over 10,000 cells) and found nothing. Other figures of the top: setup +0.338 ns (func, slow), hold +0.079 ns (func,
+fast), clock slew 118.1 ps, mean clock arrival 4.379 ns at the slow corner with the port registers within 0.195 ns
+of it, IR drop 0.583% on VDD and 0.612% on VSS (at the node of ``u_stripe2``), 226.69 mW for the whole macro, 99.84%
+of lines and 99.58% of branches covered, and 27 of 30 general and 19 of 20 control mutants caught (survivors 3, 5,
+26 and 92). Each of the seven faults of ``signoff/gundi_ecp.toml`` is caught by its named run.
+
+The project's checks then ran on the final databases:
+
+.. code-block:: text
+
+   mode   corner  check  WNS ns  TNS ns  failing
+   func   slow    setup  0.338   0.000   0
+   func   slow    hold   0.155   0.000   0
+   func   fast    setup  2.771   0.000   0
+   func   fast    hold   0.079   0.000   0
+   shift  slow    setup  3.621   0.000   0
+   shift  slow    hold   0.143   0.000   0
+   shift  fast    setup  3.859   0.000   0
+   shift  fast    hold   0.079   0.000   0
+   PASS flat_timing
+
+   slow corner: 26045 registers, insertion delay 4.530 ns (limit 4.44), skew 0.439 ns (limit 0.55)
+   fast corner: 26045 registers, insertion delay 2.064 ns (limit 4.44), skew 0.295 ns (limit 0.45)
+   FAIL check_clock_tree
+   check_utilization: failed: stripe utilization 52.87% is over 52.00% (tolerance 0.00)
+   FAIL check_utilization
+   make signoff exit 2
+
+``check-latency``, ``check-x``, ``check-scan``, ``check-cells`` and ``check-feedthroughs`` pass. The clock reaches
+the four stripe pins between 2.066 and 2.151 ns at the slow corner and between 0.898 and 1.016 ns at the fast
+corner, as in ``top-34``. The two failing checks are the misses listed in ``signoff/pending``. Flat timing moved by
+at most 1.1 ps on any bus hop against ``top-34`` (lane 3 of ``u_stripe3`` into ``u_fifo0`` +0.429 to +0.428 ns).

@@ -8,35 +8,32 @@ electron gives one event, across stripe edges too), and reports it as a peak pix
 holds the registers, maps and correction table. The design is built in IHP SG13G2 at 120 MHz as four identical
 hardened stripe partitions (`ecp_stripe`) and a top level (`gundi_ecp`).
 
-![Routed top (run top-33): the four stripes in a row, the AXI slave and reset logic in the west region, the merger and the column of four FIFOs in the east region](runs/pictures/gundi_ecp_routed_33.png)
+![Routed top (run top-35): the four stripes in a row, the AXI slave and reset logic in the west region, the merger and the column of four FIFOs in the east region](runs/pictures/gundi_ecp_routed_35.png)
 
-**Status: release 1.1 is the signed-off release (SIGNOFF PASS at `ecp_stripe` and at `gundi_ecp`, commit
-`aaec222`).** Main's RTL now votes on the pixel controls across the stripes (commit `a2a9a1c`), so that a fault in
-one stripe's controls no longer leaves it out of step. It is laid out in runs stripe-29 and top-34 by the Makefile's
-recipes on commit `a2a9a1c` (`runs/control_vote.rst`). **The stripe of run stripe-29 is SIGNOFF PASS** (second whole
-run, testbench of commit `c6d12a1`). The top's sign-off of run top-34 was still running when this README was
-written; it had failed `electrical` on one SRAM input's slew and stopped `lvs` because the stripe's report was being
-rewritten at the time, and passed every other check it had finished (see Open). Flat timing on each corner's extraction passes, and of the project's
-checks `make check-clock-tree` fails on two of release 1.1's targets and `make check-utilization` fails on the
-requirements' 52% starting utilization.
+**Status: both levels are SIGNOFF PASS on main (runs stripe-29 and top-35, one `make -j3 -k signoff` on commit
+`46b0ddc`), but the design is not signed off against every requirement.** The project's checks that follow sign-off
+miss three targets, each listed in `signoff/pending`: the stripe's starting utilization (52.87% against 52%) and two
+of release 1.1's clock-tree targets. Flat timing on each corner's extraction passes in both modes at both corners.
+Main's RTL votes on the pixel controls across the stripes (commit `a2a9a1c`), so that a fault in one stripe's
+controls no longer leaves it out of step. Release 1.1 (commit `aaec222`) is the last release.
 
 ## Targets and results
 
-| Target | Limit | Measured (runs stripe-29, top-34) | Source |
+| Target | Limit | Measured (runs stripe-29, top-35) | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner | WNS 0 | stripe +0.355 ns, top not yet signed off | sign-off `slack` |
-| Hold, every corner | 0 | stripe +0.114 ns (fast corner), top not yet signed off | sign-off `slack` |
-| Flat timing, both levels, both corners, both modes, each corner's own extraction | WNS 0 | setup +0.338 ns (func, slow); hold +0.155 ns (func, slow), +0.143 ns (shift, slow), +0.080 ns (fast, both modes) | `make flat-timing` |
+| Core clock, setup, slow corner | WNS 0 | stripe +0.355 ns, top +0.338 ns | sign-off `slack` |
+| Hold, every corner | 0 | stripe +0.114 ns, top +0.079 ns (fast corner) | sign-off `slack` |
+| Flat timing, both levels, both corners, both modes, each corner's own extraction | WNS 0 | setup +0.338 ns (func, slow); hold +0.155 ns (func, slow), +0.143 ns (shift, slow), +0.079 ns (fast, both modes) | `make flat-timing` |
 | Clock insertion delay | at most 5.1 ns | 4.530 ns slow, 2.064 ns fast over 26,045 registers of both levels | `make check-clock-tree` |
 | Clock skew | at most 0.7 ns | 0.439 ns slow, 0.295 ns fast; 0.354 ns inside each stripe at the slow corner | `make check-clock-tree` |
-| Clock slew | 150 ps | stripe 131.8 ps; top in progress | sign-off `clocks` |
-| Routing | no marker, no open or short | stripe none; top in progress | sign-off `routing` |
-| Antenna | no violation | stripe none; top in progress | sign-off `antenna` |
-| Slew and capacitance | Liberty limits | stripe met; top in progress | sign-off `electrical` |
-| DRC | no violation | stripe none (main and extra decks); top in progress | sign-off `drc` |
-| LVS | clean | stripe clean; top in progress | sign-off `lvs` |
-| Static IR drop | 1.5% per level | stripe 0.134% (1.61 mV); top in progress | sign-off `ir` |
-| Power | estimate | stripe 51.77 mW; top in progress | sign-off `power` |
+| Clock slew | 150 ps | stripe 131.8 ps, top 118.1 ps | sign-off `clocks` |
+| Routing | no marker, no open or short | none at either level | sign-off `routing` |
+| Antenna | no violation | none at either level; the top's check does not reach the stripe's inputs | sign-off `antenna` |
+| Slew and capacitance | Liberty limits | met at both levels; top's worst slew 0.420 ns against 0.595 ns | sign-off `electrical` |
+| DRC | no violation | stripe none (main and extra decks), top none (main decks) | sign-off `drc` |
+| LVS | clean | clean at both levels | sign-off `lvs` |
+| Static IR drop | 1.5% per level | stripe 0.134% (1.61 mV), top 0.612% (7.35 mV) | sign-off `ir` |
+| Power | estimate | stripe 51.77 mW, whole macro 226.69 mW | sign-off `power` |
 | Output throughput | 1.0 event per cycle | 1.0 | testbench workload run (`FIGURE output_events_per_cycle`) |
 | Output cycles lost with one stripe idle | 0 | 0 | testbench workload run (`FIGURE idle_stripe_lost_cycles`) |
 | Stripe event register to merger input register | at most 5 cycles, equal | 4 cycles for every stripe | `make check-latency` |
@@ -45,11 +42,11 @@ requirements' 52% starting utilization.
 | Channels | at most 30 um | 20.16 um between stripes, 15.36 and 10.08 um to the regions, 30.24 um under the stripes | `make check-utilization` |
 | Scan | 8 chains, both levels | 8 chains of 748 flops a stripe, 3,253 to 3,255 flops through the top, flushed on the final netlists | `make check-scan` |
 | Unknown control outputs after reset | none | none in 6,006 samples (Icarus, four-state) | `make check-x` |
-| Gate-level simulation | every run from every start | stripe passes, synthesised and final netlists; top in progress | sign-off `gatesim` |
+| Gate-level simulation | every run from every start | passes at both levels, synthesised and final netlists | sign-off `gatesim` |
 | Mutants caught | 85% of 30, 70% of 20 control | stripe 28 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | stripe 99.76% and 99.69%; top in progress | sign-off `coverage` |
-| Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1368.48 um x 1368.36 um (1,872,573 um2), top 9,605,030 um2 | sign-off `goals` |
-| Sign-off, two modes, two corners | SIGNOFF PASS | ecp_stripe SIGNOFF PASS (30 passed); gundi_ecp not signed off: `electrical` fails on one pin's slew, `lvs` stopped (clean when run alone afterwards), `drc` and `faults` still running at this commit, every other check passed | `signoff run` |
+| Coverage | 90% lines and branches | stripe 99.76% and 99.69%, top 99.84% and 99.58% | sign-off `coverage` |
+| Die | at most 1,876,000 um2 (stripe) and 9,617,000 um2 (top) | stripe 1368.48 um x 1368.36 um (1,872,573 um2), top 6686.88 um x 1436.40 um (9,605,034 um2) | sign-off `goals` |
+| Sign-off, two modes, two corners | SIGNOFF PASS | ecp_stripe SIGNOFF PASS (29 passed), gundi_ecp SIGNOFF PASS (31 passed) | `make signoff` |
 
 ## What is closed and what is open
 
@@ -66,33 +63,27 @@ Closed:
   requests that meet, for each reset in mid-traffic, for one stripe idle (no lost output cycle), and 23 cases of
   stray, missing or lost pixel controls on one stripe or on all four (`e0145d5`), and seven faults that plant the
   old rules of `stripe_input` back (`tests/faults/`, each caught by a case with the fault on all four stripes, in a
-  scratch run on `e0145d5`). Mutants and coverage pass at the stripe on `c6d12a1` (run stripe-29's sign-off).
+  scratch run on `e0145d5`). Mutants and coverage pass at both levels in the sign-off of runs stripe-29 and top-35.
 * Constraints by mode (func, shift), the flow of both levels to GDS with its ECO stage (`flow/scripts/eco.tcl`), the
   floorplan and scan target script, `make signoff` and `make handoff` (22 views, after `make check-feedthroughs`).
-* Layout of main's RTL (runs stripe-29 and top-34, `runs/control_vote.rst`): the stripe is SIGNOFF PASS, flat timing on each corner's own extraction passes, and the project's
-  checks pass except those under Open. Views, flat timing and the clock-tree check read each corner's extraction of
-  each level.
-* Release 1.1 (commit `aaec222`) stays the signed-off release, with SIGNOFF PASS at both levels. CI (`.ci/run`)
-  passed on `695e5e9` in 1,397 s. `signoff run --release` was not run on release 1.1.
+* Layout of main's RTL (runs stripe-29 and top-35, `runs/control_vote.rst`): one `make -j3 -k signoff` on `46b0ddc`
+  rebuilt the top from synthesis, gave SIGNOFF PASS at both levels, and passed flat timing, `check-latency`,
+  `check-x`, `check-scan`, `check-cells` and `check-feedthroughs`. Views, flat timing and the clock-tree check read
+  each corner's extraction of each level.
+* Release 1.1 (commit `aaec222`) is the last release, with SIGNOFF PASS at both levels. CI (`.ci/run`) passed on
+  `46b0ddc` in 1,406 s. `signoff run --release` was not run on release 1.1.
 
 Open:
 
-* Sign-off of the top (run top-34). `electrical` fails at the slow corner in both modes on one pin: 0.797 ns of slew
-  against 0.595 ns at `u_fifo3/u_sram/u_macro/A_DIN[28]`, behind a `sg13g2_buf_1` 290 um away. The ECO's last pass
-  now sizes such drivers up (`a47474f`, tried on a scratch copy of the database, where it gave that buffer
-  `sg13g2_buf_2` and left no pin over its limit), but no run has used it yet. `lvs` stopped because the stripe's
-  second sign-off run had emptied its report when the top's check looked for it; the stripe is now SIGNOFF PASS, and
-  `lvs` alone on the top then passed (12 of 12 items). The top's `drc` and `faults` checks were still running when
-  this was committed, and no verdict of that run is recorded here. The other checks of that run passed, `mutants`
-  with 27 of 30 and 19 of 20 caught.
-  The stripe's first whole run had failed `goals` only on a stale pending row of the old hold miss.
+* The project's checks in `make signoff` miss three targets, so `make signoff` ends with an error and the design is
+  not signed off against every requirement. Each miss has its row in `signoff/pending`.
 * The stripe's outline is sized at 52.9% of its cells and SRAMs, against the requirements' starting utilization of
-  52%, so `make check-utilization` fails at 52.87% (row in `signoff/pending`). At 52% the die would be 1380.48 um x
-  1379.70 um, over the stripe's die-area goal of 1,876,000 um2. A layout at 52%, with the die-area goal listed as
-  pending instead, has not been run.
-* `make check-clock-tree` fails on two of release 1.1's targets, both in `signoff/pending`: 4.530 ns of insertion
-  delay at the slow corner against 4.44 ns (the requirements' 5.1 ns is met), and 0.354 ns of skew inside each
-  stripe against 0.25 ns (the 0.7 ns over both levels is met at 0.439 ns).
+  52%, so `make check-utilization` fails at 52.87%. At 52% the die would be 1380.48 um x 1379.70 um, over the
+  stripe's die-area goal of 1,876,000 um2. A layout at 52%, with the die-area goal listed as pending instead, has not
+  been run.
+* `make check-clock-tree` fails on two of release 1.1's targets: 4.530 ns of insertion delay at the slow corner
+  against 4.44 ns (the requirements' 5.1 ns is met), and 0.354 ns of skew inside each stripe against 0.25 ns (the
+  0.7 ns over both levels is met at 0.439 ns).
 * At the fast corner the clock reaches the four stripes' `clk` pins 0.118 ns apart (0.898 to 1.016 ns), against the
   specification's share of 0.1 ns (`doc/spec.rst`, Partition budgets), while skew over both levels is 0.295 ns at
   that corner. At the slow corner they lie 0.085 ns apart.
@@ -110,9 +101,7 @@ Open:
 * The top's IR analysis counts each stripe's current at one node, and no analysis of both levels together exists, so
   each level keeps its own share of 1.5% (`runs/top_ir.rst`).
 * The strict antenna deck (`make check-antenna-strict`, outside `make signoff`) passed on run top-31's GDS at 200.6
-  on one repeater input inside the stripe, against the 220 that it accepts. It was not run on top-34.
-* `doc/integration.rst` gives the new runs' figures, with a TODO comment in the ten places that wait for the top's
-  sign-off.
+  on one repeater input inside the stripe, against the 220 that it accepts. It was not run on top-35.
 
 Known weaknesses:
 
@@ -125,7 +114,8 @@ Known weaknesses:
   a stripe edge are not defined.
 * Hold repair at the tree stage leaves the `axi_clk` crossings out (both corners in one session). The ECO mends them.
 * The top meets setup only after the ECO's last pass. In run top-33 that pass found -0.06 ns on the paths into
-  `u_fifo0`'s lead count and ended at +0.58 ns after sizing or buffering 17 cells.
+  `u_fifo0`'s lead count and ended at +0.58 ns after sizing or buffering 17 cells. The same pass sizes up the drivers
+  of slew misses that the hold passes leave (one buffer on a FIFO SRAM's data input in run top-35).
 * The bus layer listing of `make flat-timing` misses nets whose names hold a backslash (slack figures unaffected).
 
 ## Using the repository
