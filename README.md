@@ -113,9 +113,11 @@ Known weaknesses:
   value nearest the cell estimate. Thresholds must be equal in all four stripes, or the events within two columns of
   a stripe edge are not defined.
 * Hold repair at the tree stage leaves the `axi_clk` crossings out (both corners in one session). The ECO mends them.
-* The top meets setup only after the ECO's last pass. In run top-33 that pass found -0.06 ns on the paths into
-  `u_fifo0`'s lead count and ended at +0.58 ns after sizing or buffering 17 cells. The same pass sizes up the drivers
-  of slew misses that the hold passes leave (one buffer on a FIFO SRAM's data input in run top-35).
+* The top's earlier ECO passes can leave setup or slew misses on their routed wires, so the last pass repairs setup
+  and sizes up slew misses on the extraction of their result. In run top-33 it found -0.06 ns on the paths into
+  `u_fifo0`'s lead count and ended at +0.58 ns after sizing or buffering 17 cells. In run top-35 it found +0.34 ns
+  and sized up one buffer on a FIFO SRAM's data input, which the first pass had rebuilt on wire-load estimates and
+  left at 0.797 ns of slew against 0.595 ns.
 * The bus layer listing of `make flat-timing` misses nets whose names hold a backslash (slack figures unaffected).
 
 ## Using the repository
