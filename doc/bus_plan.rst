@@ -12,11 +12,11 @@ Routes
 
 The side pins of the stripe (lanes, configuration bus, halo and scan) lie on Metal3 in the band that no SRAM covers,
 and each west pin has its east partner at the same height. A top net that joins two neighbours is therefore a
-straight Metal3 run across the channel. In run ``top-34`` 839 of the 861 top nets that join two neighbouring
+straight Metal3 run across the channel. In run ``top-35`` 839 of the 861 top nets that join two neighbouring
 stripes lie on Metal3 alone, and the other 22 also use Metal4 and Metal5. The bottom pins (``clk``, ``rst_n``,
 ``scan_en``) are on Metal2 at the foot of the stripe's logic column, the same place in every instance. The top
 routes signals on Metal1 to Metal5, and its global router keeps clock nets on Metal3 to Metal5. The repeaters below
-are the buffers and delay cells of the top on the worst setup path of each hop in run ``top-34``, repair buffers
+are the buffers and delay cells of the top on the worst setup path of each hop in run ``top-35``, repair buffers
 inside the regions included.
 
 .. list-table::
@@ -75,7 +75,7 @@ inside the regions included.
      - Repeaters only: 4, 6, 9 and 11 buffers to stripes 0 to 3
      - Static in both modes
 
-The plan put the bottom channel on Metal5 and Metal3. In run ``top-34`` the router kept the clock spine on Metal3,
+The plan put the bottom channel on Metal5 and Metal3. In run ``top-35`` the router kept the clock spine on Metal3,
 with Metal4 on 3 of its 11 nets, and the nets of the core reset and ``scan_en`` that run along the bottom channel to
 the stripes on Metal3 and below. The Metal1 and Metal2 pieces are the connections to cell pins.
 
@@ -88,7 +88,7 @@ sign-off extracts them (max RC at the slow corner, min RC at the fast one, from 
 ``top-parasitics``), prints which files it read at each corner, and applies the top's constraints of one mode. It
 times setup and hold at the slow and the fast corner in both modes, with the 5% derates of the SDC. Sign-off writes
 each corner's file from one extraction with the kit's nominal rules, with the capacitance scaled by 1.12 at the slow
-corner and by 0.88 at the fast one. The figures below come from runs ``stripe-29`` (the stripe) and ``top-34`` (the
+corner and by 0.88 at the fast one. The figures below come from runs ``stripe-29`` (the stripe) and ``top-35`` (the
 top on the views of ``stripe-29``), built from the RTL of commit ``a2a9a1c``. They were timed on the final databases
 of both levels, each corner on its own sign-off extraction of each level.
 
@@ -97,10 +97,10 @@ corners. On every bus the worst setup hop is at the slow corner and the worst ho
 are named without the synthesis suffix. Slacks are in ns.
 
 ``make flat-timing`` times the far controls as part of the halo, because both leave through the ``halo_*_out_*``
-ports. The rows Halo and Far controls below were timed apart in one STA session outside ``make``, with the same
-netlists, parasitics and func-mode constraints, splitting those ports into the far controls (``halo_*_out_far_*``)
-and the rest. That session's script is not in the repository. The worst setup hop of the halo
-and the worst hold hop of the far controls are also the halo's figures in ``make flat-timing``.
+ports. The rows Halo and Far controls below were timed apart outside ``make``, in one STA session for each corner,
+with the same netlists, parasitics and func-mode constraints, splitting those ports into the far controls
+(``halo_*_out_far_*``) and the rest. The script of those sessions is not in the repository. The worst setup hop of
+the halo and the worst hold hop of the far controls are also the halo's figures in ``make flat-timing``.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ and the worst hold hop of the far controls are also the halo's figures in ``make
    * - Event lane, stripe 0 (through three stripes)
      - ``u_stripe3`` lane 3 into ``u_fifo0``: ``u_stripe3/g_lane[2].u_lane_station/out_frontier_tag[0]`` to
        ``u_fifo0/lead_equals[2]``
-     - 0.429
+     - 0.428
      - 11
      - ``u_stripe0`` lane 0 out: ``u_stripe0/u_event_out/lane_e_word[1]`` to
        ``u_stripe1/g_lane[0].u_lane_station/out_word[1]``
@@ -139,7 +139,7 @@ and the worst hold hop of the far controls are also the halo's figures in ``make
    * - Event lane, stripe 3
      - ``u_stripe3`` lane 0 out: ``u_stripe3/u_event_out/lane_e_word[15]`` to
        ``u_lane_align/g_stripe[3].g_delay.word_stage[0][15]``
-     - 5.041
+     - 5.040
      - 0
      - ``lane_align`` into ``u_fifo3``: ``u_lane_align/g_stripe[3].g_delay.word_stage[0][65]`` to
        ``u_fifo3/input_word[1]``
@@ -177,7 +177,7 @@ and the worst hold hop of the far controls are also the halo's figures in ``make
      - 0.320
    * - Core reset
      - East release flops: ``u_core_reset_sync/reset_n`` to ``u_east_reset_release/release_first``
-     - 5.014
+     - 5.013
      - 5
      - West release flops: ``u_core_reset_sync/reset_n`` to ``u_west_reset_release/release_first``
      - 0.146
@@ -195,7 +195,7 @@ and the worst hold hop of the far controls are also the halo's figures in ``make
      -
 
 Every hop meets setup and hold. The flat run as a whole meets setup by 0.338 ns (func, slow corner, from
-``u_fifo0/read_word_valid`` to ``u_fifo0/queue_word[1][18]``, inside the east region) and hold by 0.080 ns (fast
+``u_fifo0/read_word_valid`` to ``u_fifo0/queue_word[1][18]``, inside the east region) and hold by 0.079 ns (fast
 corner, both modes, from ``u_fifo3/write_word[2]`` to the data input of the SRAM of ``u_fifo3``). After the FIFO
 paths, the least setup slack is on the read data of the offset map into ``u_pixel_correct/offset_word[50]``,
 0.355 ns in all four stripes. In ``u_stripe0`` the offset map's clock pin is clocked 0.281 ns after
@@ -217,7 +217,7 @@ corner. Figures are in ns.
      - Capture
    * - Event lane, stripe 0
      - 4.436
-     - 4.359
+     - 4.358
      - 1.907
      - 1.957
    * - Event lane, stripe 1
@@ -232,7 +232,7 @@ corner. Figures are in ns.
      - 1.995
    * - Event lane, stripe 3
      - 4.455
-     - 4.374
+     - 4.373
      - 1.990
      - 1.995
    * - Configuration request
@@ -257,7 +257,7 @@ corner. Figures are in ns.
      - 1.954
    * - Core reset
      - 4.306
-     - 4.380
+     - 4.378
      - 1.782
      - 1.783
 
@@ -265,14 +265,14 @@ On the data buses launch and capture lie within 0.129 ns of each other. The larg
 controls into ``u_stripe0``, whose capture register is clocked 0.129 ns before its launch register in ``u_stripe1``
 and so loses that much setup slack, and on the configuration request into ``u_stripe0``, whose capture register is
 clocked 0.110 ns after ``cfg_master`` and loses that much hold slack. The core reset's release flops in the east
-region are clocked 0.074 ns after the reset synchroniser, which adds to its setup slack. The capture registers of
+region are clocked 0.072 ns after the reset synchroniser, which adds to its setup slack. The capture registers of
 the hold hops into ``u_fifo1`` to ``u_fifo3`` are clocked 0.005 to 0.031 ns after their launch registers in
 ``lane_align``, so the clock takes little of those hops' hold slack.
 
 The tightest setup hop is the far stripe's lane on its last hop, the only hop with less than 1 ns of setup slack.
 It leaves ``u_stripe3``'s east edge, crosses the east region's routing strip to ``u_fifo0``, the lowest FIFO of the
 column, through 11 buffers, and ends in the lead flags of ``u_fifo0`` (``lead_equals``), which take the tag
-difference, the sum with the stored lead and a compare in one cycle. Its capture register is also clocked 0.077 ns
+difference, the sum with the stored lead and a compare in one cycle. Its capture register is also clocked 0.078 ns
 before its launch register. The configuration response into ``cfg_master`` is the other data hop with repeaters. It
 runs from ``u_stripe0``'s west edge to ``cfg_master`` in the west region through 2 buffers and keeps 4.686 ns of
 setup slack. The core reset runs the length of the bottom channel through 5 buffers, to ``u_stripe3`` and to the
@@ -287,20 +287,20 @@ region and its neighbouring stripe. The hops between two stripes keep 0.320 ns a
 ``u_stripe0`` into ``u_stripe1``).
 
 In shift mode every hop that ``make flat-timing`` reports meets hold with the figures of func mode, to within
-0.0001 ns. Setup against the 40 ns shift period is met by at least 32.096 ns on the data buses (the same lane hop
+0.0001 ns. Setup against the 40 ns shift period is met by at least 32.095 ns on the data buses (the same lane hop
 into ``u_fifo0``). ``scan_en`` is held by case analysis in both modes, so the shift run lifts the case analysis and
 gives the port a 0 ns input delay on ``scan_clk``. ``scan_en`` then reaches the input buffer of ``u_stripe3``
 6.297 ns after the clock edge at the slow corner (2.232 ns at the fast corner), with a slew of 0.500 ns, and its
 worst setup slack is 26.385 ns, into ``u_stripe3`` through 11 buffers. Its slowest edge is at the input buffer of
 ``u_stripe0``, with a slew of 1.146 ns at the slow corner and 0.383 ns at the fast corner. The whole flat run in
 shift mode meets setup by 3.621 ns (``rst_n`` into its synchroniser, a bounded asynchronous input) and hold by
-0.143 ns at the slow corner and 0.080 ns at the fast corner.
+0.143 ns at the slow corner and 0.079 ns at the fast corner.
 
 Clock
 -----
 
 ``make check-clock-tree`` (``scripts/check_clock_tree.py``) times the clock flat on the same databases and
-parasitics, runs ``stripe-29`` and ``top-34``, each corner on its own sign-off extraction. Latency is counted from
+parasitics, runs ``stripe-29`` and ``top-35``, each corner on its own sign-off extraction. Latency is counted from
 the ``clk`` port to each register's clock pin, midway between the early and late arrival. The SRAM clock pins are
 listed in the run output but are not counted in the skew.
 
@@ -355,7 +355,7 @@ listed in the run output but are not counted in the skew.
      - 4.154 to 4.508 ns
      - 4.175 to 4.529 ns
 
-The east region's registers lie between 4.289 and 4.480 ns and the west region's between 4.296 and 4.332 ns at the
+The east region's registers lie between 4.288 and 4.478 ns and the west region's between 4.296 and 4.333 ns at the
 slow corner. Inside one stripe the registers spread over 0.354 ns at the slow corner and 0.177 ns at the fast
 corner. The top's tree reaches the four stripe pins within 0.085 ns of each other at the slow corner (0.898 to
 1.016 ns at the fast corner, 0.118 ns apart). At the slow corner the earliest register lies in ``u_stripe0`` and the
