@@ -119,6 +119,10 @@ Known weaknesses:
   and sized up one buffer on a FIFO SRAM's data input, which the first pass had rebuilt on wire-load estimates and
   left at 0.797 ns of slew against 0.595 ns.
 * The bus layer listing of `make flat-timing` misses nets whose names hold a backslash (slack figures unaffected).
+* The flat STA sessions of `make flat-timing` and `make check-clock-tree` warn on 56 lines of the stripe's SPEF:
+  the halo's control outputs (valid, live, row and frame starts, far controls included) on the west edge of
+  `u_stripe0` and the east edge of `u_stripe3` have no net at the top, which leaves them open. No timed path ends at those pins, and their warnings were not followed
+  further.
 
 ## Using the repository
 
